@@ -1,0 +1,317 @@
+Seosan-MTB interface
+====================
+
+Seosan-MTB takes leaf digests on a 256-bit AXI4-Stream slave on its west edge and sends tree nodes
+on a 256-bit AXI4-Stream master on its east edge, both on the core clock ``clk``. An AXI4-Lite slave
+on the north edge, on the divided clock ``clk_lite``, starts and stops the engine, loads the
+constants and reports status and errors. The function behind the ports is given in
+*Seosan-MTB specification*.
+
+Ports
+-----
+
+The module header lists the ports in this order. The west and east pins use M4 and M6, and the
+north pins M5 and M7.
+
+================== === ===== ================= ===== ================================================
+port               dir width clock             edge  function
+================== === ===== ================= ===== ================================================
+``clk``            in  1                       north core clock, pin at the centre of the edge
+``rst_n``          in  1     ``clk``           north core reset, active low
+``clk_lite_phase`` in  1     ``clk``           north phase of ``clk_lite``, toggles every cycle
+``s_leaf_tdata``   in  256   ``clk``           west  leaf digest, word w in bits 32w + 31 to 32w
+``s_leaf_tvalid``  in  1     ``clk``           west  leaf beat valid
+``s_leaf_tlast``   in  1     ``clk``           west  last leaf (255) of a subtree
+``s_leaf_tready``  out 1     ``clk``           west  leaf beat accepted
+``m_node_tdata``   out 256   ``clk``           east  node digest, word j in bits 32j + 31 to 32j
+``m_node_tuser``   out 16    ``clk``           east  subtree tag, level and index
+``m_node_tvalid``  out 1     ``clk``           east  node beat valid
+``m_node_tlast``   out 1     ``clk``           east  the node is a root
+``m_node_tready``  in  1     ``clk``           east  node beat accepted
+``s_axil_aresetn`` in  1     ``clk_lite``      north AXI4-Lite reset, active low
+``s_axil_awaddr``  in  12    ``clk_lite``      north write address (bytes)
+``s_axil_awprot``  in  3     ``clk_lite``      north ignored
+``s_axil_awvalid`` in  1     ``clk_lite``      north
+``s_axil_awready`` out 1     ``clk_lite``      north
+``s_axil_wdata``   in  32    ``clk_lite``      north
+``s_axil_wstrb``   in  4     ``clk_lite``      north
+``s_axil_wvalid``  in  1     ``clk_lite``      north
+``s_axil_wready``  out 1     ``clk_lite``      north
+``s_axil_bresp``   out 2     ``clk_lite``      north OKAY (0) or SLVERR (2)
+``s_axil_bvalid``  out 1     ``clk_lite``      north
+``s_axil_bready``  in  1     ``clk_lite``      north
+``s_axil_araddr``  in  12    ``clk_lite``      north read address (bytes)
+``s_axil_arprot``  in  3     ``clk_lite``      north ignored
+``s_axil_arvalid`` in  1     ``clk_lite``      north
+``s_axil_arready`` out 1     ``clk_lite``      north
+``s_axil_rdata``   out 32    ``clk_lite``      north
+``s_axil_rresp``   out 2     ``clk_lite``      north OKAY (0) or SLVERR (2)
+``s_axil_rvalid``  out 1     ``clk_lite``      north
+``s_axil_rready``  in  1     ``clk_lite``      north
+``scan_en``        in  1                       north scan enable, 0 in ``func``
+``test_mode``      in  1                       north 1 in ``shift``, 0 in ``func``
+``scan_in``        in  16    ``clk`` in shift  north scan chain inputs
+``scan_out``       out 16    ``clk`` in shift  north scan chain outputs, 0 until the chains are
+                                                     stitched
+================== === ===== ================= ===== ================================================
+
+The parameter ``POWER_UNITS`` (3) changes no port.
+
+Leaf stream
+-----------
+
+A beat carries one leaf digest of eight 32-bit words and is taken at a rising edge of ``clk`` with
+``s_leaf_tvalid`` and ``s_leaf_tready`` both high. There is no TKEEP, TSTRB or TUSER. Every 256
+beats form a subtree, and TLAST is set on leaf 255 and on no other. The walker's framing rules for a
+wrong TLAST are given in *Seosan-MTB specification*, section Leaf framing.
+
+A word with bit 31 set or equal to 0x7FFFFFFF is non-canonical. It is reduced modulo p (the value of
+the whole 32-bit word), used, and ERROR.NONCANONICAL is set.
+
+``s_leaf_tready`` is a register output. It is low while CORE_RESET is 1, while ACTIVE is 0, while the
+next subtree may not yet start (its level-buffer half is still in use), and while the two-entry skid
+buffer is full. The block takes 256 leaves per root interval on average (35,700 cycles), so the
+stream is idle most of the time and ready comes in bursts.
+
+Node stream
+-----------
+
+A beat carries one node and is taken at a rising edge of ``clk`` with ``m_node_tvalid`` and
+``m_node_tready`` both high. All ``m_node`` outputs are register outputs. Once ``m_node_tvalid`` is
+high it stays high with the same beat until the beat is taken, except that a core reset withdraws
+it.
+
+=================== ========= ======================================================
+field               bits      value
+=================== ========= ======================================================
+digest word j       tdata     bits 32j + 30 to 32j, bit 32j + 31 is 0, j = 0 to 7
+tag                 tuser     bits 15 to 12, subtree number modulo 16, counted from
+                              the end of the last core reset, aborted subtrees included
+level               tuser     bits 11 to 8, 1 to 8
+index               tuser     bits 7 to 0, 0 to 256 / 2^level - 1
+last                tlast     1 on a root (level 8) only
+=================== ========= ======================================================
+
+The nodes of two subtrees interleave, and TLAST does not close a packet of one subtree. The tag in
+``m_node_tuser`` names each node's subtree, and a receiver files nodes by tag, level and index.
+Within one subtree, nodes leave in the order in which their compressions finish, so each node
+follows its two children and the root comes last. A complete subtree sends 255 nodes exactly once.
+An aborted subtree sends the nodes of the compressions admitted before the abort and no root.
+
+``m_node_tready`` may stay low for any time. Finished nodes wait inside the block, admission stops
+when all 32 state slots are full, and the leaf stream is held off in turn. No node is lost.
+
+AXI4-Lite
+---------
+
+The slave follows AXI4-Lite with 12-bit byte addresses and 32-bit data. ``s_axil_awprot`` and
+``s_axil_arprot`` are ignored, and address bits 1 and 0 are ignored.
+
+* One transaction is handled at a time. After it accepts a read or a write, the slave accepts
+  nothing more until that transaction's response has been taken.
+* ``s_axil_awready`` and ``s_axil_wready`` are raised together, for one cycle, and only when
+  ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high. Address and data are taken in the same
+  cycle, so a master that presents only one of them waits.
+* ``s_axil_arready`` is raised only when ``s_axil_arvalid`` is high and no write is ready, since a
+  write that is ready in the same cycle is taken first.
+* ``s_axil_bvalid`` and ``s_axil_rvalid`` are never high together. Each holds with its response
+  until ``s_axil_bready`` or ``s_axil_rready`` takes it.
+* The number of cycles from a request to its ready, and from acceptance to the response, is not
+  fixed. Every accepted transaction is answered unless ``s_axil_aresetn`` intervenes.
+
+Register map
+~~~~~~~~~~~~
+
+============== ========= ====== =========== =================================================
+offset         name      access reset       content
+============== ========= ====== =========== =================================================
+0x000          ID        RO     0x4D544231  block identifier
+0x004          CONTROL   RW     0           engine control
+0x008          STATUS    RO                 engine state
+0x00C          ERROR     RW1C   0           error flags
+0x010          ROOTS     RO     0           roots sent on ``m_node`` since the last core
+                                            reset, 32 bits, wrapping
+0x014          NODES     RO     0           nodes sent on ``m_node`` since the last core
+                                            reset, 32 bits, wrapping
+0x400 to 0x7FC CONST     RW                 constants memory word (offset - 0x400) / 4
+============== ========= ====== =========== =================================================
+
+CONTROL resets with ``s_axil_aresetn``, and ERROR, ROOTS and NODES with ``rst_n``. The constants
+memory has no reset. Bits not listed below read as 0 and ignore writes.
+
+============== ==== =============== ============================================================
+register       bit  field           meaning
+============== ==== =============== ============================================================
+CONTROL        0    RUN             1 lets the engine run, 0 stops admission and drains
+STATUS         0    BUSY            a state slot is occupied or the constants preload runs
+STATUS         1    ACTIVE          the core has seen RUN and finished the preload, so work is
+                                    admitted
+STATUS         2    CORE_RESET      the core is in reset (``core_reset_q``)
+ERROR          0    TLAST_EARLY     a subtree was aborted by TLAST before leaf 255
+ERROR          1    TLAST_MISSING   a subtree was aborted by leaf 255 without TLAST
+ERROR          2    NONCANONICAL    a leaf word was at or above 0x7FFFFFFF
+============== ==== =============== ============================================================
+
+CONTROL and ERROR honour byte 0 of WSTRB, and a write whose ``s_axil_wstrb[0]`` is 0 changes
+nothing. A write of 1 to an ERROR bit clears it. When RUN rises, the core preloads constants for
+about 20 cycles and then sets ACTIVE. When RUN falls, ``s_leaf_tready`` is low within three ``clk``
+cycles, no further state is admitted, and BUSY falls once the last admitted node has been accepted.
+Leaf beats taken before that stay buffered for the next run.
+
+The constants memory layout (round constant c_r word w at word 16r + w, α at 144, β at 145) is
+given in *Seosan-MTB specification*, section Memories. The constants must be loaded before RUN is
+first set, and again after any use of scan.
+
+Responses
+~~~~~~~~~
+
+Every access gets OKAY except in the cases below. A read that gets SLVERR returns 0. An access that
+gets SLVERR has no effect, unless a core reset interrupted it.
+
+================================== =================================================== ========
+access                             condition                                           response
+================================== =================================================== ========
+CONST read or write                RUN is 1, BUSY is 1 or CORE_RESET is 1              SLVERR
+CONST write                        WDATA is 0x7FFFFFFF or above                        SLVERR
+CONST write                        WSTRB is not 4'b1111                                SLVERR
+ERROR write                        CORE_RESET is 1                                     SLVERR
+CONST access or ERROR write        the core enters reset while it is in progress       SLVERR
+read or write                      offset 0x018 to 0x3FC or 0x800 to 0xFFC             SLVERR
+write to ID, STATUS, ROOTS, NODES  none                                                OKAY,
+                                                                                       ignored
+================================== =================================================== ========
+
+A CONST or ERROR write that a core reset interrupts may have taken effect even though it returns
+SLVERR, and it may have been performed twice. Reads of ID, CONTROL, STATUS, ERROR, ROOTS and NODES and writes of CONTROL always get OKAY,
+also during a core reset.
+
+Meeting requests
+----------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as below, or the
+order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - AW and W valid together with AR in one cycle
+     - The write is taken first. The read is taken only after the write response has been taken,
+       and returns the state after the write.
+   * - AW valid without W, with AR
+     - The write is not ready, so the read is taken.
+   * - CONST access and the engine's constant reads
+     - They never meet. The engine reads the constants memory only while RUN or BUSY is 1, when a
+       CONST access gets SLVERR, and RUN cannot change while a CONST access is in progress.
+   * - RUN written to 0 during the preload
+     - The preload finishes, BUSY falls afterwards and ACTIVE stays 0.
+   * - RUN written to 1 while the engine drains
+     - The core preloads the constants again and admission resumes. Nothing in flight is lost.
+   * - ERROR clear and a new error of the same kind in one cycle
+     - The flag stays set.
+   * - read of ROOTS, NODES or STATUS while a node is taken or the state changes
+     - The order is free. The value read is the one from a cycle between the read's acceptance and
+       its response.
+   * - ``m_node_tready`` low and the admission of new work
+     - Admission continues while a state slot is free and stops when all 32 hold finished nodes.
+       The leaf stream is then held off. No node is lost or reordered.
+   * - nodes of two subtrees on ``m_node``
+     - The order between subtrees is free. Within one subtree, each node follows its children and
+       the root is last.
+   * - leaf framing and ``rst_n``
+     - Beats taken up to and including the edge that first samples ``rst_n`` low are dropped with
+       the work in flight. After the reset the next beat taken is leaf 0 of subtree 0 (tag 0). A
+       source that continues its interrupted subtree ends it with an early TLAST, which aborts one
+       subtree, sets ERROR.TLAST_EARLY and realigns the count.
+   * - ``rst_n`` and a node transfer
+     - A node taken at or before the edge that first samples ``rst_n`` low counts as sent. A node
+       still offered is withdrawn and never sent.
+   * - ``rst_n`` and an AXI4-Lite transaction
+     - Register accesses complete normally. Accesses that need the core follow the Responses
+       table.
+   * - ``s_axil_aresetn`` and an AXI4-Lite transaction
+     - The transaction is abandoned without a response. A CONST or ERROR write in progress may or
+       may not take effect. RUN is 0 after the reset.
+   * - ``s_axil_aresetn`` and the streams
+     - RUN falls, so admission ends and the leaf stream is held off. The nodes in flight are sent.
+   * - ``rst_n`` and ``s_axil_aresetn`` together
+     - Both domains clear, and either may be released first. The core stays idle until RUN is
+       written.
+
+Resets at the ports
+-------------------
+
+``core_reset_q`` is 1 in every ``clk`` cycle after an edge that samples ``rst_n`` low, and
+``lite_reset_q`` in every ``clk_lite`` cycle after an edge that samples ``s_axil_aresetn`` low. Both
+resets are at least 4 ``clk`` cycles long (two ``clk_lite`` edges for ``s_axil_aresetn``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - output
+     - during ``rst_n``
+     - during ``s_axil_aresetn``
+   * - ``s_leaf_tready``
+     - 0 while ``core_reset_q`` is 1
+     - 0 within three ``clk`` cycles after RUN falls
+   * - ``m_node_tvalid``
+     - 0 while ``core_reset_q`` is 1
+     - unaffected, admitted work drains
+   * - ``m_node_tlast``
+     - 0 by the end of the reset
+     - unaffected
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - unaffected
+     - 0 while ``lite_reset_q`` is 1
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - unaffected
+     - 0 while ``lite_reset_q`` is 1, and until a new transaction is answered
+   * - ``scan_out``
+     - 0 in the RTL
+     - 0 in the RTL
+
+Every control output (all outputs but ``m_node_tdata``, ``m_node_tuser`` and ``s_axil_rdata``) is
+0 or 1, never unknown, from the end of a minimum-length reset of its domain, from any start state.
+After ``rst_n`` is released, ``s_leaf_tready`` stays low until ACTIVE, which takes the preload if
+RUN is 1. A transaction offered in the first ``clk_lite`` cycle after either reset ends completes
+normally, with the outcome that the tables above give for that moment. ``s_axil_aresetn`` resets the
+master's side of the interface too, as AXI4 requires.
+
+clk_lite_phase
+--------------
+
+The divider register ``lite_divider_q`` samples ``clk_lite_phase`` on every rising edge of ``clk``,
+and ``clk_lite`` is its output. ``clk_lite`` therefore rises on the ``clk`` edge that samples
+``clk_lite_phase`` at 1 and falls on the next edge. The top drives ``clk_lite_phase`` from the
+divider that clocks its AXI4-Lite master, so the block's ``clk_lite`` and the master's clock rise on
+the same ``clk`` edge. The port must toggle on every ``clk`` cycle, with a known value from the first
+``clk`` edge of the power-on reset, and must keep toggling through every reset. The divider has no
+reset, so ``clk_lite`` never stops. In ``shift`` the block clocks its register file from ``clk`` and
+the port has no effect.
+
+Port timing
+-----------
+
+The external delays below count from the mean arrival of the clock at the block's registers, so the
+insertion delay, which the top balances, is not charged to the ports. The minimum delays are zero.
+The time left inside the block is the period less the external delay and the 27 ps setup
+uncertainty. Inputs are driven by a ``BUFx2_ASAP7_75t_L``, and outputs drive 5 fF on the stream
+ports and 10 fF on the others.
+
+=================================== ============ ========== ============== ===========
+ports                               clock        period     external delay inside
+=================================== ============ ========== ============== ===========
+``s_leaf_*``                        ``clk``      889 ps     355 ps         507 ps
+``m_node_*``                        ``clk``      889 ps     400 ps         462 ps
+``s_axil_*``                        ``clk_lite`` 1,778 ps   980 ps         771 ps
+other ports in ``func``             ``clk``      889 ps     445 ps         417 ps
+every port in ``shift``             ``clk``      10 ns      4 ns           5,973 ps
+=================================== ============ ========== ============== ===========
+
+The leaf stream has the smallest external delay because the leaf-hash block abuts the west
+edge. In ``func``,
+``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift`` only ``test_mode`` is
+held, at 1, and ``scan_en`` is timed as a port.
