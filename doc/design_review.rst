@@ -1,0 +1,127 @@
+Seosan-MTB design review
+========================
+
+The plan was reviewed against the requirements before design work began, and a second review
+worked further cases through the revised plan. Each finding below was shown with a failing case.
+The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last column names
+the bench run or flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - At about 6,500 um^2 of cells the outline is 171.5 x 131.9 um. A level buffer over a state
+       bank needs 130.8 um where the plan asked for 135, and the fallback left 22 um for a datapath
+       that needs about 60 um.
+     - serious
+     - Level-buffer pairs flush with the north core edge and state banks flush with the south.
+       Below 130.8 um of height the banks move beneath the central region.
+     - floorplan check in CI, first placed run's picture
+   * - DR-02
+     - Two power units need at least 20 cycles a round, so they cannot give 140 cycles per
+       compression.
+     - serious
+     - ``POWER_UNITS`` is 3. Two units only if the first synthesis favours them, and only after the
+       goals change to 210 and 53,550.
+     - first synthesis, workload
+   * - DR-03
+     - A core reset stopped ``clk_lite``. A joint power-on reset left BVALID and RVALID unknown, a
+       running master waited forever for BVALID, and an odd-length reset shifted ``clk_lite`` by a
+       ``clk`` period (-118 ps on AXI4-Lite inputs).
+     - serious
+     - ``clk_lite`` runs through a core reset, and the register file stays in reset for two
+       ``clk_lite`` edges. DR-13 replaces the divider scheme.
+     - core reset, lite reset, both resets, four-state reset check
+   * - DR-04
+     - A scheduler that took leaf pairs first starved the older subtree's upper levels and gave
+       37,744 cycles per root in the slot-level model.
+     - serious
+     - Older subtree first, by level and then index. The slot-level model shows no idle slot
+       before the scheduler RTL is written.
+     - scheduler slot model, workload
+   * - DR-05
+     - 140 cycles per compression leaves no room for an idle slot, and single root intervals
+       alternated between 37,240 and 35,280 cycles.
+     - serious
+     - No idle slot in steady state. Both figures are means over at least four root intervals
+       after the second root, in a run of at least six subtrees.
+     - workload
+   * - DR-06
+     - With ``m_node_tready`` low for 5,000 cycles about 35 compressions finish and only two could
+       be held, so 33 nodes were lost.
+     - serious
+     - A state slot is released only when its node is taken, and work is admitted only into a
+       free slot.
+     - stalls
+   * - DR-07
+     - A stream register gated by ``tready | !tvalid`` saw no clock edge during a reset with
+       ``m_node_tready`` low, so the old node was offered after the reset. At power-on the gate
+       enables were unknown.
+     - serious
+     - Every clock-gate enable includes its domain's reset.
+     - reset under backpressure, four-state reset check
+   * - DR-08
+     - M4 and M6 are horizontal in ASAP7, so the 150 north pins could not use them.
+     - minor
+     - M5 and M7 on the north edge, M4 and M6 on the west and east edges.
+     - floorplan check in CI
+   * - DR-09
+     - The round constant was added both in the lane and in the mixing layer, and the constants
+       port was already full with 14 reads a slot.
+     - minor
+     - A 14-word staging register, words 0 and 1 in registers, one word-parallel add in the
+       mixing layer.
+     - known answers
+   * - DR-10
+     - In scan shift the SRAM enables come from shifting registers, so every shift cycle could
+       write the constants memory.
+     - minor
+     - The wrappers hold ``ce_in`` low while ``test_mode`` is 1, and the constants are reloaded
+       after scan.
+     - scan shift simulation
+   * - DR-11
+     - The kit's SRAM models OR a write into the old data, so a reused level-buffer address read
+       back two nodes ORed together. They also drive unknown read data while disabled.
+     - minor
+     - The project's own models with a plain write, and read data registered where it is used.
+     - random, SRAM wrapper test
+   * - DR-12
+     - With two subtrees interleaved, 81 nodes of subtree n + 1 left before the root of subtree n,
+       so a receiver that treats a TLAST packet as a subtree misfiles them.
+     - minor
+     - TLAST marks a root only, and the tag in ``m_node_tuser`` names the subtree.
+     - workload
+   * - DR-13
+     - With the divider cleared while both resets overlapped, ``clk_lite`` could restart in the
+       opposite phase to the AXI4-Lite master, and with ``clk_lite`` stopped the register file
+       could not clear RVALID and BVALID during the reset.
+     - serious
+     - The divider samples the new input ``clk_lite_phase``, which the top drives from its own
+       divider, and is never reset.
+     - core reset, lite reset, both resets, four-state reset check
+   * - DR-14
+     - After ``rst_n`` alone the walker counts from leaf 0 while the source is in the middle of a
+       subtree, so every later subtree would be misframed.
+     - serious
+     - TLAST and the leaf count must agree, or the subtree is aborted with an ERROR bit. The next
+       subtree starts after TLAST.
+     - core reset, errors
+   * - DR-15
+     - The shift mode held ``scan_en`` at 1, so no sign-off mode timed the scan capture paths.
+     - serious
+     - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed at
+       100 MHz.
+     - shift-mode timing
+   * - DR-16
+     - "Engine stopped" was not defined, so a CONST write could change the constants under
+       compressions still in flight.
+     - serious
+     - RUN at 0 ends admission and the engine drains. STATUS.BUSY shows the drain, and CONST
+       accesses get SLVERR until BUSY clears.
+     - registers, lite reset
