@@ -127,8 +127,8 @@ class SlotModel:
         subtree = self.subtrees[number]
         return subtree.half_free_cycle is not None and subtree.half_free_cycle <= cycle
 
-    def leaf_permission(self, slot):
-        cycle = slot * self.slot_cycles
+    def leaf_permission(self, slot, cycle=None):
+        cycle = slot * self.slot_cycles if cycle is None else cycle
         if self.subtrees and self.subtrees[-1].status == "leaves":
             return self.subtrees[-1]
         number = len(self.subtrees)
@@ -209,6 +209,8 @@ class SlotModel:
         priority = self.settings.priority
         if priority == "leaves-first" and pair_ready:
             return Item(target, 1, target.pairs), target
+        if priority == "newer-first":
+            lists = lists[::-1]
         for subtree, items in lists:
             if items:
                 level, index = items[0]
@@ -305,7 +307,10 @@ class SlotModel:
             if self.random.random() < self.settings.leaf_stall_rate:
                 self.stall_until = cycle + self.random.randint(1, self.settings.leaf_stall_cycles)
                 return
-        if self.beats and len(self.leaf_buffer) < self.settings.leaf_buffer:
+        # tready is low while no subtree can take leaves, but beats of the next subtree can
+        # enter the buffer behind the last beats of the current one
+        ready = self.dropping or self.leaf_permission(None, cycle) is not None
+        if ready and self.beats and len(self.leaf_buffer) < self.settings.leaf_buffer:
             self.leaf_buffer.append(self.beats.popleft())
         if self.dropping and self.leaf_buffer:
             self.dropping = not self.leaf_buffer.popleft()
@@ -559,7 +564,7 @@ def main(arguments=None):
     parser.add_argument("--subtrees", type=int)
     parser.add_argument("--extra-subtrees", type=int)
     parser.add_argument("--contexts", type=int, choices=(1, 2))
-    parser.add_argument("--priority", choices=("contract", "leaves-first"))
+    parser.add_argument("--priority", choices=("contract", "leaves-first", "newer-first"))
     parser.add_argument("--power-units", type=int, choices=(2, 3))
     parser.add_argument("--extra-lag", type=int)
     parser.add_argument("--node-latency", type=int)

@@ -198,6 +198,14 @@ def slot_model_fails_with_one_subtree_context():
 
 
 @test
+def slot_model_fails_with_newer_subtree_first():
+    settings = slot_model.Settings(name="newer first", priority="newer-first")
+    report = slot_model.analyse(slot_model.SlotModel(settings).run())
+    assert report.idle_in_window > 0 and report.mean_interval > 35_700
+    assert slot_model.judge(report)
+
+
+@test
 def slot_model_aborts_match_tree_framing():
     settings = slot_model.Settings(name="framing", subtrees=5, extra_subtrees=0,
                                    beats=slot_model.framing_beats())
