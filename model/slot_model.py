@@ -62,8 +62,6 @@ class Subtree:
     ready: list = field(default_factory=list)
     root_cycle: int = None
     half_free_cycle: int = None
-    abort_cycle: int = None
-    first_slot: int = None
 
     @property
     def half(self):
@@ -144,13 +142,12 @@ class SlotModel:
             return target
         if not self.leaf_buffer:
             return None
-        subtree = Subtree(len(self.subtrees), first_slot=slot)
+        subtree = Subtree(len(self.subtrees))
         self.subtrees.append(subtree)
         return subtree
 
     def abort(self, subtree, status, cycle):
         subtree.status = status
-        subtree.abort_cycle = cycle
         subtree.ready.clear()
         if subtree.in_flight == 0:
             subtree.half_free_cycle = cycle
