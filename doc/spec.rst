@@ -1,0 +1,644 @@
+Seosan-MTB specification
+========================
+
+Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digests as one
+subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
+p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
+its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz and holds about
+50,000 standard cells and seven SRAM macros.
+
+Design
+------
+
+Leaf digests arrive on a 256-bit AXI4-Stream port on the west edge. The tree walker pairs them,
+and the loader builds a 16-word initial state from each pair, or from two nodes read back from the
+level buffers. Each state then runs ten rounds. Per round, a power unit thread computes the
+inverse power of word 0 and the fifth power of word 1, the quadratic lane computes words 2 to 15
+one per cycle, and the mixing layer applies the matrix and the round constant to all sixteen words
+at once. States wait between rounds in two state banks. After the last round the mixing layer forms
+the eight-word digest, which is written to a level buffer and sent as a node on the 256-bit
+AXI4-Stream port on the east edge. An AXI4-Lite register file on a divided clock starts and stops
+the engine and loads the constants.
+
+=================== ====================================================================
+module              function
+=================== ====================================================================
+``mtb_mod_mul``     31 x 31 bit modular multiplier, three pipeline stages, six instances
+``mtb_power_unit``  one multiplier shared by four threads, chain sequencer, results
+``mtb_quad_lane``   L_i and three multipliers, one state word per cycle
+``mtb_mix_layer``   matrix M, round-constant add and digest adds, two stages
+``mtb_state_store`` round scheduler, state slot table, state bank access
+``mtb_loader``      initial states from leaf pairs or level-buffer reads, half-sums
+``mtb_tree_walker`` leaf pairing, framing, level scheduling, node tags, level-buffer addresses
+``mtb_const_store`` constants memory access, staging register, constant registers
+``mtb_leaf_in``     leaf stream register and two-entry skid buffer
+``mtb_node_out``    node stream register and two-entry skid buffer
+``mtb_axil_regs``   AXI4-Lite register file in ``clk_lite``
+``mtb_clock_reset`` ``clk_lite`` divider, test clock mux, reset registers
+=================== ====================================================================
+
+SRAMs, clock gates and the clock mux sit behind the wrappers ``mtb_sram_256x128``,
+``mtb_sram_64x256``, ``mtb_sram_256x32``, ``mtb_clock_gate`` and ``mtb_clock_mux``. The ports,
+stream protocols and registers are given in *Seosan-MTB interface*.
+
+Throughput
+----------
+
+The quadratic lane sets the pace. It takes one state every slot of 14 cycles, so a round takes one
+slot of lane time and a compression ten. The parameter ``POWER_UNITS`` is 3, and the slot length
+is 168 / (4 x ``POWER_UNITS``) cycles.
+
+====================== ============== ==============
+figure                 three units    two units
+====================== ============== ==============
+slot (one state-round) 14 cycles      21 cycles
+compression            140 cycles     210 cycles
+subtree root           35,700 cycles  53,550 cycles
+====================== ============== ==============
+
+The sign-off goals are at most 140 cycles per compression and 36,000 per root. A two-unit build
+meets them only after the goals change to 210 and 53,550, so it is chosen only if the first
+synthesis shows two units nearer the planned size. Because 255 x 140 = 35,700, a single idle lane
+slot in steady state breaks the goal. The workload run streams at least six subtrees and reports
+the mean interval between consecutive roots over at least four intervals after the second root
+(``FIGURE root_cycles N``) and that mean divided by 255 (``FIGURE compression_cycles N``).
+
+Arithmetic
+----------
+
+Field
+~~~~~
+
+Every field element is canonical (0 <= v < p) and 31 bits wide. On the ports and in the 32-bit
+lanes of the memories a word carries it with bit 31 at zero. Multiplying by 2^k is a 31-bit left
+rotation by k. The negation of v is the 31-bit complement of v, and an all-ones result equals p,
+so every adder folds it to zero at its output. A 32-bit sum s of two canonical values reduces to
+s[30:0] + s[31], from which p is subtracted if the result equals p.
+
+Linear layer
+~~~~~~~~~~~~
+
+The matrix M is circ(2·M4, M4, M4, M4). Its diagonal 4 x 4 blocks are 2·M4 and the other blocks
+are M4, with M4 as follows.
+
+=== === === ===
+ 5   7   1   3
+ 4   6   1   1
+ 1   3   5   7
+ 1   1   4   6
+=== === === ===
+
+With the state split into blocks x_0 to x_3 of four words and s = x_0 + x_1 + x_2 + x_3 taken word
+by word, output block k is M4 (x_k + s). The mixing layer computes M in this form in
+multi-operand modular adders.
+
+Rounds
+~~~~~~
+
+The permutation P applies M to its input and then ten rounds, r = 0 to 9. Round r computes
+
+* y_0 = x_0^e with e = 1,717,986,917 (0x66666665, the inverse of 5 modulo p - 1),
+* y_1 = x_1^5,
+* y_i = x_i · (L_i^2 + α_i·L_i + β_i) for i = 2 to 15, with L_i = (i - 1)·y_0 + y_1 + x_(i-1),
+
+and then x = M y + c_r. In L_2 the term x_1 is replaced by zero. The last round (r = 9) adds no
+constant, so there are nine round constants c_0 to c_8. The coefficients α_i = (i - 1)·α and
+β_i = (i - 1)^2·β come from the two constants α and β. The lane forms them with running sums and
+reads no per-word constant. Because α^2 - 4β is a non-residue, so is every α_i^2 - 4β_i, and the
+factor of x_i is never zero.
+
+Power chains
+~~~~~~~~~~~~
+
+Each state-round needs 40 products on a power unit, 37 for the inverse power and 3 for the fifth
+power. Every step uses the product of the step before it, so one thread issues at most one product
+per 4-cycle loop of its unit.
+
+======= ================================== =========================
+step    product                            result
+======= ================================== =========================
+1       x · x                              x^2
+2       x^2 · x                            x^3
+3       x^3 · x^2                          x^5 (kept)
+4       x^3 · x^3                          x^6
+5       x^6 · x^6                          x^12 (kept)
+6 - 9   four squarings                     x^192
+10      x^192 · x^12                       x^0xCC (kept)
+11 - 18 eight squarings                    x^0xCC00
+19      x^0xCC00 · x^0xCC                  x^0xCCCC
+20 - 27 eight squarings                    x^0xCCCC00
+28      x^0xCCCC00 · x^0xCC                x^0xCCCCCC
+29 - 32 four squarings                     x^0xCCCCCC0
+33      x^0xCCCCCC0 · x^12                 x^0xCCCCCCC
+34 - 36 three squarings                    x^0x66666660
+37      x^0x66666660 · x^5                 x^0x66666665 = x^e
+======= ================================== =========================
+
+There are 30 squarings and 7 multiplies. The fifth power follows the table below.
+
+==== ============== ======
+step product        result
+==== ============== ======
+1    x · x          x^2
+2    x^2 · x^2      x^4
+3    x^4 · x        x^5
+==== ============== ======
+
+A thread keeps x_0, x_1, x_0^2, x_0^5, x_0^12, x_0^0xCC, x_1^2 and its accumulator.
+
+Compression and digest
+----------------------
+
+A compression takes a left child a (eight words) and a right child b (eight words) as the state
+x = a || b, with a in words 0 to 7. Digest word j, for j = 0 to 7, is
+
+  P(x)_j + x_j + P(x)_(j+8) + x_(j+8).
+
+When a state starts, the loader stores the half-sums h_j = x_j + x_(j+8), so the input is not kept.
+After round 9 the mixing layer forms P(x)_j + P(x)_(j+8) + h_j. Results are bit-exact against the
+Python model in ``model/``.
+
+Constants
+---------
+
+The constants are α, β and the round constants c_0 to c_8 of sixteen words each. They are produced
+by ``model/constants.py``. Its generator reads 32-bit little-endian words from the SHAKE-128 output
+for the seed string ``Seosan-MTB Griffin p=2^31-1 t=16 d=5 rounds=10``, clears bit 31 of each word
+and rejects words equal to p. α and β are drawn first, as a pair, and the pair is drawn again
+until both are non-zero and α^2 - 4β is a quadratic non-residue modulo p, which is checked by
+Euler's criterion ((α^2 - 4β)^((p-1)/2) = p - 1). The round constants follow, c_0 word 0 first.
+For the seed above one pair was rejected and no word was.
+
+======================= ========================== ============
+constant                decimal                    hexadecimal
+======================= ========================== ============
+α                       1,187,465,223              0x46C74807
+β                       365,111,959                0x15C32A97
+α^2 - 4β mod p          859,599,582 (non-residue)  0x333C72DE
+======================= ========================== ============
+
+The round constants are listed in hexadecimal, eight words to a row, with the column giving
+the offset from the row's first word.
+
+===== ======== ======== ======== ======== ======== ======== ======== ======== ========
+c_r   words    +0       +1       +2       +3       +4       +5       +6       +7
+===== ======== ======== ======== ======== ======== ======== ======== ======== ========
+c_0   0 to 7   1BE28604 7DFA7136 018CE111 7BA341F3 237EF7C0 7EE5FCA5 703AAA69 3215ECCD
+c_0   8 to 15  26637A0C 6A335884 4D4F71F9 6CDA8AAF 2828E6AD 408BD59E 39DB438C 3EE5E22C
+c_1   0 to 7   1647038A 2A3D4A95 0C882376 5E839BDB 6FEFACF5 7059A355 31CF134B 6A095024
+c_1   8 to 15  60069FFD 1986E4BD 06690285 4FFEF769 0CD735CE 609F18BC 3DD6D8FA 6B9BCB1B
+c_2   0 to 7   7EC0579A 73553321 6A61001D 06F3E132 51113AAD 25DF6CE2 1089DCC3 608287AC
+c_2   8 to 15  024F6DFC 22EC6425 675590A6 1B338C32 6F03DFF1 0F9D582D 69480CED 289F1841
+c_3   0 to 7   4B6AA90E 0C3976C2 22F05EBC 16E197A0 4077552A 4490AC48 2BF9047C 4584CCE5
+c_3   8 to 15  2EF46920 49F689BF 37291300 4002A034 7F2728A5 1B8B1671 2D7B392A 4E225949
+c_4   0 to 7   36A01E76 16C3D243 5965B84B 4DFDF847 1BF10400 50653C56 3187987C 282584C0
+c_4   8 to 15  52505FAC 52B8296B 331B4CED 1CDBECB8 33D01D95 4E20EFB1 56F73186 5B4E10FE
+c_5   0 to 7   6E0F26EE 37B9F065 572554DD 39B1E985 1C6CB624 3234152D 65C2DF3F 54D9B6DC
+c_5   8 to 15  5AEB1961 7713DAE7 098AC95E 19FC23C1 77BCBB2A 5500C208 302D9E95 2C009A78
+c_6   0 to 7   10094290 2FBDD0DD 4377F791 4296727C 3B1D3411 22967686 2FE4A862 5F4FFC34
+c_6   8 to 15  41F3B040 3F4A14FB 3EFC9573 60405240 354CA9B3 1EAB3374 68A00D81 16724170
+c_7   0 to 7   71A24E59 67F70797 42E3E784 1B27FB56 7B08CA0C 672E3C49 04BE3165 7F8F35A0
+c_7   8 to 15  5A090DA1 0956CAB9 1B40D32B 5525B9B0 21251356 71280AFB 13691280 6E0A2DE7
+c_8   0 to 7   535B7B9B 28503C36 4ECA1A61 42095902 3F0AD861 69BADA80 3C7DE7FC 2F2B4A05
+c_8   8 to 15  30707B3A 0E238DB7 56BE12F1 64ADD4B3 335E23CC 620F1423 363E8D63 28B52F03
+===== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+The constants are loaded over AXI4-Lite at boot, in the layout given under Memories. The
+generator also writes the 256-word memory image ``tests/cases/constants.hex``.
+
+Tree walker
+-----------
+
+Subtrees and levels
+~~~~~~~~~~~~~~~~~~~
+
+Subtrees are numbered 0, 1, 2 and so on from the end of the last core reset. Level 1 node k of a
+subtree compresses leaves 2k and 2k + 1, which are the next two beats of the leaf stream. A level l
+node k, for l = 2 to 8, compresses level l - 1 nodes 2k and 2k + 1 once both are finished. Level l
+has 256 / 2^l nodes, and the single level 8 node is the root.
+
+Two subtrees are in progress at a time. While one is in its upper levels, whose chains of
+dependent compressions are too short to fill the pipeline, the lower levels of the next one keep
+the lane busy. Subtree n uses level-buffer half n mod 2. It may accept leaves only when subtree
+n - 1 has received all its leaves or was aborted, and subtree n - 2 has freed its half. A half is
+freed when its subtree's root has finished, or when an aborted subtree has nothing left in flight.
+Until then ``s_leaf_tready`` stays low.
+
+Leaf framing
+~~~~~~~~~~~~
+
+The walker counts the leaves of the current subtree (c = 0 to 255). Leaf 255 must carry TLAST and no
+other leaf may. A leaf stream that has lost its alignment, for instance after a core reset in the
+middle of a subtree, is realigned by these rules within one aborted subtree.
+
+================================= =====================================================
+case                              action
+================================= =====================================================
+c = 255 with TLAST                normal end of the subtree's leaves
+TLAST with c < 255                subtree aborted, ERROR.TLAST_EARLY set, the next
+                                  beat starts a new subtree
+c = 255 without TLAST             subtree aborted, ERROR.TLAST_MISSING set, beats are
+                                  accepted and dropped up to and including the next beat
+                                  with TLAST, and the beat after it starts a new subtree
+================================= =====================================================
+
+No further compression of an aborted subtree is admitted. Compressions already admitted finish and
+their nodes are sent with correct values, but the subtree sends no root. A leaf left without a
+partner is dropped. Its level-buffer half is freed once its last admitted compression has
+finished.
+
+Node tags and order
+~~~~~~~~~~~~~~~~~~~
+
+Each node carries the tag of its subtree (subtree number modulo 16, aborted subtrees included), its
+level and its index within the level. The nodes of the two subtrees in progress interleave on the
+node stream, and TLAST marks a root only. Within one subtree, nodes leave in the order in which
+their compressions finish, so every node follows its two children and the root is the subtree's
+last node.
+
+Pipeline and scheduler
+----------------------
+
+Slots and channels
+~~~~~~~~~~~~~~~~~~
+
+The core runs a fixed cadence of slots of 14 cycles (``SLOT_CYCLES``). There are 15 channels
+(``ROUND_SLOTS``). The slot counter n counts slots from the end of the last core reset, and channel
+c = n mod 15 owns the lane in slot n. A channel holds at most one state, and each of its rounds
+takes exactly 15 slots (210 cycles). A compression therefore occupies its channel for 150 slots
+(2,100 cycles), and the fifteen channels together finish one compression every 10 slots. States
+live in 32 state slots s of the state banks, which is more than the 15 channels need, so finished
+nodes can wait there.
+
+Slot timing
+~~~~~~~~~~~
+
+For channel c in slot n, with its state in state slot s and Ls = 14n, the cycle contract is as
+follows. ``LANE_STATE_DELAY`` is a localparam in ``mtb_pkg`` of at most 30, which the lane meets
+exactly.
+
+============================= ===================================================================
+cycle                         action
+============================= ===================================================================
+Ls - 1                        read both state banks at address s
+Ls                            lane start with the sixteen words read and with y_0 and y_1 from
+                              the power thread that ran this state's round
+V = Ls + ``LANE_STATE_DELAY`` lane ``state_valid`` with y_0 to y_15, mixing stage 1
+V + 1                         mixing stage 2 with the round constant, initial M of a new state
+                              if one is admitted
+V + 2                         mixing output x, written to both banks at s, power start with
+                              x_0 and x_1
+V + 3, last round             digest written to bank 0 at 32 + s and to the level buffer
+V + 3, admitted state         initial state written to both banks, power start with x_0 and x_1
+============================= ===================================================================
+
+In the last round the half-sums (bank 0, address 32 + s) are valid in cycle V + 2. The mixing layer
+takes at most two inputs per slot (the round mix and the initial M of an admitted state), so neither
+the initial M nor the digest costs a slot. The bank 0 write of an admitted state may move to V + 4,
+since the mixing output register holds it.
+
+Power threads
+~~~~~~~~~~~~~
+
+Each power unit interleaves four threads on the four cycles of its product-to-use loop (product
+three cycles after its operands, used in the fourth). A power start in slot n goes to thread
+k = n mod (4 x ``POWER_UNITS``), which is thread k / ``POWER_UNITS`` (integer division) of unit
+k mod ``POWER_UNITS``. A thread is thus restarted every 168 cycles (``POWER_CHAIN_CYCLES``). Its 40
+products take 160 cycles, within the 42 issues that 168 cycles allow, and its results hold until
+its next chain completes. With three units the state's next lane start comes at least 177 cycles
+after its power start, so the results are always ready.
+
+Admission and priority
+~~~~~~~~~~~~~~~~~~~~~~
+
+In each slot one channel reaches the end of its round. If its state finished (round 9), or the
+channel was empty, the scheduler admits one ready work item into it, provided the engine is active
+and a state slot is free. Ready items are taken in this order:
+
+#. items of the older unfinished subtree, by level (lowest first) and then by index,
+#. items of the newer subtree, its nodes and leaf pairs, by level and then by index.
+
+With this order the slot-level model in ``model/`` shows no idle slot in steady state, and the RTL
+implements the same rules. Any idle slot in steady state is a fault.
+
+Slot release
+~~~~~~~~~~~~
+
+A state slot is released only when its node has been accepted on ``m_node``. The level-buffer write
+of a finished node does not wait for the node port. While ``m_node_tready`` is low, finished nodes
+wait in their slots (bank 0, address 32 + s) and the lane stays busy until 17 nodes wait. When all
+32 slots hold finished nodes, admission stops. No node is lost, however long the stall.
+
+Start, stop and drain
+~~~~~~~~~~~~~~~~~~~~~
+
+When the core sees CONTROL.RUN rise, or RUN at 1 after a core reset, it preloads α, β and words 0
+and 1 of c_0 to c_8 into registers (20 reads of the constants memory) and then sets ACTIVE. Work is
+admitted only while ACTIVE is 1. When RUN falls, ACTIVE and ``s_leaf_tready`` fall, admission ends,
+and the states already admitted drain to ``m_node``. BUSY is 1 while a
+state slot is occupied or the preload runs, and falls when the last node has been accepted.
+Stopping aborts no subtree. The walker keeps its count and the level buffers keep their nodes, so
+setting RUN again continues the same subtrees.
+
+Memories
+--------
+
+=============== ===== ================================================== ==================
+macro           count role                                               reads and writes
+                                                                         per slot
+=============== ===== ================================================== ==================
+fakeram_256x128 4     level buffers ``u_level_buffer_low0``,             under 1
+                      ``u_level_buffer_high0``, ``u_level_buffer_low1``,
+                      ``u_level_buffer_high1``
+fakeram7_64x256 2     state banks ``u_state_bank0`` (words 0 to 7) and   3 or 4 on bank 0
+                      ``u_state_bank1`` (words 8 to 15)
+fakeram7_256x32 1     constants memory ``u_const_memory``                14
+=============== ===== ================================================== ==================
+
+Read data appears in the cycle after a read and is registered by its user in that cycle. The kit's
+models of fakeram_256x128 and fakeram7_256x32 OR each write into the old data, and fakeram7_64x256
+has no model, so the simulation uses the project's own models of all three in ``sim/``, with a
+plain write and read data that changes only on a read. The wrappers hold ``ce_in`` low while
+``test_mode`` is 1, so scan never writes a macro. The SRAM timing views are typical-only, and every
+timing figure that involves a macro is an estimate.
+
+State banks
+~~~~~~~~~~~
+
+=========== ========================================== ======================
+address     bank 0 (words 0 to 7)                      bank 1 (words 8 to 15)
+=========== ========================================== ======================
+s, 0 to 31  state of slot s                            state of slot s
+32 + s      half-sums of slot s, then its digest       unused
+=========== ========================================== ======================
+
+Word w of a bank entry is in bits 32w + 31 to 32w, with bit 32w + 31 at zero.
+
+Level buffers
+~~~~~~~~~~~~~
+
+Level l of subtree n is held in pair 0 (``low0`` and ``high0``) for odd l and in pair 1 for even l,
+at address (n mod 2) x 128 + index. The low macro holds digest words 0 to 3 and the high macro words
+4 to 7. Leaves are never stored, because a level 1 compression is loaded straight from the leaf
+stream. A level l + 2 node overwrites a level l node of the same index. This is safe because a
+node's children are read when the node is admitted, and the nodes of one level are admitted in
+index order, so every level l node has been read before any level l + 2 node finishes.
+
+Constants memory
+~~~~~~~~~~~~~~~~
+
+========== =========================================
+address    content
+========== =========================================
+16r + w    c_r word w, r = 0 to 8, w = 0 to 15
+144        α
+145        β
+146 to 255 unused, read and written freely
+========== =========================================
+
+While the engine runs, the constants memory is read once a cycle, which is all of its port. In each
+slot it loads words 2 to 15 of the round constant that the next slot's state needs into a 14-word
+staging register. Words 0 and 1 of every round constant, α and β are held in registers from the
+preload. The mixing layer adds all sixteen words in one stage. AXI4-Lite reaches this memory only
+while the engine is stopped, as the register map states.
+
+Clocks
+------
+
+``clk`` is the core clock, 889 ps in ``func``. It enters on one pin at the centre of the north edge,
+and every core register is on ``clk`` or a gated copy of it.
+
+``clk_lite`` is the AXI4-Lite clock, ``clk`` divided by two (1,778 ps). The divider register
+``lite_divider_q`` in ``mtb_clock_reset`` samples the input ``clk_lite_phase`` on every rising edge
+of ``clk`` and has no reset, so ``clk_lite`` runs through every reset. The top drives
+``clk_lite_phase`` from its own divider, so every slice and the top's AXI4-Lite master share one
+phase. ``clk_lite`` rises on the ``clk`` edge that samples ``clk_lite_phase`` at 1. When
+``test_mode`` is 1, ``mtb_clock_mux`` selects ``clk`` in place of the divider output. The two clocks
+are synchronous, so no synchronizer is used between them. In the SDC, ``clk_lite`` is a clock
+generated from ``clk`` by division by two.
+
+The register file and the core exchange constants-memory accesses and ERROR clears by a
+four-phase level handshake. The register file raises ``core_request`` with the address, direction
+and data stable. The core performs the access and raises ``core_acknowledge`` with its read data.
+The register file completes the AXI4-Lite response and drops the request, and the core then drops
+the acknowledge. RUN, the status bits, the error flags and the counters pass between the domains as
+plain levels.
+
+Every register group sits behind an ``mtb_clock_gate`` whose enable is the group's own enable OR
+the reset of its domain, so a synchronous reset reaches every register, and whose test enable is
+``scan_en``. The groups are each power unit (enable when any thread is busy), the lane, the mixing
+layer, the loader, the leaf stream, the node stream and the register file. Control logic
+(scheduler, walker, tables) may stay on the free clock. SRAM clock pins hang on the register tree.
+
+========================================= =================================================
+target                                    value
+========================================= =================================================
+corner                                    SS, 0.63 V, 100 C, 5% OCV (hold also at FF)
+clock uncertainty                         27 ps setup, 8 ps hold
+insertion delay at SS                     350 ps or less on ``clk``, 420 ps or less on
+                                          ``clk_lite``
+skew                                      80 ps or less in each clock
+SLVT share                                28% of cells or less (LVT unrestricted)
+========================================= =================================================
+
+The top balances all sixteen slices and the NTT engines to the insertion figures, which are handed
+over per corner. Registers and clock cells use LVT, SLVT serves only the paths that need it, and RVT
+may recover leakage.
+
+Resets
+------
+
+Both resets are active low and synchronous to their clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 44 16
+
+   * - reset
+     - register
+     - clock
+     - clears
+     - minimum length
+   * - ``rst_n``
+     - ``core_reset_q``
+     - ``clk``
+     - walker, scheduler, slot tables, pipeline control, streams, error flags, ROOTS and NODES,
+       core side of the register handshake
+     - 4 ``clk`` cycles
+   * - ``s_axil_aresetn``
+     - ``lite_reset_q``
+     - ``clk_lite``
+     - register file (RUN, pending responses, BVALID and RVALID)
+     - 4 ``clk`` cycles (two ``clk_lite`` edges)
+
+The ``rst_n`` length covers the edge that sets ``core_reset_q``, the clock gates' latched enables,
+the clearing edge of the gated registers, and two ``clk_lite`` edges at which the register file
+sees CORE_RESET. The ``s_axil_aresetn`` length covers the edge that sets ``lite_reset_q`` and the
+edge at which the gated register file clears. At power-on both resets are asserted together for at
+least these lengths while ``clk`` runs and ``clk_lite_phase`` toggles. The divider is correct from
+the first ``clk`` edge and needs no reset.
+
+``rst_n`` alone drops all work in flight. The register file keeps its state, and accesses that
+need the core get SLVERR while ``core_reset_q`` is 1. After the reset the core starts from empty,
+with subtree number 0. If RUN is 1 it preloads the constants and runs again. A core access that a
+core reset interrupts may have taken effect, and its response is SLVERR.
+
+``s_axil_aresetn`` alone clears RUN, so the core stops admitting work and drains. Nothing in flight
+is lost, and the walker, error flags and counters keep their state. A core access in progress when
+the register file resets may or may not take effect and gets no response. The register file starts
+a new core access only after ``core_acknowledge`` has fallen.
+
+Both resets together clear both domains, and they may be released in either order. The core then
+stays idle until RUN is written. No port accepts a transfer while the logic behind it is in reset.
+The values at the ports are given in *Seosan-MTB interface*, section Resets at the ports.
+
+Modes
+-----
+
+======== ============= ============ ======================= ========================================
+mode     ``test_mode`` ``scan_en``  clocks                  timed paths
+======== ============= ============ ======================= ========================================
+func     0             0            ``clk`` 889 ps,         functional
+                                    ``clk_lite`` 1,778 ps
+shift    1             free         ``clk`` 10 ns on every  shift and capture
+                                    register
+======== ============= ============ ======================= ========================================
+
+In ``shift`` only ``test_mode`` is set by case analysis. ``scan_en`` is left free, so both the
+shift paths and the capture paths are timed at 100 MHz. The 16 scan chains are balanced within 5%
+(about 500 registers each). The RTL ties ``scan_out`` low until the chains are stitched by location
+after the first global placement. ``test_mode`` changes only while both resets are asserted. After
+any use of scan the constants must be reloaded before RUN is set.
+
+Error behaviour
+---------------
+
+=================================== =========================== ==========================================
+condition                           report                      effect
+=================================== =========================== ==========================================
+TLAST before leaf 255               ERROR.TLAST_EARLY           subtree aborted, next beat starts a subtree
+no TLAST on leaf 255                ERROR.TLAST_MISSING         subtree aborted, beats dropped to TLAST
+leaf word >= 0x7FFFFFFF             ERROR.NONCANONICAL          word reduced modulo p and used
+CONST access while the engine runs  SLVERR                      no access
+CONST write of a value >= p         SLVERR                      not written
+CONST write with a partial strobe   SLVERR                      not written
+core access during core reset       SLVERR                      may have taken effect if interrupted
+unmapped address                    SLVERR                      read data 0
+=================================== =========================== ==========================================
+
+Error flags stay set until they are cleared by a write of 1 or by a core reset. A stuck
+``clk_lite_phase`` stops ``clk_lite`` and is not detected. Constants changed while a subtree is
+partly done give that subtree nodes under two sets of constants, so software changes them only
+between core resets or after the last root.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.3 times as wide as it is high. Until RTL freeze it is computed from
+the synthesized standard-cell area at 48% of the core area that the macros leave free, and at
+freeze it is fixed as a die-area goal in the limits. The figures below rest on the estimate of
+6,500 um^2 of cells and are final only at RTL freeze.
+
+=============================================== ============================================
+item                                            value
+=============================================== ============================================
+level buffers (4 x 16.72 x 84 um)               5,617.9 um^2
+state banks (2 x 33.25 x 46.8 um)               3,112.2 um^2
+constants memory (8.36 x 42 um)                 351.1 um^2
+macros                                          9,081.2 um^2
+cells at 48% of the free area (6,500 / 0.48)    13,541.7 um^2
+core                                            22,622.9 um^2, 171.5 x 131.9 um
+die, with a 1.08 um (four-row) core margin      173.7 x 134.1 um
+=============================================== ============================================
+
+Macro columns
+~~~~~~~~~~~~~
+
+The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 flush
+with the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
+(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 1.1 um at the planned height. The
+column fits whenever the outline comes from 6,317 um^2 of cells or more (1.3 x 130.8^2 = 22,241
+um^2 of core). Below that, the state banks move to the south edge of the central region, beneath
+their word halves, and the bands sit above them.
+
+The macros' pins lie on M4 along one vertical edge, and every macro faces its pins toward the
+core. Their obstructions cover M1 to M4 only, so signals cross them on M5 to M7. The two macros of
+a pair sit side by side with a 3 um channel between them for the outer macro's pins, and every
+macro has a 1 um halo. A column is therefore 2 x 16.72 + 3 = 36.4 um wide, and the state bank
+(33.25 um) fits beneath it. A strip of 8 um between each column and the core edge holds the port
+buffers and port registers. Its rows are short, and each must still receive its tap cells. The
+central region is then 171.5 - 2 x (8 + 36.44) = 82.6 um wide, against about 60 um that the banded
+datapath needs.
+
+Central region and bands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The central region holds the sliced datapath in 31 horizontal bands, bit 0 at the south. Band b
+holds bit b of every sliced register, words 0 to 15 in order from west to east. The sliced
+registers are the lane's ``state_q``, the mixing layer's ``stage_q`` and ``out_q``, and the
+``operand_a_q`` and ``operand_b_q`` of all six multipliers, about 1,360 in all. Each multiplier is a
+column that crosses all bands. The slice-placement script places these registers from their names
+after every synthesis or ECO, and a check holds each one inside its band in the routed database.
+
+The constants memory sits at the north edge of the central region, above the lane. The bands fill
+the region below it, ten rows (2.7 um) each, so bits 0 to 30 span 83.7 um from the south core edge.
+The remaining 48 um at the north holds the constants memory, the constant registers, the register
+file, the walker, the scheduler and the clock and reset logic, beneath the north pins.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+============ ============================================================ ==========
+edge         ports                                                        layers
+============ ============================================================ ==========
+west         leaf stream (259 pins)                                       M4, M6
+east         node stream (275 pins)                                       M4, M6
+north        ``clk`` at the centre, ``rst_n``, ``clk_lite_phase``,         M5, M7
+             AXI4-Lite, ``scan_en``, ``test_mode``, scan chains (150
+             pins)
+============ ============================================================ ==========
+
+M4 and M6 are horizontal and M5 and M7 vertical in the ASAP7 technology, which sets the layers per
+edge. The north pins lie within the central region's span. Leaf and node data pins are in
+bit-major order, so bit b of each word enters at the height of band b.
+
+Signals route on M1 to M7. M8 and M9 carry the top's power.
+
+Power grid
+~~~~~~~~~~
+
+========= ============================================ ==========
+layer     use                                          pitch
+                                                       per net
+========= ============================================ ==========
+M1, M2    rails along the cell rows                    0.54 um
+M5        vertical straps, and macro grids across      2.16 um
+          each SRAM's M4 supply pins
+M6        horizontal straps                            4.32 um
+M7        vertical straps, the block's power pins      10.8 um
+========= ============================================ ==========
+
+The top feeds the block through M8 and M9 straps at a pitch of 10.8 um. Static IR analysis places
+a source on each M7 strap every 10.8 um, standing for the chip's feed points on M9.
+
+IR budget
+~~~~~~~~~
+
+Static IR drop stays within 3% per rail, which is 18.9 mV at 0.63 V, measured from those sources.
+The drop of the chip's own grid above the feed points belongs to the top's budget.
+
+================== ============ =========================
+load               power        current at 0.63 V
+================== ============ =========================
+each 256x128 macro 2.5 mW       4.0 mA
+each 64x256 macro  2.5 mW       4.0 mA
+256x32 macro       1.0 mW       1.6 mA
+all seven macros   16.0 mW      25.4 mA
+================== ============ =========================
+
+The standard cells' power comes from the workload run's activity. Each macro draws its current
+through the M5 macro grid into its M4 supply pins. IR figures that rest on the typical-only SRAM
+views are estimates.
