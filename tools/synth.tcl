@@ -1,0 +1,30 @@
+source flow/settings.tcl
+set out_dir [lindex $argv 0]
+set sources [lrange $argv 1 end]
+
+set_thread_count $thread_count
+
+# libraries
+read_liberty {*}$slow_libs
+read_liberty {*}$macro_libs
+read_lef $tech_lef
+read_lef {*}$cell_lefs
+read_lef {*}$macro_lefs
+set_dont_use $dont_use_cells
+
+# design
+read_rtl -top $design {*}$sources
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# the clock gates are instantiated cells and stay as written
+set_dont_touch [get_cells -hierarchical *u_icg]
+
+synthesize -stages $out_dir/stages
+report_results
+report_cell_usage > $out_dir/cell_usage.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt
+write_netlist $out_dir/$design.v
+write_register_record $out_dir/registers.tsv
