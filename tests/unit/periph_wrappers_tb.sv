@@ -1,10 +1,25 @@
 module periph_wrappers_tb;
 
-  logic clk = 1'b0;
-  always #5 clk = ~clk;
-
   int passed = 0;
   int failed = 0;
+  bit finished = 1'b0;
+
+  logic clk = 1'b0;
+
+  initial
+    while (!finished)
+      #5 clk = ~clk;
+
+  // watchdog
+  initial begin
+    while (!finished && $time < 200000)
+      #1000;
+    if (!finished) begin
+      $display("FAIL bench timed out");
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $fatal(1, "bench timed out");
+    end
+  end
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -94,7 +109,8 @@ module periph_wrappers_tb;
   // edges of the two mux inputs never meet, so each sample below sees settled values
   initial begin
     #2;
-    forever #20 slow_clk = ~slow_clk;
+    while (!finished)
+      #20 slow_clk = ~slow_clk;
   end
 
   mtb_clock_mux u_clock_mux (
@@ -284,10 +300,10 @@ module periph_wrappers_tb;
       check(mux_out === clk, "mux passes clk_b with select high");
     end
 
+    finished = 1'b1;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "wrapper checks failed");
-    $finish;
   end
 
 endmodule
