@@ -37,9 +37,6 @@ module mtb_axil_regs (
   input  logic [31:0] node_count
 );
 
-  localparam logic [1:0] RESP_OKAY = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   localparam logic [31:0] ID_VALUE = 32'h4D54_4231;
 
   // word offsets
@@ -59,9 +56,9 @@ module mtb_axil_regs (
   logic awready_q;
   logic arready_q;
   logic bvalid_q;
-  logic [1:0] bresp_q;
+  logic bresp_error_q;
   logic rvalid_q;
-  logic [1:0] rresp_q;
+  logic rresp_error_q;
   logic [31:0] rdata_q;
   logic core_request_q;
   logic core_write_q;
@@ -84,9 +81,9 @@ module mtb_axil_regs (
   assign wready = awready_q & ~reset;
   assign arready = arready_q & ~reset;
   assign bvalid = bvalid_q & ~reset;
-  assign bresp = bresp_q;
+  assign bresp = {bresp_error_q, 1'b0};
   assign rvalid = rvalid_q & ~reset;
-  assign rresp = rresp_q;
+  assign rresp = {rresp_error_q, 1'b0};
   assign rdata = rdata_q;
 
   assign run = run_q;
@@ -234,11 +231,11 @@ module mtb_axil_regs (
 
   always_ff @(posedge gated_clk) begin
     if (reset)
-      bresp_q <= RESP_OKAY;
+      bresp_error_q <= 1'b0;
     else if (write_fire && !write_to_core)
-      bresp_q <= write_error ? RESP_SLVERR : RESP_OKAY;
+      bresp_error_q <= write_error;
     else if (core_done && core_write_q)
-      bresp_q <= core_failed ? RESP_SLVERR : RESP_OKAY;
+      bresp_error_q <= core_failed;
   end
 
   // read response
@@ -256,11 +253,11 @@ module mtb_axil_regs (
 
   always_ff @(posedge gated_clk) begin
     if (reset)
-      rresp_q <= RESP_OKAY;
+      rresp_error_q <= 1'b0;
     else if (read_fire && !read_to_core)
-      rresp_q <= read_error ? RESP_SLVERR : RESP_OKAY;
+      rresp_error_q <= read_error;
     else if (core_done && !core_write_q)
-      rresp_q <= core_failed ? RESP_SLVERR : RESP_OKAY;
+      rresp_error_q <= core_failed;
   end
 
   always_ff @(posedge gated_clk) begin
