@@ -83,12 +83,20 @@ module mtb_node_out (
     if (head_from_skid) begin
       head_words_q <= skid_words_q;
       head_user_q <= skid_user_q;
-      head_last_q <= skid_last_q;
     end else if (head_from_core) begin
       head_words_q <= node_words;
       head_user_q <= node_user;
-      head_last_q <= node_last;
     end
+  end
+
+  // tlast is a control output, so it is cleared by reset like valid
+  always_ff @(posedge gated_clk) begin
+    if (reset)
+      head_last_q <= 1'b0;
+    else if (head_from_skid)
+      head_last_q <= skid_last_q;
+    else if (head_from_core)
+      head_last_q <= node_last;
   end
 
   always_ff @(posedge gated_clk) begin

@@ -90,6 +90,9 @@ module periph_node_out_tb;
         sent_pulses++;
       sent_due = 1'b0;
     end
+    if (reset === 1'b0 && reset_previous)
+      check(m_node_tvalid === 1'b0 && m_node_tlast === 1'b0 && node_sent === 1'b0 && node_ready === 1'b0,
+            "control outputs known and low after reset");
     if (reset === 1'b1) begin
       check(m_node_tvalid === 1'b0, "no valid in reset");
       expected_data.delete();
