@@ -1,0 +1,82 @@
+DESIGN := seosan_mtb
+BUILD := build/$(DESIGN)
+export BUILD_DIR := $(BUILD)
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+RTL := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+FLOW := flow/settings.tcl flow/common.tcl $(SDC)
+NETLIST := $(BUILD)/synth/$(DESIGN).v
+
+include tools/flow.mk
+
+.PHONY: all synth floorplan place flow-ci eqcheck check-floorplan test-check-floorplan picture clean
+.DELETE_ON_ERROR:
+
+all: place check-floorplan picture
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(FLOW) tools/synth.tcl tools/flow.mk
+	mkdir -p $(@D) $(LOGS)
+	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack) " $(LOGS)/synth.log
+
+# floorplan, power grid and scan flops
+floorplan: $(BUILD)/3_scan.odb
+
+$(BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || { tail -40 $(LOGS)/1_floorplan.log; exit 1; }
+
+$(BUILD)/2_power_grid.odb: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/power_grid.tcl > $(LOGS)/2_power_grid.log 2>&1 || { tail -40 $(LOGS)/2_power_grid.log; exit 1; }
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/scan_swap.tcl > $(LOGS)/3_scan.log 2>&1 || { tail -40 $(LOGS)/3_scan.log; exit 1; }
+
+# placement
+place: $(BUILD)/6_detail_place.odb
+
+$(BUILD)/4_slices.odb: $(BUILD)/3_scan.odb flow/slices.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/slices.tcl > $(LOGS)/4_slices.log 2>&1 || { tail -40 $(LOGS)/4_slices.log; exit 1; }
+
+$(BUILD)/5_global_place.odb: $(BUILD)/4_slices.odb flow/global_place.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/global_place.tcl > $(LOGS)/5_global_place.log 2>&1 || { tail -40 $(LOGS)/5_global_place.log; exit 1; }
+
+$(BUILD)/6_detail_place.odb: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW)
+	$(RUN_LAYOUT) flow/detail_place.tcl > $(LOGS)/6_detail_place.log 2>&1 || { tail -40 $(LOGS)/6_detail_place.log; exit 1; }
+
+# floorplan and scan targets against the placed design; each case under tests/cases must trip the check it names
+CHECK_FLOORPLAN = PLACED_DEF=$(BUILD)/6_detail_place.def FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
+  nice openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/6_detail_place.odb scripts/check_floorplan.tcl
+	$(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(LOGS)/check_floorplan.log; exit 1; }
+	grep -E "^(FAIL|floorplan check)" $(LOGS)/check_floorplan.log
+
+test-check-floorplan: $(BUILD)/6_detail_place.odb scripts/check_floorplan.tcl
+	@for case in tests/cases/check_floorplan/*.tcl; do \
+	  log=$(LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
+	  expected=$$(sed -n 's/^# fails: //p' $$case); \
+	  if CHECK_MUTATION=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then echo "not detected: $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$expected " $$log || { echo "failed otherwise than on $$expected: $$case"; exit 1; }; \
+	  echo "detected: $$case ($$(grep -m1 "^FAIL $$expected " $$log))"; \
+	done
+
+picture: $(REPORTS)/placed.png
+
+$(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# continuous integration: synthesis through global placement, its checks and the equivalence proof
+flow-ci: $(BUILD)/5_global_place.odb eqcheck
+
+eqcheck: $(BUILD)/5_global_place.odb
+	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/5_global_place.v $(RTL)
+
+clean:
+	rm -rf $(BUILD)
