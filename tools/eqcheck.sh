@@ -1,0 +1,49 @@
+#!/bin/bash
+# usage: tools/eqcheck.sh FOLDER NETLIST STAGES RTL...
+# proves a netlist of the flow equal to the RTL; only exit 0 passes
+set -euo pipefail
+folder=$1
+netlist=$2
+stages=$3
+shift 3
+
+libraries=$(echo 'source flow/settings.tcl; puts [join [concat $slow_libs $macro_libs]]' | tclsh)
+library_flags=$(for library in $libraries; do printf -- '--lib %s ' "$library"; done)
+
+# the checker refuses links and inputs in its own folder, so it runs in the real path with the inputs below it
+rm -rf "$folder"
+mkdir -p "$folder/in"
+folder=$(realpath "$folder")
+gatesyn ref --top seosan_mtb $library_flags --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
+cp "$netlist" "$folder/in/net.v"
+cp -r "$stages" "$folder/in/stages"
+
+# undriven nets and x in the RTL may take any value in the netlist
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$folder/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
+# scan is compared in functional mode, and clk_lite is made from clk inside the block
+cat > "$folder/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'seosan_mtb'
+verilog_design2_top: 'seosan_mtb'
+liberty_files: [$(echo $libraries | sed 's/ /, /g')]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: ['clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+hints: ['in/stages']
+threads: 8
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+cd "$folder"
+eqcheck --config job.yaml
