@@ -49,14 +49,15 @@ $(BUILD)/6_detail_place.odb: $(BUILD)/5_global_place.odb flow/detail_place.tcl $
 	$(RUN_LAYOUT) flow/detail_place.tcl > $(LOGS)/6_detail_place.log 2>&1 || { tail -40 $(LOGS)/6_detail_place.log; exit 1; }
 
 # floorplan and scan targets against the placed design; each case under tests/cases must trip the check it names
-CHECK_FLOORPLAN = PLACED_DEF=$(BUILD)/6_detail_place.def FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
+CHECKED := 6_detail_place
+CHECK_FLOORPLAN = PLACED_DEF=$(BUILD)/$(CHECKED).def FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
   nice openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/6_detail_place.odb scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/$(CHECKED).odb scripts/check_floorplan.tcl
 	$(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(LOGS)/check_floorplan.log; exit 1; }
 	grep -E "^(FAIL|floorplan check)" $(LOGS)/check_floorplan.log
 
-test-check-floorplan: $(BUILD)/6_detail_place.odb scripts/check_floorplan.tcl
+test-check-floorplan: $(BUILD)/$(CHECKED).odb scripts/check_floorplan.tcl
 	@for case in tests/cases/check_floorplan/*.tcl; do \
 	  log=$(LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
 	  expected=$$(sed -n 's/^# fails: //p' $$case); \
@@ -72,11 +73,14 @@ $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-# continuous integration: synthesis through global placement, its checks and the equivalence proof
-flow-ci: $(BUILD)/5_global_place.odb eqcheck
+# continuous integration: synthesis through global placement, the floorplan check and the equivalence proof
+flow-ci:
+	$(MAKE) check-floorplan test-check-floorplan CHECKED=5_global_place
+	$(MAKE) eqcheck
 
 eqcheck: $(BUILD)/5_global_place.odb
-	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/5_global_place.v $(RTL)
+	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/5_global_place.v $(BUILD)/synth/stages $(RTL) > $(LOGS)/eqcheck.log 2>&1 || { tail -20 $(LOGS)/eqcheck.log; exit 1; }
+	tail -3 $(LOGS)/eqcheck.log
 
 clean:
 	rm -rf $(BUILD)

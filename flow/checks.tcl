@@ -28,8 +28,7 @@ proc check_macros {} {
   }
 }
 
-# before the cells are legal, only the grid itself and the pins' nets are judged
-proc check_supplies {{cells_legal 1}} {
+proc check_supplies {} {
   set open 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -41,7 +40,5 @@ proc check_supplies {{cells_legal 1}} {
     }
   }
   if {$open} { error "$open supply pins are not connected" }
-  foreach net {VDD VSS} {
-    if {$cells_legal} { check_power_grid -net $net } else { check_power_grid -net $net -floorplanning }
-  }
+  foreach net {VDD VSS} { check_power_grid -net $net }
 }

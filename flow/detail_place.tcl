@@ -2,8 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 open_stage 5_global_place
 
-# legal rows, then setup repair on the placed wires
-detailed_placement
+# setup repair on the placed wires, then legal rows again
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
