@@ -14,8 +14,9 @@ library_flags=$(for library in $libraries; do printf -- '--lib %s ' "$library"; 
 rm -rf "$folder"
 mkdir -p "$folder/in"
 folder=$(realpath "$folder")
-gatesyn ref --top seosan_mtb $library_flags --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
-cp "$netlist" "$folder/in/net.v"
+# the scan chains are stitched in layout, so scan_out is compared in neither design
+gatesyn ref --top seosan_mtb $library_flags --remove-port scan_out --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
+perl -0pe 's/,\s*scan_out\s*\)/)/; s/output\s*\[15:0\]\s*scan_out;/wire [15:0] scan_out;/' "$netlist" > "$folder/in/net.v"
 cp -r "$stages" "$folder/in/stages"
 
 # undriven nets and x in the RTL may take any value in the netlist
