@@ -4,6 +4,7 @@ open_stage 4_slices
 
 # timing-driven global placement around the fixed macros and sliced registers
 global_placement -timing_driven -density $place_density
+source flow/scan_chains.tcl
 
 # buffering of high-fanout nets, such as the scan enable, repair of slew and capacitance, and legal rows
 estimate_parasitics -placement

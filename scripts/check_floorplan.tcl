@@ -217,6 +217,56 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {![llength $plain] && $scan > 0}] "$scan scan flops, [llength $plain] plain [lrange $plain 0 2]"
 verdict scan_enable [expr {![llength $loose]}] "[llength $loose] scan flops without scan_en or scan input [lrange $loose 0 2]"
 
+# scan chains: from each scan_in through scan inputs to its scan_out, every scan flop on one chain, lengths within 5%
+proc next_stops {net} {
+  set stops {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] { if {[string match scan_out* [$bterm getName]]} { lappend stops $bterm } }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend stops $inst
+      } elseif {[regexp {^(BUF|INV)x} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $stops
+}
+set chains {}
+set on_chains {}
+set broken {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set length 0
+  while {$net ne "NULL"} {
+    set stops [next_stops $net]
+    if {[llength $stops] != 1} { lappend broken "chain $chain after $length flops"; break }
+    set stop [lindex $stops 0]
+    if {[string match *dbBTerm* $stop]} {
+      if {[$stop getName] ne "scan_out\[$chain\]"} { lappend broken "chain $chain ends on [$stop getName]" }
+      break
+    }
+    if {[dict exists $on_chains $stop]} { lappend broken "chain $chain loops"; break }
+    dict set on_chains $stop 1
+    incr length
+    set net [[$stop findITerm QN] getNet]
+  }
+  lappend chains $length
+}
+set lengths [lsort -integer $chains]
+verdict scan_chains [expr {[llength $chains] == 16 && ![llength $broken] && [dict size $on_chains] == $scan
+  && [lindex $lengths end] <= 1.05 * [lindex $lengths 0]}] \
+  "[llength $chains] chains of [lindex $lengths 0] to [lindex $lengths end] flops, [dict size $on_chains] of $scan scan flops on them [lrange $broken 0 2]"
+
 # sliced registers: each in its bit's band, words in order from west to east
 set outside {}
 set word_x {}
