@@ -19,7 +19,7 @@ all: place check-floorplan picture
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(FLOW) tools/synth.tcl tools/flow.mk
+$(NETLIST): $(RTL) constraints/func.sdc constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk
 	mkdir -p $(@D) $(LOGS)
 	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack) " $(LOGS)/synth.log

@@ -117,8 +117,13 @@ proc report_timing_summary {stage} {
   set report $build_dir/reports/$stage.rpt
   report_worst_slack -max -digits 1 > $report
   report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
   report_checks -path_delay max -group_path_count 10 -format full_clock -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
   report_design_area >> $report
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
+  foreach side {max min} {
+    report_worst_slack -$side -digits 1
+    report_tns -$side -digits 1
+  }
 }
