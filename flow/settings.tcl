@@ -3,7 +3,7 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set thread_count 8
 
 # kit views
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set thresholds {L SL R}
 set cell_lefs [lmap vt $thresholds { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
