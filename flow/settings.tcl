@@ -12,7 +12,7 @@ set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}
 set macro_lefs [lmap name $macro_masters { file join $platform_dir lef $name.lef }]
 set macro_libs [lmap name $macro_masters { file join $platform_dir lib NLDM $name.lib }]
 
-# slow corner, LVT first since the first library sets the units
+# slow corner, LVT first since the first library sets the units; the SRAM-flavour cell libraries are not read
 set slow_libs {}
 foreach vt {LVT SLVT RVT} {
   foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib SIMPLE_*_SS_nldm_211120.lib.gz} {
