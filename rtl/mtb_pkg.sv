@@ -10,6 +10,6 @@ package mtb_pkg;
   localparam int POWER_CHAIN_CYCLES = 168;
 
   // cycles from a lane start to the cycle in which its whole state is in state_q
-  localparam int LANE_STATE_DELAY = 24;
+  localparam int LANE_STATE_DELAY = 21;
 
 endpackage
