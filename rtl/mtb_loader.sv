@@ -10,34 +10,37 @@ module mtb_loader (
   input  logic              fill_node_high,
   input  logic              node_pair,
   input  logic [1:0][255:0] buffer_rdata,
-  input  logic              commit,
+  input  logic              load_next,
 
   output logic              load_valid,
   output logic [15:0][30:0] load_state,
   output logic [7:0][30:0]  half_sum
 );
 
-  // canonical a + b; a + b + 1 carries out exactly when a + b >= p
-  function automatic logic [30:0] modular_add(
-    input logic [30:0] a,
-    input logic [30:0] b
+  // a + b < 2p, so a carry out of bit 31 adds 1 and leaves no room for p
+  function automatic logic [30:0] fold(
+    input logic [30:0] low,
+    input logic        carry
   );
-    logic [31:0] plain;
-    logic [31:0] plus_one;
-    plain = {1'b0, a} + {1'b0, b};
-    plus_one = plain + 32'd1;
-    return plus_one[31] ? plus_one[30:0] : plain[30:0];
+    logic [30:0] folded;
+    folded = low + 31'(carry);
+    return (&folded) ? '0 : folded;
   endfunction
 
   logic              gated_clk;
   logic              loader_busy;
+  logic              load_valid_q;
+  logic              fold_q;
+  logic [7:0]        carry_q;
+  logic [7:0][31:0]  pair_sum;
   logic [255:0]      node_data;
   logic [7:0][30:0]  node_words;
   logic [7:0][30:0]  leaf_stage_q;
   logic [15:0][30:0] load_q;
 
   // loader clock
-  assign loader_busy = stage_leaf | fill_leaf | fill_node_low | fill_node_high | commit;
+  assign loader_busy = stage_leaf | fill_leaf | fill_node_low | fill_node_high | load_next |
+                       load_valid_q | fold_q;
 
   mtb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -62,8 +65,26 @@ module mtb_loader (
     end
   end
 
-  // raw state: left child in words 0..7, right child in words 8..15;
-  // after the load the left half is replaced by the half-sums
+  // load strobe, a register of its own since it selects the mixing layer's input
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      load_valid_q <= 1'b0;
+      fold_q <= 1'b0;
+    end else begin
+      load_valid_q <= load_next;
+      fold_q <= load_valid_q;
+    end
+  end
+
+  // raw state: left child in words 0..7, right child in words 8..15
+  // After the load the left half is replaced by the half-sums in two steps, a plain sum with its
+  // carry kept aside and then the fold of the carry and of p, to keep each step short.
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      pair_sum[w] = {1'b0, load_q[w]} + {1'b0, load_q[w + 8]};
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (fill_leaf) begin
       load_q[7:0] <= leaf_stage_q;
@@ -75,14 +96,20 @@ module mtb_loader (
     if (fill_node_high) begin
       load_q[15:8] <= node_words;
     end
-    if (commit) begin
+    if (load_valid_q) begin
       for (int w = 0; w < 8; w++) begin
-        load_q[w] <= modular_add(load_q[w], load_q[w + 8]);
+        load_q[w] <= pair_sum[w][30:0];
+        carry_q[w] <= pair_sum[w][31];
+      end
+    end
+    if (fold_q) begin
+      for (int w = 0; w < 8; w++) begin
+        load_q[w] <= fold(load_q[w], carry_q[w]);
       end
     end
   end
 
-  assign load_valid = commit;
+  assign load_valid = load_valid_q;
   assign load_state = load_q;
   assign half_sum = load_q[7:0];
 

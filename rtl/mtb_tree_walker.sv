@@ -15,6 +15,7 @@ module mtb_tree_walker
   input  logic            fetch_second,
   input  logic            fill,
   output logic            admit_commit,
+  output logic            load_next,
   output logic [15:0]     admit_user,
   input  logic            finish,
   input  logic [15:0]     finish_user,
@@ -84,6 +85,7 @@ module mtb_tree_walker
   logic [7:0]                  admit_index_q;
   logic [3:0]                  admit_number_q;
   logic                        admit_leaf;
+  logic                        commit_next;
   logic                        commit_q;
   logic                        fill_node_low_q;
   logic                        fill_node_high_q;
@@ -214,14 +216,16 @@ module mtb_tree_walker
       end else if (fill) begin
         admit_valid_q <= 1'b0;
       end
-      commit_q <= fill & admit_valid_q & active & allocated_q[admit_context_q] &
-                  ~aborted_q[admit_context_q] & (number_q[admit_context_q] == admit_number_q);
+      commit_q <= commit_next;
       fill_node_low_q <= fetch_first & admit_valid_q & ~admit_leaf;
       fill_node_high_q <= fetch_second & admit_valid_q & ~admit_leaf;
     end
   end
 
+  assign commit_next = fill & admit_valid_q & active & allocated_q[admit_context_q] &
+                       ~aborted_q[admit_context_q] & (number_q[admit_context_q] == admit_number_q);
   assign admit_commit = commit_q;
+  assign load_next = commit_next;
   assign admit_user = {admit_number_q, 4'(admit_level_q) + 4'd1, admit_index_q};
 
   // level buffers: level l of subtree n at pair (l odd ? 0 : 1), address (n mod 2)*128 + index

@@ -95,6 +95,7 @@ module seosan_mtb
   logic                         fetch_second;
   logic                         fill;
   logic                         admit_commit;
+  logic                         load_next;
   logic [15:0]                  admit_user;
   logic                         finish;
   logic [15:0]                  finish_user;
@@ -244,6 +245,7 @@ module seosan_mtb
     .fetch_second   (fetch_second),
     .fill           (fill),
     .admit_commit   (admit_commit),
+    .load_next      (load_next),
     .admit_user     (admit_user),
     .finish         (finish),
     .finish_user    (finish_user),
@@ -270,7 +272,7 @@ module seosan_mtb
     .fill_node_high (fill_node_high),
     .node_pair      (node_pair),
     .buffer_rdata   (buffer_rdata),
-    .commit         (admit_commit),
+    .load_next      (load_next),
     .load_valid     (load_valid),
     .load_state     (load_state),
     .half_sum       (half_sum)

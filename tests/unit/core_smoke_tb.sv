@@ -4,7 +4,8 @@ module core_smoke_tb;
   localparam longint E = 1717986917;
   localparam int SUBTREES = 4;
   localparam int KNOWN_SUBTREES = 3;
-  localparam longint CYCLE_LIMIT = 220000;
+  localparam int BEATS = 1024;
+  localparam longint CYCLE_LIMIT = 400000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -189,27 +190,36 @@ module core_smoke_tb;
     return beat;
   endfunction
 
-  // stimulus and expected nodes
+  // stimulus and expected nodes, keyed by TUSER
   logic [256:0]     known_leaves [768];
   logic [271:0]     known_nodes [765];
   logic [767:0]     known_compressions [16];
-  logic [255:0]     leaf_beat [SUBTREES * 256];
-  logic [255:0]     expected [SUBTREES][9][128];
-  logic             seen [SUBTREES][9][128];
-  longint           root_cycle [SUBTREES];
+  logic [256:0]     framing_beats [787];
+  logic [275:0]     framing_nodes [769];
+  logic [255:0]     beat_data [BEATS];
+  logic             beat_last [BEATS];
+  int               beat_count = 0;
+  logic [255:0]     expected_digest [int];
+  int               expected_kind [int];
+  int               node_seen [int];
+  int               required = 0;
+  int               required_seen = 0;
+  longint           root_cycle [16];
 
-  task automatic build_expected();
+  task automatic expect_subtrees(input int subtrees);
     logic [7:0][30:0] level_words [256];
     logic [7:0][30:0] next_words [128];
-    for (int t = 0; t < SUBTREES; t++) begin
+    for (int t = 0; t < subtrees; t++) begin
       for (int i = 0; i < 256; i++) begin
-        level_words[i] = reduce(leaf_beat[t * 256 + i]);
+        level_words[i] = reduce(beat_data[t * 256 + i]);
       end
       for (int level = 1; level <= 8; level++) begin
         for (int k = 0; k < (256 >> level); k++) begin
+          automatic int key = t * 4096 + level * 256 + k;
           next_words[k] = compress(level_words[2 * k], level_words[2 * k + 1]);
-          expected[t][level][k] = widen(next_words[k]);
-          seen[t][level][k] = 1'b0;
+          expected_digest[key] = widen(next_words[k]);
+          expected_kind[key] = 1;
+          required = required + 1;
         end
         for (int k = 0; k < (256 >> level); k++) begin
           level_words[k] = next_words[k];
@@ -266,6 +276,18 @@ module core_smoke_tb;
     s_axil_rready = 1'b0;
   endtask
 
+  task automatic check_read(input logic [11:0] address, input logic [31:0] value, input logic [1:0] response_expected,
+                            input string name);
+    logic [31:0] data;
+    logic [1:0]  response;
+    axil_read(address, data, response);
+    if (data !== value || response !== response_expected) begin
+      $display("ERROR %s reads %h response %0d, expected %h response %0d", name, data, response, value,
+               response_expected);
+      errors = errors + 1;
+    end
+  endtask
+
   // leaf source
   int  leaf_index = 0;
   bit  leaves_enabled = 0;
@@ -277,40 +299,57 @@ module core_smoke_tb;
     if (leaf_taken) begin
       leaf_index = leaf_index + 1;
     end
-    if (leaves_enabled && leaf_index < SUBTREES * 256) begin
+    if (leaves_enabled && leaf_index < beat_count) begin
       s_leaf_tvalid = 1'b1;
-      s_leaf_tdata = leaf_beat[leaf_index];
-      s_leaf_tlast = (leaf_index % 256) == 255;
+      s_leaf_tdata = beat_data[leaf_index];
+      s_leaf_tlast = beat_last[leaf_index];
     end else begin
       s_leaf_tvalid = 1'b0;
     end
     leaf_taken = s_leaf_tvalid && s_leaf_tready;
   end
 
-  // node sink and checks
+  // node sink, with random and long stalls when asked
+  bit     stalls = 0;
+  longint stall_from = 0;
+
+  always begin
+    @(posedge clk);
+    #1;
+    if (stalls) begin
+      m_node_tready = ($urandom() % 4 != 0) && !(cycle >= stall_from && cycle < stall_from + 6000);
+    end else begin
+      m_node_tready = 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     #1;
     if (m_node_tvalid && m_node_tready) begin
       automatic int tag = m_node_tuser[15:12];
       automatic int level = m_node_tuser[11:8];
       automatic int index = m_node_tuser[7:0];
+      automatic int key = tag * 4096 + level * 256 + index;
       nodes = nodes + 1;
-      if (tag >= SUBTREES || level < 1 || level > 8 || index >= (256 >> level)) begin
-        $display("ERROR node with tuser %h out of range", m_node_tuser);
+      if (!expected_kind.exists(key)) begin
+        $display("ERROR unexpected node %0d/%0d/%0d", tag, level, index);
         errors = errors + 1;
       end else begin
-        if (seen[tag][level][index]) begin
+        if (node_seen.exists(key)) begin
           $display("ERROR node %0d/%0d/%0d sent twice", tag, level, index);
           errors = errors + 1;
         end
-        if (level > 1 && !(seen[tag][level - 1][2 * index] && seen[tag][level - 1][2 * index + 1])) begin
+        if (level > 1 && !(node_seen.exists(key - 256 - index) && node_seen.exists(key - 256 - index + 1))) begin
           $display("ERROR node %0d/%0d/%0d sent before its children", tag, level, index);
           errors = errors + 1;
         end
-        seen[tag][level][index] = 1'b1;
-        if (m_node_tdata !== expected[tag][level][index]) begin
+        node_seen[key] = 1;
+        if (expected_kind[key] == 1) begin
+          required_seen = required_seen + 1;
+        end
+        if (m_node_tdata !== expected_digest[key]) begin
           $display("ERROR node %0d/%0d/%0d digest %h, expected %h", tag, level, index, m_node_tdata,
-                   expected[tag][level][index]);
+                   expected_digest[key]);
           errors = errors + 1;
         end
         if (m_node_tlast !== (level == 8)) begin
@@ -326,13 +365,18 @@ module core_smoke_tb;
     end
   end
 
-  // no control output is unknown once both resets have been applied
+  // no control output is unknown once both resets have been applied, and no stream port takes
+  // a transfer while the core is in reset
   always @(posedge clk) begin
     #1;
     if (out_of_reset && $isunknown({s_leaf_tready, m_node_tvalid, m_node_tlast, s_axil_awready, s_axil_wready,
                                      s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp,
                                      scan_out})) begin
       $display("ERROR unknown control output at cycle %0d", cycle);
+      errors = errors + 1;
+    end
+    if (dut.core_reset && (s_leaf_tready || m_node_tvalid)) begin
+      $display("ERROR a stream port is ready or valid during the core reset at cycle %0d", cycle);
       errors = errors + 1;
     end
   end
@@ -347,7 +391,7 @@ module core_smoke_tb;
     #1;
     if (dut.lane_start) begin
       lane_starts = lane_starts + 1;
-      if (roots >= 2 && leaf_index < SUBTREES * 256) begin
+      if (roots >= 2 && leaf_index < beat_count) begin
         if (window_starts == 0) begin
           window_begin = cycle;
         end
@@ -357,11 +401,27 @@ module core_smoke_tb;
     end
   end
 
-  initial begin
-    logic [1:0]  response;
+  task automatic wait_idle();
     logic [31:0] data;
-    logic [7:0][30:0] digest;
+    logic [1:0]  response;
+    do begin
+      repeat (50) @(posedge clk);
+      axil_read(12'h008, data, response);
+    end while (data[0] && cycle < CYCLE_LIMIT);
+  endtask
 
+  initial begin
+    logic [1:0]       response;
+    logic [7:0][30:0] digest;
+    logic [31:0]      error_expected;
+    bit               framing;
+    bit               stopping;
+    bit               resetting;
+
+    framing = $test$plusargs("framing");
+    stopping = $test$plusargs("stop");
+    resetting = $test$plusargs("reset");
+    stalls = $test$plusargs("stall");
     if ($test$plusargs("trace")) begin
       $dumpfile("build/unit_core/core_smoke.fst");
       $dumpvars(0, core_smoke_tb);
@@ -370,6 +430,8 @@ module core_smoke_tb;
     $readmemh("tests/cases/compression.hex", known_compressions);
     $readmemh("tests/cases/subtree_leaves.hex", known_leaves);
     $readmemh("tests/cases/subtree_nodes.hex", known_nodes);
+    $readmemh("tests/cases/framing_beats.hex", framing_beats);
+    $readmemh("tests/cases/framing_nodes.hex", framing_nodes);
     for (int r = 0; r < 9; r++) begin
       for (int w = 0; w < 16; w++) begin
         round_constant[r][w] = constants[16 * r + w];
@@ -387,26 +449,46 @@ module core_smoke_tb;
       end
     end
 
-    // three known subtrees, then one of random leaves
-    for (int i = 0; i < KNOWN_SUBTREES * 256; i++) begin
-      leaf_beat[i] = known_leaves[i][255:0];
-    end
-    for (int i = KNOWN_SUBTREES * 256; i < SUBTREES * 256; i++) begin
-      for (int w = 0; w < 8; w++) begin
-        leaf_beat[i][32 * w +: 32] = $urandom() % 32'h7fffffff;
+    if (framing) begin
+      // framing cases: kind 1 must be sent once, kind 2 at most once
+      beat_count = 787;
+      for (int i = 0; i < beat_count; i++) begin
+        beat_data[i] = framing_beats[i][255:0];
+        beat_last[i] = framing_beats[i][256];
       end
-    end
-    build_expected();
-    for (int i = 0; i < 765; i++) begin
-      automatic int t = known_nodes[i][271:268];
-      automatic int l = known_nodes[i][267:264];
-      automatic int k = known_nodes[i][263:256];
-      if (expected[t][l][k] !== known_nodes[i][255:0]) begin
-        $display("ERROR bench reference misses known node %0d/%0d/%0d", t, l, k);
-        errors = errors + 1;
+      for (int i = 0; i < 769; i++) begin
+        automatic int key = framing_nodes[i][271:268] * 4096 + framing_nodes[i][267:264] * 256 +
+                            framing_nodes[i][263:256];
+        expected_digest[key] = framing_nodes[i][255:0];
+        expected_kind[key] = framing_nodes[i][275:272];
+        if (framing_nodes[i][275:272] == 1) begin
+          required = required + 1;
+        end
       end
+      error_expected = 32'h7;
+    end else begin
+      // three known subtrees, then one of random leaves, checked by the bench's own reference
+      beat_count = SUBTREES * 256;
+      for (int i = 0; i < beat_count; i++) begin
+        beat_data[i] = (i < KNOWN_SUBTREES * 256) ? known_leaves[i][255:0] : '0;
+        beat_last[i] = (i % 256) == 255;
+        if (i >= KNOWN_SUBTREES * 256) begin
+          for (int w = 0; w < 8; w++) begin
+            beat_data[i][32 * w +: 32] = $urandom() % 32'h7fffffff;
+          end
+        end
+      end
+      expect_subtrees(SUBTREES);
+      for (int i = 0; i < 765; i++) begin
+        automatic int key = known_nodes[i][271:268] * 4096 + known_nodes[i][267:264] * 256 + known_nodes[i][263:256];
+        if (expected_digest[key] !== known_nodes[i][255:0]) begin
+          $display("ERROR bench reference misses known node %h", known_nodes[i][271:256]);
+          errors = errors + 1;
+        end
+      end
+      error_expected = 32'h4;
     end
-    $display("reference ready at cycle %0d", cycle);
+    $display("reference ready, %0d nodes required", required);
 
     // both resets together, then constants over AXI4-Lite
     repeat (10) @(posedge clk);
@@ -422,65 +504,86 @@ module core_smoke_tb;
         errors = errors + 1;
       end
     end
-    axil_read(12'h400 + 12'(4 * 144), data, response);
-    if (data !== constants[144] || response != 2'b00) begin
-      $display("ERROR constant read back %h response %0d", data, response);
-      errors = errors + 1;
-    end
-    axil_read(12'h000, data, response);
-    if (data !== 32'h4D544231) begin
-      $display("ERROR ID reads %h", data);
-      errors = errors + 1;
-    end
+    check_read(12'h400 + 12'(4 * 144), constants[144], 2'b00, "alpha");
+    check_read(12'h000, 32'h4D544231, 2'b00, "ID");
 
     // run
     axil_write(12'h004, 32'h1, response);
     $display("RUN set at cycle %0d", cycle);
     leaves_enabled = 1;
-    while (roots < SUBTREES && cycle < CYCLE_LIMIT) begin
+    stall_from = cycle + 30000;
+    check_read(12'h400, 32'h0, 2'b10, "CONST while running");
+
+    if (stopping) begin
+      // stop in the second subtree, drain, then run again
+      while (roots < 1) begin
+        @(posedge clk);
+      end
+      repeat (5000) @(posedge clk);
+      axil_write(12'h004, 32'h0, response);
+      $display("RUN cleared at cycle %0d with %0d nodes", cycle, nodes);
+      wait_idle();
+      if (s_leaf_tready) begin
+        $display("ERROR leaf stream ready while stopped");
+        errors = errors + 1;
+      end
+      $display("drained at cycle %0d with %0d nodes", cycle, nodes);
+      check_read(12'h008, 32'h0, 2'b00, "STATUS after the drain");
+      repeat (3000) @(posedge clk);
+      axil_write(12'h004, 32'h1, response);
+      $display("RUN set again at cycle %0d", cycle);
+    end
+
+    if (resetting) begin
+      // core reset of minimum length in mid-traffic; the stream then starts again from leaf 0
+      repeat (20000) @(posedge clk);
+      #1;
+      leaves_enabled = 0;
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      $display("core reset at cycle %0d after %0d nodes", cycle, nodes);
+      node_seen.delete();
+      required_seen = 0;
+      nodes = 0;
+      roots = 0;
+      leaf_index = 0;
+      leaf_taken = 0;
+      @(posedge clk);
+      #1;
+      leaves_enabled = 1;
+    end
+
+    while (required_seen < required && cycle < CYCLE_LIMIT) begin
       @(posedge clk);
     end
-    repeat (200) @(posedge clk);
+    wait_idle();
+    repeat (100) @(posedge clk);
 
-    axil_read(12'h014, data, response);
-    if (data != nodes) begin
-      $display("ERROR NODES reads %0d, %0d seen", data, nodes);
+    check_read(12'h014, nodes, 2'b00, "NODES");
+    check_read(12'h010, roots, 2'b00, "ROOTS");
+    check_read(12'h00C, error_expected, 2'b00, "ERROR");
+    check_read(12'h008, 32'h2, 2'b00, "STATUS");
+    if (required_seen != required) begin
+      $display("ERROR %0d of %0d required nodes received", required_seen, required);
       errors = errors + 1;
     end
-    axil_read(12'h010, data, response);
-    if (data != roots) begin
-      $display("ERROR ROOTS reads %0d, %0d seen", data, roots);
-      errors = errors + 1;
-    end
-    axil_read(12'h00C, data, response);
-    $display("ERROR register %h", data);
-    if (data != 32'h4) begin
-      $display("ERROR the error register should read 4 after the known subtrees");
-      errors = errors + 1;
-    end
-    axil_read(12'h008, data, response);
-    $display("STATUS %h", data);
 
-    if (nodes != SUBTREES * 255) begin
-      $display("ERROR %0d nodes received, %0d expected", nodes, SUBTREES * 255);
-      errors = errors + 1;
-    end
-    for (int t = 1; t < SUBTREES; t++) begin
-      if (root_cycle[t] > root_cycle[t - 1]) begin
+    if (!framing && !stalls && !stopping && !resetting) begin
+      for (int t = 1; t < SUBTREES; t++) begin
         $display("root interval %0d to %0d: %0d cycles, %0.2f per compression", t - 1, t,
                  root_cycle[t] - root_cycle[t - 1], real'(root_cycle[t] - root_cycle[t - 1]) / 255.0);
       end
-    end
-    if (window_starts > 1) begin
       $display("steady window cycles %0d to %0d: %0d lane starts in %0d slots, %0.2f cycles per compression",
                window_begin, window_end, window_starts, (window_end - window_begin) / 14 + 1,
                real'(window_end - window_begin + 14) / real'(window_starts) * 10.0);
-      if ((window_end - window_begin) / 14 + 1 != window_starts) begin
+      if (window_starts < 1000 || (window_end - window_begin) / 14 + 1 != window_starts) begin
         $display("ERROR idle lane slots in the steady window");
         errors = errors + 1;
       end
     end
-    $display("lane starts %0d over %0d cycles", lane_starts, cycle);
+    $display("%0d nodes, %0d roots, %0d lane starts over %0d cycles", nodes, roots, lane_starts, cycle);
     if (errors == 0) begin
       $display("core smoke: PASS");
     end else begin
