@@ -14,7 +14,7 @@ include tools/flow.mk
 .PHONY: all synth floorplan place flow-ci eqcheck check-floorplan test-check-floorplan picture clean
 .DELETE_ON_ERROR:
 
-all: place check-floorplan picture
+all: place check-floorplan picture eqcheck
 
 # synthesis
 synth: $(NETLIST)
@@ -73,14 +73,16 @@ $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# the last netlist of the flow against the RTL
+PROVED := 6_detail_place
+
+eqcheck: $(BUILD)/$(PROVED).odb tools/eqcheck.sh
+	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/$(PROVED).v $(BUILD)/synth/stages $(RTL) > $(LOGS)/eqcheck.log 2>&1 || { tail -20 $(LOGS)/eqcheck.log; exit 1; }
+	tail -1 $(LOGS)/eqcheck.log
+
 # continuous integration: synthesis through global placement, the floorplan check and the equivalence proof
 flow-ci:
-	$(MAKE) check-floorplan test-check-floorplan CHECKED=5_global_place
-	$(MAKE) eqcheck
-
-eqcheck: $(BUILD)/5_global_place.odb
-	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/5_global_place.v $(BUILD)/synth/stages $(RTL) > $(LOGS)/eqcheck.log 2>&1 || { tail -20 $(LOGS)/eqcheck.log; exit 1; }
-	tail -3 $(LOGS)/eqcheck.log
+	$(MAKE) check-floorplan test-check-floorplan eqcheck CHECKED=5_global_place PROVED=5_global_place
 
 clean:
 	rm -rf $(BUILD)
