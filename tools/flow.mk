@@ -7,4 +7,9 @@ THREADS := 8
 # synthesis reads the RTL and the functional constraints, which source the sign-off helper
 RUN_SYNTHESIS = nice $(SYNTHESIS) tools/synth.tcl
 RUN_LAYOUT = nice $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
-RUN_EQUIVALENCE = nice tools/eqcheck.sh
+EQUIVALENCE_SCRIPT := tools/eqcheck.sh
+RUN_EQUIVALENCE = nice $(EQUIVALENCE_SCRIPT)
+
+# the proof under the checker's own name
+.PHONY: eqcheck
+eqcheck: equivalence
