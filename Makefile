@@ -9,12 +9,12 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 FLOW := flow/settings.tcl flow/common.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
+all: place check-floorplan picture equivalence
+
 include tools/flow.mk
 
-.PHONY: all synth floorplan place flow-ci eqcheck check-floorplan test-check-floorplan picture clean
+.PHONY: all synth floorplan place flow-ci equivalence check-floorplan test-check-floorplan picture clean
 .DELETE_ON_ERROR:
-
-all: place check-floorplan picture eqcheck
 
 # synthesis
 synth: $(NETLIST)
@@ -76,13 +76,13 @@ $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 # the last netlist of the flow against the RTL
 PROVED := 6_detail_place
 
-eqcheck: $(BUILD)/$(PROVED).odb tools/eqcheck.sh
-	$(RUN_EQUIVALENCE) $(BUILD)/eqcheck $(BUILD)/$(PROVED).v $(BUILD)/synth/stages $(RTL) > $(LOGS)/eqcheck.log 2>&1 || { tail -20 $(LOGS)/eqcheck.log; exit 1; }
-	tail -1 $(LOGS)/eqcheck.log
+equivalence: $(BUILD)/$(PROVED).odb $(EQUIVALENCE_SCRIPT)
+	$(RUN_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/$(PROVED).v $(BUILD)/synth/stages $(RTL) > $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
+	tail -1 $(LOGS)/equivalence.log
 
 # continuous integration: synthesis through global placement, the floorplan check and the equivalence proof
 flow-ci:
-	$(MAKE) check-floorplan test-check-floorplan eqcheck CHECKED=5_global_place PROVED=5_global_place
+	$(MAKE) check-floorplan test-check-floorplan equivalence CHECKED=5_global_place PROVED=5_global_place
 
 clean:
 	rm -rf $(BUILD)
