@@ -1,11 +1,14 @@
-module core_smoke_tb;
+module core_smoke_tb #(
+  parameter int POWER_UNITS = 3
+);
 
   localparam longint P = 64'h7fffffff;
   localparam longint E = 1717986917;
+  localparam int SLOT_CYCLES = 168 / (4 * POWER_UNITS);
   localparam int SUBTREES = 4;
   localparam int KNOWN_SUBTREES = 3;
   localparam int BEATS = 1024;
-  localparam longint CYCLE_LIMIT = 400000;
+  localparam longint CYCLE_LIMIT = 600000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -40,7 +43,9 @@ module core_smoke_tb;
   logic         s_axil_rready = 1'b0;
   logic [15:0]  scan_out;
 
-  seosan_mtb dut (
+  seosan_mtb #(
+    .POWER_UNITS (POWER_UNITS)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .clk_lite_phase (phase_q),
@@ -381,7 +386,7 @@ module core_smoke_tb;
     end
   end
 
-  // lane occupancy: one start per 14-cycle slot means no idle slot
+  // lane occupancy: one start per slot means no idle slot
   longint lane_starts = 0;
   longint window_starts = 0;
   longint window_begin = 0;
@@ -576,9 +581,9 @@ module core_smoke_tb;
                  root_cycle[t] - root_cycle[t - 1], real'(root_cycle[t] - root_cycle[t - 1]) / 255.0);
       end
       $display("steady window cycles %0d to %0d: %0d lane starts in %0d slots, %0.2f cycles per compression",
-               window_begin, window_end, window_starts, (window_end - window_begin) / 14 + 1,
-               real'(window_end - window_begin + 14) / real'(window_starts) * 10.0);
-      if (window_starts < 1000 || (window_end - window_begin) / 14 + 1 != window_starts) begin
+               window_begin, window_end, window_starts, (window_end - window_begin) / SLOT_CYCLES + 1,
+               real'(window_end - window_begin + SLOT_CYCLES) / real'(window_starts) * 10.0);
+      if (window_starts < 1000 || (window_end - window_begin) / SLOT_CYCLES + 1 != window_starts) begin
         $display("ERROR idle lane slots in the steady window");
         errors = errors + 1;
       end
