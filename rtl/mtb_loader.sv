@@ -10,26 +10,32 @@ module mtb_loader (
   input  logic              fill_node_high,
   input  logic              node_pair,
   input  logic [1:0][255:0] buffer_rdata,
-  input  logic              load_next,
+  input  logic              commit,
 
   output logic              load_valid,
   output logic [15:0][30:0] load_state,
   output logic [7:0][30:0]  half_sum
 );
 
-  // a + b < 2p, so a carry out of bit 31 adds 1 and leaves no room for p
+  // a + b < 2p, so after a carry out of bit 31 the incremented low part stays below p, and
+  // only a sum without carry can equal p
   function automatic logic [30:0] fold(
     input logic [30:0] low,
     input logic        carry
   );
-    logic [30:0] folded;
-    folded = low + 31'(carry);
-    return (&folded) ? '0 : folded;
+    logic [30:0] incremented;
+    incremented = low + 31'd1;
+    if (carry) begin
+      return incremented;
+    end else if (&low) begin
+      return '0;
+    end else begin
+      return low;
+    end
   endfunction
 
   logic              gated_clk;
   logic              loader_busy;
-  logic              load_valid_q;
   logic              fold_q;
   logic [7:0]        carry_q;
   logic [7:0][31:0]  pair_sum;
@@ -39,8 +45,7 @@ module mtb_loader (
   logic [15:0][30:0] load_q;
 
   // loader clock
-  assign loader_busy = stage_leaf | fill_leaf | fill_node_low | fill_node_high | load_next |
-                       load_valid_q | fold_q;
+  assign loader_busy = stage_leaf | fill_leaf | fill_node_low | fill_node_high | commit | fold_q;
 
   mtb_clock_gate u_clock_gate (
     .clk         (clk),
@@ -65,14 +70,12 @@ module mtb_loader (
     end
   end
 
-  // load strobe, a register of its own since it selects the mixing layer's input
+  // half-sum fold, the cycle after the load
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      load_valid_q <= 1'b0;
       fold_q <= 1'b0;
     end else begin
-      load_valid_q <= load_next;
-      fold_q <= load_valid_q;
+      fold_q <= commit;
     end
   end
 
@@ -96,7 +99,7 @@ module mtb_loader (
     if (fill_node_high) begin
       load_q[15:8] <= node_words;
     end
-    if (load_valid_q) begin
+    if (commit) begin
       for (int w = 0; w < 8; w++) begin
         load_q[w] <= pair_sum[w][30:0];
         carry_q[w] <= pair_sum[w][31];
@@ -109,7 +112,7 @@ module mtb_loader (
     end
   end
 
-  assign load_valid = load_valid_q;
+  assign load_valid = commit;
   assign load_state = load_q;
   assign half_sum = load_q[7:0];
 

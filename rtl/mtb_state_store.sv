@@ -14,7 +14,7 @@ module mtb_state_store
   input  logic                         admit_commit,
   input  logic [15:0]                  admit_user,
   output logic                         finish,
-  output logic [15:0]                  finish_user,
+  output logic [11:0]                  finish_node,
 
   output logic                         const_start,
   output logic                         const_need,
@@ -88,14 +88,15 @@ module mtb_state_store
   localparam int OFFSET_COMMIT = DELAY + 1;
   localparam int OFFSET_USER_CAPTURE = DELAY + 2;
   localparam int OFFSET_FINISH = DELAY + 3;
-  localparam int OFFSET_DIGEST_WRITE = DELAY + 3;
+  localparam int OFFSET_DIGEST_WRITE = OFFSET_FINISH;
   localparam int OFFSET_STATE_WRITE = skip_lane_read(DELAY + 2);
   localparam int OFFSET_LOAD_WRITE = skip_lane_read(DELAY + 4);
   localparam int OFFSET_SUM_WRITE = skip_lane_read(OFFSET_LOAD_WRITE + 1);
   localparam int OFFSET_NODE_READ = skip_lane_read(OFFSET_SUM_WRITE + 1);
 
-  // the constant window of the next slot's channel opens with its state_valid
-  localparam int OFFSET_CONST_START = DELAY - 1;
+  // the constant window of the next slot's channel is set up with the second child fetch,
+  // and its first read comes with state_valid
+  localparam int OFFSET_CONST_START = OFFSET_FETCH_SECOND;
 
   localparam int INDEX_LANE = index_of(OFFSET_LANE_READ - 1);
   localparam int INDEX_STATUS = index_of(OFFSET_DECIDE - 1);
@@ -125,6 +126,7 @@ module mtb_state_store
   logic                               status_valid_q;
   logic                               status_last_q;
   logic [4:0]                         status_slot_q;
+  logic                               commit;
   logic                               finishing;
   logic                               continuing;
 
@@ -139,7 +141,6 @@ module mtb_state_store
   logic                               lane_read_next;
   logic                               admit_open_next;
   logic                               sum_read_next;
-  logic                               commit_next;
   logic                               user_capture_next;
   logic                               finish_next;
   logic                               power_start_next;
@@ -152,20 +153,14 @@ module mtb_state_store
   logic                               lane_read_q;
   logic                               lane_start_q;
   logic                               admit_open_q;
-  logic                               fetch_first_q;
-  logic                               fetch_second_q;
-  logic                               fill_q;
   logic                               last_round_q;
-  logic                               commit_q;
   logic                               user_capture_q;
   logic                               finish_q;
   logic                               power_start_q;
-  logic                               digest_write_q;
   logic                               node_read_q;
   logic                               node_valid_q;
-  logic [15:0]                        finish_user_q;
+  logic [11:0]                        finish_node_q;
 
-  logic                               const_start_q;
   logic                               const_need_q;
   logic [3:0]                         const_round_q;
 
@@ -176,12 +171,10 @@ module mtb_state_store
 
   logic                               bank0_ce_q;
   logic                               bank0_we_q;
-  logic [5:0]                         bank0_addr_q;
-  logic [2:0]                         bank0_select_q;
+  logic [5:0]                         bank_addr_q;
+  logic [1:0]                         bank_select_q;
   logic                               bank1_ce_q;
   logic                               bank1_we_q;
-  logic [5:0]                         bank1_addr_q;
-  logic [1:0]                         bank1_select_q;
 
   // slot phase
   always_ff @(posedge clk) begin
@@ -201,7 +194,6 @@ module mtb_state_store
     admit_open_next = phase_q[phase_of(OFFSET_DECIDE - 1)] & active & slot_free_q &
                       (~ring_valid_q[INDEX_STATUS] | (ring_round_q[INDEX_STATUS] == LAST_ROUND));
     sum_read_next = phase_q[phase_of(OFFSET_SUM_READ - 1)] & finishing;
-    commit_next = phase_q[phase_of(OFFSET_COMMIT - 1)];
     user_capture_next = phase_q[phase_of(OFFSET_USER_CAPTURE - 1)] & finishing;
     finish_next = phase_q[phase_of(OFFSET_FINISH - 1)] & finishing;
     power_start_next = phase_q[phase_of(OFFSET_FINISH - 1)] & (continuing | admitted_q);
@@ -218,34 +210,22 @@ module mtb_state_store
       lane_read_q <= 1'b0;
       lane_start_q <= 1'b0;
       admit_open_q <= 1'b0;
-      fetch_first_q <= 1'b0;
-      fetch_second_q <= 1'b0;
-      fill_q <= 1'b0;
       last_round_q <= 1'b0;
-      commit_q <= 1'b0;
       user_capture_q <= 1'b0;
       finish_q <= 1'b0;
       power_start_q <= 1'b0;
-      digest_write_q <= 1'b0;
       node_read_q <= 1'b0;
       node_valid_q <= 1'b0;
-      const_start_q <= 1'b0;
     end else begin
       lane_read_q <= lane_read_next;
       lane_start_q <= lane_read_q;
       admit_open_q <= admit_open_next;
-      fetch_first_q <= phase_q[phase_of(OFFSET_FETCH_FIRST - 1)];
-      fetch_second_q <= phase_q[phase_of(OFFSET_FETCH_SECOND - 1)];
-      fill_q <= phase_q[phase_of(OFFSET_FILL - 1)];
       last_round_q <= phase_q[phase_of(OFFSET_FILL - 1)] & finishing;
-      commit_q <= commit_next;
       user_capture_q <= user_capture_next;
       finish_q <= finish_next;
       power_start_q <= power_start_next;
-      digest_write_q <= digest_write_next;
       node_read_q <= node_read_next;
       node_valid_q <= node_read_q;
-      const_start_q <= phase_q[phase_of(OFFSET_CONST_START - 1)];
     end
   end
 
@@ -275,7 +255,7 @@ module mtb_state_store
     ring_valid_next = ring_valid_q;
     ring_slot_next = ring_slot_q;
     ring_round_next = ring_round_q;
-    if (commit_q) begin
+    if (commit) begin
       if (admit_commit) begin
         ring_valid_next[INDEX_COMMIT] = 1'b1;
         ring_slot_next[INDEX_COMMIT] = alloc_pointer_q[4:0];
@@ -318,14 +298,14 @@ module mtb_state_store
       admitted_q <= 1'b0;
       new_slot_q <= '0;
     end else begin
-      if (commit_q) begin
+      if (commit) begin
         admitted_q <= admit_commit;
         new_slot_q <= alloc_pointer_q[4:0];
       end
-      if (commit_q && admit_commit) begin
+      if (commit && admit_commit) begin
         alloc_pointer_q <= alloc_pointer_q + 6'd1;
       end
-      if (digest_write_q) begin
+      if (finish_q) begin
         finish_pointer_q <= finish_pointer_q + 6'd1;
       end
       if (node_read_q) begin
@@ -342,12 +322,12 @@ module mtb_state_store
   assign occupied = alloc_pointer_q != release_pointer_q;
   assign in_flight = alloc_pointer_q != finish_pointer_q;
 
-  // finished node identity from bank 1
+  // finished node from bank 1: context, level and index within the subtree's half
   always_ff @(posedge clk) begin
     if (reset) begin
-      finish_user_q <= '0;
+      finish_node_q <= '0;
     end else if (user_capture_q) begin
-      finish_user_q <= bank1_rdata[15:0];
+      finish_node_q <= {bank1_rdata[12:8], bank1_rdata[6:0]};
     end
   end
 
@@ -388,49 +368,39 @@ module mtb_state_store
     if (reset) begin
       bank0_ce_q <= 1'b0;
       bank0_we_q <= 1'b0;
-      bank0_addr_q <= '0;
-      bank0_select_q <= '0;
+      bank_addr_q <= '0;
+      bank_select_q <= '0;
       bank1_ce_q <= 1'b0;
       bank1_we_q <= 1'b0;
-      bank1_addr_q <= '0;
-      bank1_select_q <= '0;
     end else begin
       bank0_ce_q <= lane_read_next | sum_read_next | state_write_next | load_write_next |
                     digest_write_next | sum_write_next | node_read_next;
       bank0_we_q <= state_write_next | load_write_next | digest_write_next | sum_write_next;
-      bank0_select_q <= {sum_write_next, digest_write_next, state_write_next | load_write_next};
+      bank_select_q <= {sum_write_next, state_write_next | load_write_next};
       bank1_ce_q <= lane_read_next | sum_read_next | state_write_next | load_write_next |
                     sum_write_next | node_read_next;
       bank1_we_q <= state_write_next | load_write_next | sum_write_next;
-      bank1_select_q <= {sum_write_next, state_write_next | load_write_next};
       unique case (1'b1)
         lane_read_next: begin
-          bank0_addr_q <= {1'b0, ring_slot_q[INDEX_LANE]};
-          bank1_addr_q <= {1'b0, ring_slot_q[INDEX_LANE]};
+          bank_addr_q <= {1'b0, ring_slot_q[INDEX_LANE]};
         end
         sum_read_next, digest_write_next: begin
-          bank0_addr_q <= {1'b1, status_slot_q};
-          bank1_addr_q <= {1'b1, status_slot_q};
+          bank_addr_q <= {1'b1, status_slot_q};
         end
         state_write_next: begin
-          bank0_addr_q <= {1'b0, status_slot_q};
-          bank1_addr_q <= {1'b0, status_slot_q};
+          bank_addr_q <= {1'b0, status_slot_q};
         end
         load_write_next: begin
-          bank0_addr_q <= {1'b0, new_slot_q};
-          bank1_addr_q <= {1'b0, new_slot_q};
+          bank_addr_q <= {1'b0, new_slot_q};
         end
         sum_write_next: begin
-          bank0_addr_q <= {1'b1, new_slot_q};
-          bank1_addr_q <= {1'b1, new_slot_q};
+          bank_addr_q <= {1'b1, new_slot_q};
         end
         node_read_next: begin
-          bank0_addr_q <= {1'b1, read_pointer_q[4:0]};
-          bank1_addr_q <= {1'b1, read_pointer_q[4:0]};
+          bank_addr_q <= {1'b1, read_pointer_q[4:0]};
         end
         default: begin
-          bank0_addr_q <= bank0_addr_q;
-          bank1_addr_q <= bank1_addr_q;
+          bank_addr_q <= bank_addr_q;
         end
       endcase
     end
@@ -438,29 +408,31 @@ module mtb_state_store
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      bank0_wdata[32*w +: 32] = {1'b0, (out_state[w] & {31{bank0_select_q[0]}}) |
-                                       (digest[w] & {31{bank0_select_q[1]}}) |
-                                       (half_sum[w] & {31{bank0_select_q[2]}})};
-      bank1_wdata[32*w +: 32] = {1'b0, out_state[w + 8] & {31{bank1_select_q[0]}}};
+      bank0_wdata[32*w +: 32] = {1'b0, (out_state[w] & {31{bank_select_q[0]}}) |
+                                       (digest[w] & {31{finish_q}}) |
+                                       (half_sum[w] & {31{bank_select_q[1]}})};
+      bank1_wdata[32*w +: 32] = {1'b0, out_state[w + 8] & {31{bank_select_q[0]}}};
     end
-    bank1_wdata[15:0] = bank1_wdata[15:0] | (admit_user & {16{bank1_select_q[1]}});
+    bank1_wdata[15:0] = bank1_wdata[15:0] | (admit_user & {16{bank_select_q[1]}});
   end
 
   assign bank0_ce = bank0_ce_q;
   assign bank0_we = bank0_we_q;
-  assign bank0_addr = bank0_addr_q;
+  assign bank0_addr = bank_addr_q;
   assign bank1_ce = bank1_ce_q;
   assign bank1_we = bank1_we_q;
-  assign bank1_addr = bank1_addr_q;
+  assign bank1_addr = bank_addr_q;
 
   // slot strobes
   assign admit_open = admit_open_q;
-  assign fetch_first = fetch_first_q;
-  assign fetch_second = fetch_second_q;
-  assign fill = fill_q;
+  // the one-hot phase already carries the strobes that need no slot status
+  assign fetch_first = phase_q[phase_of(OFFSET_FETCH_FIRST)];
+  assign fetch_second = phase_q[phase_of(OFFSET_FETCH_SECOND)];
+  assign fill = phase_q[phase_of(OFFSET_FILL)];
+  assign commit = phase_q[phase_of(OFFSET_COMMIT)];
+  assign const_start = phase_q[phase_of(OFFSET_CONST_START)];
   assign finish = finish_q;
-  assign finish_user = finish_user_q;
-  assign const_start = const_start_q;
+  assign finish_node = finish_node_q;
   assign const_need = const_need_q;
   assign const_round = const_round_q;
   assign lane_start = lane_start_q;

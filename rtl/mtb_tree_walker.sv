@@ -15,10 +15,9 @@ module mtb_tree_walker
   input  logic            fetch_second,
   input  logic            fill,
   output logic            admit_commit,
-  output logic            load_next,
   output logic [15:0]     admit_user,
   input  logic            finish,
-  input  logic [15:0]     finish_user,
+  input  logic [11:0]     finish_node,
 
   output logic            stage_leaf,
   output logic            fill_leaf,
@@ -102,8 +101,8 @@ module mtb_tree_walker
   logic                        tlast_missing_q;
 
   assign admit_leaf = admit_level_q == 3'd0;
-  assign finish_context = finish_user[12];
-  assign finish_level = finish_user[11:8];
+  assign finish_context = finish_node[11];
+  assign finish_level = finish_node[10:7];
 
   // level counters; level l holds 2^(8-l) nodes
   for (genvar c = 0; c < 2; c++) begin : g_context
@@ -225,7 +224,6 @@ module mtb_tree_walker
   assign commit_next = fill & admit_valid_q & active & allocated_q[admit_context_q] &
                        ~aborted_q[admit_context_q] & (number_q[admit_context_q] == admit_number_q);
   assign admit_commit = commit_q;
-  assign load_next = commit_next;
   assign admit_user = {admit_number_q, 4'(admit_level_q) + 4'd1, admit_index_q};
 
   // level buffers: level l of subtree n at pair (l odd ? 0 : 1), address (n mod 2)*128 + index
@@ -234,7 +232,7 @@ module mtb_tree_walker
   assign read_pair = ~admit_level_q[0];
   assign write_pair = ~finish_level[0];
   assign read_address = {admit_context_q, admit_index_q[5:0], fetch_second};
-  assign write_address = {finish_context, finish_user[6:0]};
+  assign write_address = {finish_context, finish_node[6:0]};
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin

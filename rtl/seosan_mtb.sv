@@ -95,10 +95,9 @@ module seosan_mtb
   logic                         fetch_second;
   logic                         fill;
   logic                         admit_commit;
-  logic                         load_next;
   logic [15:0]                  admit_user;
   logic                         finish;
-  logic [15:0]                  finish_user;
+  logic [11:0]                  finish_node;
   logic                         stage_leaf;
   logic                         fill_leaf;
   logic                         fill_node_low;
@@ -245,10 +244,9 @@ module seosan_mtb
     .fetch_second   (fetch_second),
     .fill           (fill),
     .admit_commit   (admit_commit),
-    .load_next      (load_next),
     .admit_user     (admit_user),
     .finish         (finish),
-    .finish_user    (finish_user),
+    .finish_node    (finish_node),
     .stage_leaf     (stage_leaf),
     .fill_leaf      (fill_leaf),
     .fill_node_low  (fill_node_low),
@@ -272,7 +270,7 @@ module seosan_mtb
     .fill_node_high (fill_node_high),
     .node_pair      (node_pair),
     .buffer_rdata   (buffer_rdata),
-    .load_next      (load_next),
+    .commit         (admit_commit),
     .load_valid     (load_valid),
     .load_state     (load_state),
     .half_sum       (half_sum)
@@ -291,7 +289,7 @@ module seosan_mtb
     .admit_commit       (admit_commit),
     .admit_user         (admit_user),
     .finish             (finish),
-    .finish_user        (finish_user),
+    .finish_node        (finish_node),
     .const_start        (const_start),
     .const_need         (const_need),
     .const_round        (const_round),
