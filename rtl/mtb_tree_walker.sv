@@ -194,7 +194,7 @@ module mtb_tree_walker
     end
   end
 
-  // admission, decided a slot ahead of the load
+  // admission, decided one cycle before the children are fetched
   always_ff @(posedge clk) begin
     if (reset) begin
       admit_valid_q <= 1'b0;

@@ -418,7 +418,8 @@ module seosan_mtb
     );
   end
 
-  // state banks: words 0..7 and 8..15, half-sums and digests at 32 + slot
+  // state banks: words 0..7 and 8..15 at the slot; half-sums, then the digest, in bank 0 at
+  // 32 + slot, and the node's TUSER in bank 1 at 32 + slot
   mtb_sram_64x256 u_state_bank0 (
     .clk       (clk),
     .test_mode (test_mode),
