@@ -1,7 +1,7 @@
 module seosan_mtb
   import mtb_pkg::*;
 #(
-  parameter int POWER_UNITS = 3
+  parameter int POWER_UNITS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
