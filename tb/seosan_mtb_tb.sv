@@ -972,9 +972,9 @@ module seosan_mtb_tb;
       end
     endtask
 
-    // the preload waits for the states still in the lane, so a restart while draining may take
-    // up to one compression
-    static task automatic start_engine(input int timeout = 400);
+    // the preload takes about 20 cycles; it waits for the states still in the lane, so a restart
+    // while draining may take up to one compression
+    static task automatic start_engine(input int timeout = 120);
       set_run(1'b1);
       wait_status(STATUS_ACTIVE, 1'b1, timeout, "engine start");
     endtask
@@ -1376,7 +1376,7 @@ module seosan_mtb_tb;
       write_expect(CONTROL_ADDRESS, 32'hffff_ffff, 4'b0001, OKAY, "CONTROL RUN");
       run_expected = 1'b1;
       read_expect(CONTROL_ADDRESS, 32'd1, OKAY, "CONTROL with RUN");
-      wait_status(STATUS_ACTIVE, 1'b1, 400, "ACTIVE after RUN");
+      wait_status(STATUS_ACTIVE, 1'b1, 120, "ACTIVE after RUN");
       read_expect(STATUS_ADDRESS, 32'd2, OKAY, "STATUS running and idle");
       read_expect(const_address(3), 32'd0, SLVERR, "CONST read while RUN");
       write_expect(const_address(3), 32'h0000_1111, 4'hf, SLVERR, "CONST write while RUN");
@@ -1418,7 +1418,7 @@ module seosan_mtb_tb;
       read_expect(CONTROL_ADDRESS, 32'd1, OKAY, "CONTROL in core reset");
       step();
       rst_n_drive = 1'b1;
-      wait_status(STATUS_ACTIVE, 1'b1, 400, "ACTIVE after a core reset with RUN");
+      wait_status(STATUS_ACTIVE, 1'b1, 120, "ACTIVE after a core reset with RUN");
       set_run(1'b0);
       wait_status(STATUS_ACTIVE, 1'b0, 100, "ACTIVE after stop");
       read_expect(const_address(5), const_shadow[5], OKAY, "CONST unchanged after core reset");
