@@ -92,7 +92,7 @@ module mtb_const_store
       preload_count_q <= '0;
     end else begin
       run_q <= run;
-      unique case (engine_q)
+      case (engine_q)
         ENGINE_STOPPED: begin
           preload_count_q <= '0;
           if (run_q && !in_flight) begin

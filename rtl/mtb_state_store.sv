@@ -380,7 +380,7 @@ module mtb_state_store
       bank1_ce_q <= lane_read_next | sum_read_next | state_write_next | load_write_next |
                     sum_write_next | node_read_next;
       bank1_we_q <= state_write_next | load_write_next | sum_write_next;
-      unique case (1'b1)
+      case (1'b1)
         lane_read_next: begin
           bank_addr_q <= {1'b0, ring_slot_q[INDEX_LANE]};
         end
