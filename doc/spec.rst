@@ -4,8 +4,9 @@ Seosan-MTB specification
 Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digests as one
 subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
 p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
-its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz and holds about
-50,000 standard cells and seven SRAM macros.
+its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz with seven SRAM
+macros. It was planned at about 50,000 standard cells, and its two-unit build synthesizes to about
+57,000.
 
 Design
 ------
@@ -23,14 +24,16 @@ the engine and loads the constants.
 =================== ====================================================================
 module              function
 =================== ====================================================================
-``mtb_mod_mul``     31 x 31 bit modular multiplier, three pipeline stages, six instances
+``mtb_mod_mul``     31 x 31 bit modular multiplier, three pipeline stages, one per power unit
+                    and three in the lane
 ``mtb_power_unit``  one multiplier shared by four threads, chain sequencer, results
 ``mtb_quad_lane``   L_i and three multipliers, one state word per cycle
 ``mtb_mix_layer``   matrix M, round-constant add and digest adds, two stages
-``mtb_state_store`` round scheduler, state slot table, state bank access
+``mtb_state_store`` slot cadence, channel ring, state slots, state bank access, node reads
 ``mtb_loader``      initial states from leaf pairs or level-buffer reads, half-sums
 ``mtb_tree_walker`` leaf pairing, framing, level scheduling, node tags, level-buffer addresses
-``mtb_const_store`` constants memory access, staging register, constant registers
+``mtb_const_store`` engine start, constants memory access, staging register, constant
+                    registers, error flags, ROOTS and NODES
 ``mtb_leaf_in``     leaf stream register and two-entry skid buffer
 ``mtb_node_out``    node stream register and two-entry skid buffer
 ``mtb_axil_regs``   AXI4-Lite register file in ``clk_lite``
@@ -44,24 +47,38 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Throughput
 ----------
 
-The quadratic lane sets the pace. It takes one state every slot of 14 cycles, so a round takes one
-slot of lane time and a compression ten. The parameter ``POWER_UNITS`` is 3, and the slot length
-is 168 / (4 x ``POWER_UNITS``) cycles.
+A state spends one slot of lane time per round. The slot is set by the power units. Each
+state-round needs a chain of 40 products, which one power thread issues within 168 cycles
+(``POWER_CHAIN_CYCLES``), and the 4 x ``POWER_UNITS`` threads start one chain per slot, so a slot
+lasts 168 / (4 x ``POWER_UNITS``) cycles (``SLOT_CYCLES``). The lane needs 14 cycles of each slot.
+A compression takes ten rounds of 15 slots in its channel, and the 15 channels together finish one
+compression every 10 slots.
 
-====================== ============== ==============
-figure                 three units    two units
-====================== ============== ==============
-slot (one state-round) 14 cycles      21 cycles
-compression            140 cycles     210 cycles
-subtree root           35,700 cycles  53,550 cycles
-====================== ============== ==============
+The parameter ``POWER_UNITS`` is 2. The first full synthesis at the slow corner gave 64,320 cells
+with three power units and 58,146 with two, against about 50,000 planned. Two units come nearer,
+so the build uses two. Three units remain the alternative that the same RTL builds when the
+parameter is set to 3.
 
-The sign-off goals are at most 140 cycles per compression and 36,000 per root. A two-unit build
-meets them only after the goals change to 210 and 53,550, so it is chosen only if the first
-synthesis shows two units nearer the planned size. Because 255 x 140 = 35,700, a single idle lane
-slot in steady state breaks the goal. The workload run streams at least six subtrees and reports
-the mean interval between consecutive roots over at least four intervals after the second root
-(``FIGURE root_cycles N``) and that mean divided by 255 (``FIGURE compression_cycles N``).
+=============================== ================== ==============
+figure                          two units (built)  three units
+=============================== ================== ==============
+slot (one state-round)          21 cycles          14 cycles
+lane cycles per slot            14 of 21           14 of 14
+power threads                   8                  12
+compression                     210 cycles         140 cycles
+subtree root (255 compressions) 53,550 cycles      35,700 cycles
+cells at the first synthesis    58,146             64,320
+=============================== ================== ==============
+
+The workload run streams at least six subtrees and reports the mean interval between consecutive
+roots over at least four intervals after the second root (``FIGURE root_cycles N``) and that mean
+divided by 255 (``FIGURE compression_cycles N``). The two-unit build measures exactly 53,550 and
+210. A three-unit build of the same RTL measures 35,700 and 140. The root interval of 53,550 cycles
+is exactly 2,550 slots, so a single idle lane slot in steady state lengthens it.
+
+The sign-off goals are those of a three-unit build, at most 140 cycles per compression and 36,000
+per root, and a two-unit build does not meet them. They stand open until they are changed to 210
+and 53,550, the figures against which the two-unit build is judged.
 
 Arithmetic
 ----------
@@ -144,7 +161,8 @@ step product        result
 3    x^4 · x        x^5
 ==== ============== ======
 
-A thread keeps x_0, x_1, x_0^2, x_0^5, x_0^12, x_0^0xCC, x_1^2 and its accumulator.
+A thread runs the fifth power first and the inverse power after it, 40 steps in all. It keeps five
+words: its accumulator, x_1 (later x_1^5), x_0 (later x_0^5), x_0^2 (later x_0^12) and x_0^0xCC.
 
 Compression and digest
 ----------------------
@@ -227,34 +245,46 @@ Until then ``s_leaf_tready`` stays low.
 Leaf framing
 ~~~~~~~~~~~~
 
-The walker counts the leaves of the current subtree (c = 0 to 255). Leaf 255 must carry TLAST and no
-other leaf may. A leaf stream that has lost its alignment, for instance after a core reset in the
-middle of a subtree, is realigned by these rules within one aborted subtree.
+The walker counts the leaves of the current subtree (c = 0 to 255). Leaf 255 must carry TLAST and
+no other leaf may. A leaf at an even count is taken into the loader's staging register as soon as
+it reaches the head of the leaf buffer, and its TLAST is checked then. A leaf at an odd count stays at the head of the
+leaf buffer until its pair is committed (cycle V + 1 of the admission, see Slot timing), and its
+TLAST is checked at that commit. A leaf stream that has lost its alignment, for instance after a
+core reset in the middle of a subtree, is realigned by these rules within one aborted subtree.
 
 ================================= =====================================================
 case                              action
 ================================= =====================================================
-c = 255 with TLAST                normal end of the subtree's leaves
-TLAST with c < 255                subtree aborted, ERROR.TLAST_EARLY set, the next
-                                  beat starts a new subtree
-c = 255 without TLAST             subtree aborted, ERROR.TLAST_MISSING set, beats are
-                                  accepted and dropped up to and including the next beat
-                                  with TLAST, and the beat after it starts a new subtree
+c = 255 with TLAST                normal end of the subtree's leaves, pair 127 is
+                                  compressed
+TLAST with an odd c below 255     the pair that this leaf closes is compressed, the
+                                  subtree is aborted, ERROR.TLAST_EARLY is set, and the
+                                  next beat starts a new subtree
+TLAST with an even c              the leaf is taken and dropped, the subtree is aborted,
+                                  ERROR.TLAST_EARLY is set, and the next beat starts a
+                                  new subtree
+c = 255 without TLAST             pair 127 is compressed, the subtree is aborted,
+                                  ERROR.TLAST_MISSING is set, beats are taken and dropped
+                                  up to and including the next beat with TLAST, and the
+                                  beat after it starts a new subtree
 ================================= =====================================================
 
-No further compression of an aborted subtree is admitted. Compressions already admitted finish and
-their nodes are sent with correct values, but the subtree sends no root. A leaf left without a
-partner is dropped. Its level-buffer half is freed once its last admitted compression has
-finished.
+Every complete leaf pair of an aborted subtree is compressed, including the pair that the TLAST
+beat closes and pair 127 when TLAST is missing, and the level 1 nodes of these pairs are sent. A
+lone leaf left by an early TLAST is dropped. A node of level 2 or above is sent only if it was
+admitted before the beat that caused the abort was taken. An admission of the aborted subtree that
+was decided but not yet committed is cancelled. The subtree sends no root, and its level-buffer half
+is freed once its last admitted compression has finished. The reference model (``model/tree.py``)
+applies the same rules and gives the higher nodes of an aborted subtree as possible, not required.
 
 Node tags and order
 ~~~~~~~~~~~~~~~~~~~
 
 Each node carries the tag of its subtree (subtree number modulo 16, aborted subtrees included), its
 level and its index within the level. The nodes of the two subtrees in progress interleave on the
-node stream, and TLAST marks a root only. Within one subtree, nodes leave in the order in which
-their compressions finish, so every node follows its two children and the root is the subtree's
-last node.
+node stream, and TLAST marks a root only. Nodes leave in the order in which their compressions
+finish, which is the order of admission, so every node follows its two children and the root is
+the subtree's last node.
 
 Pipeline and scheduler
 ----------------------
@@ -262,83 +292,195 @@ Pipeline and scheduler
 Slots and channels
 ~~~~~~~~~~~~~~~~~~
 
-The core runs a fixed cadence of slots of 14 cycles (``SLOT_CYCLES``). There are 15 channels
-(``ROUND_SLOTS``). The slot counter n counts slots from the end of the last core reset, and channel
-c = n mod 15 owns the lane in slot n. A channel holds at most one state, and each of its rounds
-takes exactly 15 slots (210 cycles). A compression therefore occupies its channel for 150 slots
-(2,100 cycles), and the fifteen channels together finish one compression every 10 slots. States
-live in 32 state slots s of the state banks, which is more than the 15 channels need, so finished
-nodes can wait there.
+The core runs a fixed cadence of slots of ``SLOT_CYCLES`` cycles, 21 with two power units. There
+are 15 channels (``ROUND_SLOTS``). The slot counter n counts slots from the end of the last core
+reset, and channel c = n mod 15 owns the lane in slot n. A channel holds at most one state, and each
+of its rounds takes exactly 15 slots (315 cycles). A compression therefore occupies its channel for
+150 slots (3,150 cycles), and the fifteen channels together finish one compression every 10 slots.
+States live in 32 state slots s of the state banks, which is more than the 15 channels need, so
+finished nodes can wait there.
 
 Slot timing
 ~~~~~~~~~~~
 
-For channel c in slot n, with its state in state slot s and Ls = 14n, the cycle contract is as
-follows. ``LANE_STATE_DELAY`` is a localparam in ``mtb_pkg`` of at most 30, which the lane meets
-exactly.
+For the channel that owns the lane in slot n, with its state in state slot s, Ls is the first cycle
+of slot n and V = Ls + ``LANE_STATE_DELAY``. ``LANE_STATE_DELAY`` is a localparam in ``mtb_pkg``
+(21), which the lane meets exactly. The state store derives every offset below from it and from
+``SLOT_CYCLES``, and its elaboration stops with an error for a delay at which this schedule does
+not fit into the slot.
 
-============================= ===================================================================
-cycle                         action
-============================= ===================================================================
-Ls - 1                        read both state banks at address s
-Ls                            lane start with the sixteen words read and with y_0 and y_1 from
-                              the power thread that ran this state's round
-V = Ls + ``LANE_STATE_DELAY`` lane ``state_valid`` with y_0 to y_15, mixing stage 1
-V + 1                         mixing stage 2 with the round constant, initial M of a new state
-                              if one is admitted
-V + 2                         mixing output x, written to both banks at s, power start with
-                              x_0 and x_1
-V + 3, last round             digest written to bank 0 at 32 + s and to the level buffer
-V + 3, admitted state         initial state written to both banks, power start with x_0 and x_1
-============================= ===================================================================
+============= =====================================================================================
+cycle         action
+============= =====================================================================================
+Ls - 1        both state banks read at address s
+Ls            lane start with the sixteen words read and with y_0 and y_1 from the power thread
+              that ran this state's round
+V - 3         admission decided, if the state is in its last round or the channel is empty
+V - 2, V - 1  first and second child of an admitted node read from the level buffers
+V             lane ``state_valid`` with y_0 to y_15, mixing stage 1, loader filled with the
+              leaf pair or the second child
+V + 1         mixing stage 2 with the round constant, admission committed and the initial M of
+              the new state started, half-sums and TUSER read in the last round
+V + 2         mixing output x written to both banks at s unless in the last round, half-sums at
+              the mixing layer in the last round
+V + 3         power start with x_0 and x_1 of the continuing or the new state, digest written to
+              bank 0 and to the level buffer in the last round
+V + 4, V + 5  initial state of the new state written to both banks at its slot s', then its
+              half-sums and TUSER at 32 + s'
+V + 6         oldest unsent node read from both banks, if the node port has room
+============= =====================================================================================
 
-In the last round the half-sums (bank 0, address 32 + s) are valid in cycle V + 2. The mixing layer
-takes at most two inputs per slot (the round mix and the initial M of an admitted state), so neither
-the initial M nor the digest costs a slot. The bank 0 write of an admitted state may move to V + 4,
-since the mixing output register holds it.
+The mixing layer takes at most two inputs per slot (the round mix and the initial M of an admitted
+state), so neither the initial M nor the digest costs a slot.
+
+Memory access schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every access of the two-unit build by its cycle and by its phase, the cycle within a
+slot (0 to 20). An access at V + 1 or later falls in slot n + 1. Each access is a single cycle, and
+no two accesses to one memory share a phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 20 30 24
+
+   * - cycle
+     - phase
+     - memory
+     - access
+     - condition
+   * - Ls - 1
+     - 20 of slot n - 1
+     - both state banks
+     - read at s, the state for the lane
+     - the channel holds a state
+   * - Ls to Ls + 13
+     - 0 to 13
+     - constants memory
+     - read of c_r words 2 to 15 (address 16r + w) into the staging register, for use at V + 1
+     - the state is not in its last round
+   * - V - 2
+     - 19
+     - level-buffer pair of level l - 1
+     - read of the first child at (n' mod 2) x 128 + 2k
+     - a level l node k of subtree n' is admitted, l = 2 to 8
+   * - V - 1
+     - 20
+     - the same pair
+     - read of the second child at (n' mod 2) x 128 + 2k + 1
+     - the same
+   * - V + 1
+     - 1
+     - both state banks
+     - read at 32 + s, half-sums from bank 0 and TUSER from bank 1
+     - last round
+   * - V + 2
+     - 2
+     - both state banks
+     - write of x at s
+     - not the last round
+   * - V + 3
+     - 3
+     - state bank 0
+     - write of the digest at 32 + s
+     - last round
+   * - V + 3
+     - 3
+     - level-buffer pair of level l
+     - write of the digest at (n' mod 2) x 128 + k
+     - last round of a level l node, l = 1 to 7
+   * - V + 4
+     - 4
+     - both state banks
+     - write of the new state's initial state at s'
+     - an item is admitted
+   * - V + 5
+     - 5
+     - both state banks
+     - write at 32 + s', half-sums to bank 0 and the node's TUSER to bank 1
+     - an item is admitted
+   * - V + 6
+     - 6
+     - both state banks
+     - read at 32 + r of the digest (bank 0) and TUSER (bank 1) of the oldest finished node not
+       yet read
+     - such a node waits and the node port has room
+
+Per slot, bank 0 sees at most six accesses and bank 1 five. The level buffers see at most two reads
+and one write, and the constants memory 14 reads, which leaves phases 14 to 20 free. The register
+file reaches the constants memory only in a cycle that the engine leaves free, and only while RUN,
+BUSY and CORE_RESET are 0. At engine start the preload makes 20 reads of its own while no state is
+in flight.
+
+The node's TUSER lives in bits 15 to 0 of bank 1 at 32 + s. It is written with the half-sums when
+the state is admitted, read at V + 1 of the last round to count the finished node in its subtree and
+level, and read again with the digest to form ``m_node_tuser`` and ``m_node_tlast``. One node is read
+per slot at most. The node's beat reaches the node stream register one cycle after its read data,
+and ``m_node_tvalid`` rises at V + 8 at the earliest.
+
+With three units the same offsets apply and the phase is the offset modulo 14. V + 6 then falls on
+the lane read of the next slot, so the node read moves to V + 7. The constants window of a state
+runs from Ls + 7 to Ls + 20 and uses every cycle of the port.
 
 Power threads
 ~~~~~~~~~~~~~
 
 Each power unit interleaves four threads on the four cycles of its product-to-use loop (product
-three cycles after its operands, used in the fourth). A power start in slot n goes to thread
-k = n mod (4 x ``POWER_UNITS``), which is thread k / ``POWER_UNITS`` (integer division) of unit
-k mod ``POWER_UNITS``. A thread is thus restarted every 168 cycles (``POWER_CHAIN_CYCLES``). Its 40
-products take 160 cycles, within the 42 issues that 168 cycles allow, and its results hold until
-its next chain completes. With three units the state's next lane start comes at least 177 cycles
-after its power start, so the results are always ready.
+three cycles after its operands, used in the fourth). A power start in slot m goes to thread
+k = m mod (4 x ``POWER_UNITS``), which is thread k / ``POWER_UNITS`` (integer division) of unit
+k mod ``POWER_UNITS``. With two units there are 8 threads, and a start in slot m goes to thread
+m mod 8. The power start of the state whose lane slot is n falls at V + 3, in slot n + 1. A thread
+is thus restarted every 168 cycles (``POWER_CHAIN_CYCLES``). Its 40 products take at most 163
+cycles, within the 42 issues that 168 cycles allow, and its results hold until its next chain
+completes. The state's next lane start, which reads the results, comes 291 cycles after its power
+start with two units (186 with three). By then the chain has completed, and the thread's next
+chain, started 168 cycles after this one, cannot complete before 328 cycles.
 
 Admission and priority
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In each slot one channel reaches the end of its round. If its state finished (round 9), or the
-channel was empty, the scheduler admits one ready work item into it, provided the engine is active
-and a state slot is free. Ready items are taken in this order:
+In each slot one channel reaches the end of its round. If its state is in its last round, or the
+channel is empty, the scheduler decides at V - 3 whether to admit one ready work item into it,
+provided the engine is active and a state slot is free. Ready items are taken in this order:
 
 #. items of the older unfinished subtree, by level (lowest first) and then by index,
 #. items of the newer subtree, its nodes and leaf pairs, by level and then by index.
 
-With this order the slot-level model in ``model/`` shows no idle slot in steady state, and the RTL
-implements the same rules. Any idle slot in steady state is a fault.
+The admission is committed at V + 1 only if ACTIVE is still 1 in cycle V and the item's subtree has
+not been aborted meanwhile. Otherwise it is cancelled, no state slot is taken, and the leaves of a
+leaf pair stay where they wait. With this order the slot-level model in ``model/`` shows no idle slot in
+steady state, for two and for three units, and the RTL implements the same rules. Any idle slot in
+steady state is a fault.
 
 Slot release
 ~~~~~~~~~~~~
 
-A state slot is released only when its node has been accepted on ``m_node``. The level-buffer write
-of a finished node does not wait for the node port. While ``m_node_tready`` is low, finished nodes
-wait in their slots (bank 0, address 32 + s) and the lane stays busy until 17 nodes wait. When all
-32 slots hold finished nodes, admission stops. No node is lost, however long the stall.
+State slots are taken in circular order and released in the same order. Every state finishes exactly
+``ROUND_SLOTS`` x 10 = 150 slots after its admission, so states finish, and their nodes leave, in
+the order of admission. A state slot is released one cycle after its node has been taken on
+``m_node``. The level-buffer write of a finished node does not wait for the node port. While
+``m_node_tready`` is low, finished nodes wait in their slots (bank 0, address 32 + s) and the lane
+stays busy until 17 nodes wait. Admission then stops until a slot is released, and the lane
+empties as the states in flight finish. No node is lost, however long the stall.
 
 Start, stop and drain
 ~~~~~~~~~~~~~~~~~~~~~
 
 When the core sees CONTROL.RUN rise, or RUN at 1 after a core reset, it preloads α, β and words 0
-and 1 of c_0 to c_8 into registers (20 reads of the constants memory) and then sets ACTIVE. Work is
-admitted only while ACTIVE is 1. When RUN falls, ACTIVE and ``s_leaf_tready`` fall, admission ends,
-and the states already admitted drain to ``m_node``. BUSY is 1 while a
-state slot is occupied or the preload runs, and falls when the last node has been accepted.
-Stopping aborts no subtree. The walker keeps its count and the level buffers keep their nodes, so
-setting RUN again continues the same subtrees.
+and 1 of c_0 to c_8 into registers (20 reads of the constants memory) and then sets ACTIVE. The
+preload starts only when no state is in flight, because the round-constant reads of such states use
+the same port. Finished nodes that wait for the node port do not delay it. With no state in flight,
+ACTIVE follows RUN by 23 ``clk`` cycles. After a stop, or after ``s_axil_aresetn`` in mid-traffic,
+RUN written back to 1 waits for the states still in their rounds, at most one compression (3,150
+cycles with two units). In the lite-reset bench run with seeds 1 to 10, ACTIVE returned 23 to 2,227
+cycles after RUN was written back, depending on what was still in flight.
+
+Work is admitted only while ACTIVE is 1. When RUN falls, ACTIVE falls, admission ends, and the
+states already admitted drain to ``m_node``. ``s_leaf_tready`` follows ACTIVE one cycle later, so one
+more leaf beat can be taken into the leaf buffer. BUSY is 1 while a state slot is occupied or the
+preload runs, and falls when the last node has been taken. If RUN falls during the preload, the
+preload finishes and ACTIVE stays 0. Stopping aborts no subtree. The walker keeps its count and the
+level buffers keep their nodes, so setting RUN again continues the same subtrees.
 
 Memories
 --------
@@ -347,12 +489,12 @@ Memories
 macro           count role                                               reads and writes
                                                                          per slot
 =============== ===== ================================================== ==================
-fakeram_256x128 4     level buffers ``u_level_buffer_low0``,             under 1
-                      ``u_level_buffer_high0``, ``u_level_buffer_low1``,
+fakeram_256x128 4     level buffers ``u_level_buffer_low0``,             2 reads, 1 write
+                      ``u_level_buffer_high0``, ``u_level_buffer_low1``, at most
                       ``u_level_buffer_high1``
-fakeram7_64x256 2     state banks ``u_state_bank0`` (words 0 to 7) and   3 or 4 on bank 0
-                      ``u_state_bank1`` (words 8 to 15)
-fakeram7_256x32 1     constants memory ``u_const_memory``                14
+fakeram7_64x256 2     state banks ``u_state_bank0`` (words 0 to 7) and   6 on bank 0 and 5
+                      ``u_state_bank1`` (words 8 to 15)                  on bank 1 at most
+fakeram7_256x32 1     constants memory ``u_const_memory``                14 reads
 =============== ===== ================================================== ==================
 
 Read data appears in the cycle after a read and is registered by its user in that cycle. The kit's
@@ -369,7 +511,8 @@ State banks
 address     bank 0 (words 0 to 7)                      bank 1 (words 8 to 15)
 =========== ========================================== ======================
 s, 0 to 31  state of slot s                            state of slot s
-32 + s      half-sums of slot s, then its digest       unused
+32 + s      half-sums of slot s, then its digest       TUSER of slot s's node
+                                                       in bits 15 to 0
 =========== ========================================== ======================
 
 Word w of a bank entry is in bits 32w + 31 to 32w, with bit 32w + 31 at zero.
@@ -396,9 +539,10 @@ address    content
 146 to 255 unused, read and written freely
 ========== =========================================
 
-While the engine runs, the constants memory is read once a cycle, which is all of its port. In each
-slot it loads words 2 to 15 of the round constant that the next slot's state needs into a 14-word
-staging register. Words 0 and 1 of every round constant, α and β are held in registers from the
+While the engine runs, the constants memory is read in 14 cycles of every slot whose state is not
+in its last round. That is all of its port with three units and 14 of 21 cycles with two. In each slot it loads words 2 to 15 of the round
+constant that the lane's current state needs into a 14-word staging register, as the memory access
+schedule gives. Words 0 and 1 of every round constant, α and β are held in registers from the
 preload. The mixing layer adds all sixteen words in one stage. AXI4-Lite reaches this memory only
 while the engine is stopped, as the register map states.
 
@@ -415,20 +559,22 @@ of ``clk`` and has no reset, so ``clk_lite`` runs through every reset. The top d
 phase. ``clk_lite`` rises on the ``clk`` edge that samples ``clk_lite_phase`` at 1. When
 ``test_mode`` is 1, ``mtb_clock_mux`` selects ``clk`` in place of the divider output. The two clocks
 are synchronous, so no synchronizer is used between them. In the SDC, ``clk_lite`` is a clock
-generated from ``clk`` by division by two.
+generated from ``clk`` by division by two at the output of the test clock mux.
 
 The register file and the core exchange constants-memory accesses and ERROR clears by a
 four-phase level handshake. The register file raises ``core_request`` with the address, direction
 and data stable. The core performs the access and raises ``core_acknowledge`` with its read data.
 The register file completes the AXI4-Lite response and drops the request, and the core then drops
-the acknowledge. RUN, the status bits, the error flags and the counters pass between the domains as
-plain levels.
+the acknowledge. The core serves a constants access only in a cycle in which the engine does not
+use the port, and it answers an ERROR clear at once. RUN, the status bits, the error flags and the
+counters pass between the domains as plain levels.
 
 Every register group sits behind an ``mtb_clock_gate`` whose enable is the group's own enable OR
 the reset of its domain, so a synchronous reset reaches every register, and whose test enable is
 ``scan_en``. The groups are each power unit (enable when any thread is busy), the lane, the mixing
-layer, the loader, the leaf stream, the node stream and the register file. Control logic
-(scheduler, walker, tables) may stay on the free clock. SRAM clock pins hang on the register tree.
+layer, the loader, the leaf stream, the node stream, the register file, and in the constants store
+the preload registers and the staging register, ten gates with two power units. Control logic
+(scheduler, walker, tables) stays on the free clock. SRAM clock pins hang on the register tree.
 
 ========================================= =================================================
 target                                    value
@@ -478,15 +624,19 @@ edge at which the gated register file clears. At power-on both resets are assert
 least these lengths while ``clk`` runs and ``clk_lite_phase`` toggles. The divider is correct from
 the first ``clk`` edge and needs no reset.
 
-``rst_n`` alone drops all work in flight. The register file keeps its state, and accesses that
-need the core get SLVERR while ``core_reset_q`` is 1. After the reset the core starts from empty,
-with subtree number 0. If RUN is 1 it preloads the constants and runs again. A core access that a
-core reset interrupts may have taken effect, and its response is SLVERR.
+``rst_n`` alone drops all work in flight and empties both stream buffers. A node offered on
+``m_node`` when ``core_reset_q`` rises is withdrawn and never sent. The register file keeps its
+state, and accesses that need the core get SLVERR while ``core_reset_q`` is 1. After the reset the
+core starts from empty, with subtree number 0. If RUN is 1 it preloads the constants and runs again.
+A core access that a core reset interrupts may have taken effect, and its response is SLVERR, also
+when the acknowledge arrives in the same cycle as the reset.
 
 ``s_axil_aresetn`` alone clears RUN, so the core stops admitting work and drains. Nothing in flight
-is lost, and the walker, error flags and counters keep their state. A core access in progress when
-the register file resets may or may not take effect and gets no response. The register file starts
-a new core access only after ``core_acknowledge`` has fallen.
+is lost, and the walker, error flags and counters keep their state. The register file drops
+``core_request`` at its first ``clk_lite`` edge in reset, with or without an acknowledge. A core
+access that has started completes, and the core drops its acknowledge when it sees the request low.
+Such an access may or may not take effect and gets no response. The register file starts a new core
+access only after ``core_acknowledge`` has fallen.
 
 Both resets together clear both domains, and they may be released in either order. The core then
 stays idle until RUN is written. No port accepts a transfer while the logic behind it is in reset.
@@ -505,9 +655,9 @@ shift    1             free         ``clk`` 10 ns on every  shift and capture
 ======== ============= ============ ======================= ========================================
 
 In ``shift`` only ``test_mode`` is set by case analysis. ``scan_en`` is left free, so both the
-shift paths and the capture paths are timed at 100 MHz. The 16 scan chains are balanced within 5%
-(about 500 registers each). The RTL ties ``scan_out`` low until the chains are stitched by location
-after the first global placement. ``test_mode`` changes only while both resets are asserted. After
+shift paths and the capture paths are timed at 100 MHz. The 16 scan chains are balanced within 5%.
+With two power units they hold 9,194 scan flops, 574 or 575 each. The RTL ties ``scan_out`` low
+until the chains are stitched by location after the first global placement. ``test_mode`` changes only while both resets are asserted. After
 any use of scan the constants must be reloaded before RUN is set.
 
 Error behaviour
@@ -518,7 +668,8 @@ condition                           report                      effect
 =================================== =========================== ==========================================
 TLAST before leaf 255               ERROR.TLAST_EARLY           subtree aborted, next beat starts a subtree
 no TLAST on leaf 255                ERROR.TLAST_MISSING         subtree aborted, beats dropped to TLAST
-leaf word >= 0x7FFFFFFF             ERROR.NONCANONICAL          word reduced modulo p and used
+leaf word >= 0x7FFFFFFF             ERROR.NONCANONICAL          word reduced modulo p and used, flag
+                                                                set for dropped beats too
 CONST access while the engine runs  SLVERR                      no access
 CONST write of a value >= p         SLVERR                      not written
 CONST write with a partial strobe   SLVERR                      not written
@@ -539,8 +690,10 @@ Outline
 
 The outline is a rectangle 1.3 times as wide as it is high. Until RTL freeze it is computed from
 the synthesized standard-cell area at 48% of the core area that the macros leave free, and at
-freeze it is fixed as a die-area goal in the limits. The figures below rest on the estimate of
-6,500 um^2 of cells and are final only at RTL freeze.
+freeze it is fixed as a die-area goal in the limits. The figures below come from the synthesis of
+the present two-unit RTL at the slow corner (57,167 cells, seven of them macros, before the scan
+flops are swapped in). The floorplan recomputes them after every synthesis, and they are final
+only at RTL freeze.
 
 =============================================== ============================================
 item                                            value
@@ -549,9 +702,10 @@ level buffers (4 x 16.72 x 84 um)               5,617.9 um^2
 state banks (2 x 33.25 x 46.8 um)               3,112.2 um^2
 constants memory (8.36 x 42 um)                 351.1 um^2
 macros                                          9,081.2 um^2
-cells at 48% of the free area (6,500 / 0.48)    13,541.7 um^2
-core                                            22,622.9 um^2, 171.5 x 131.9 um
-die, with a 1.08 um (four-row) core margin      173.7 x 134.1 um
+standard cells, synthesized                     7,989.3 um^2
+cells at 48% of the free area (7,989.3 / 0.48)  16,644.4 um^2
+core, 521 rows of 3,387 sites                   25,728.3 um^2, 182.90 x 140.67 um
+die, with a 1.08 um (four-row) core margin      185.06 x 142.83 um
 =============================================== ============================================
 
 Macro columns
@@ -559,7 +713,7 @@ Macro columns
 
 The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 flush
 with the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
-(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 1.1 um at the planned height. The
+(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 9.9 um at the present height. The
 column fits whenever the outline comes from 6,317 um^2 of cells or more (1.3 x 130.8^2 = 22,241
 um^2 of core). Below that, the state banks move to the south edge of the central region, beneath
 their word halves, and the bands sit above them.
@@ -567,26 +721,53 @@ their word halves, and the bands sit above them.
 The macros' pins lie on M4 along one vertical edge, and every macro faces its pins toward the
 core. Their obstructions cover M1 to M4 only, so signals cross them on M5 to M7. The two macros of
 a pair sit side by side with a 3 um channel between them for the outer macro's pins, and every
-macro has a 1 um halo. A column is therefore 2 x 16.72 + 3 = 36.4 um wide, and the state bank
-(33.25 um) fits beneath it. A strip of 8 um between each column and the core edge holds the port
+macro has a 1 um halo. A strip of 8 um between each column and the core edge holds the port
 buffers and port registers. Its rows are short, and each must still receive its tap cells. The
-central region is then 171.5 - 2 x (8 + 36.44) = 82.6 um wide, against about 60 um that the banded
-datapath needs.
+state bank sits beneath its pair, flush with the inner macro's core-side edge. Positions are
+snapped to the 0.054 um site grid.
+
+=============================================== ============================================
+item                                            value (x from the die's west edge)
+=============================================== ============================================
+west strip                                      7.99 um
+west column (low0, channel, high0)              9.07 to 45.50 um, 36.43 um wide
+channel in each pair                            2.99 um
+state bank 0                                    12.20 to 45.45 um, y 1.10 to 47.90 um
+level-buffer pairs                              y 57.74 to 141.74 um
+central region between the columns              45.50 to 139.54 um, 94.03 um wide
+central region inside the halos                 46.50 to 138.54 um, 92.03 um wide
+state bank 1                                    139.54 to 172.79 um
+east column (high1, channel, low1)              139.54 to 175.97 um, 36.43 um wide
+east strip                                      8.01 um
+constants memory                                98.50 to 106.86 um, y 99.74 to 141.74 um
+=============================================== ============================================
 
 Central region and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The central region holds the sliced datapath in 31 horizontal bands, bit 0 at the south. Band b
-holds bit b of every sliced register, words 0 to 15 in order from west to east. The sliced
-registers are the lane's ``state_q``, the mixing layer's ``stage_q`` and ``out_q``, and the
-``operand_a_q`` and ``operand_b_q`` of all six multipliers, about 1,360 in all. Each multiplier is a
-column that crosses all bands. The slice-placement script places these registers from their names
-after every synthesis or ECO, and a check holds each one inside its band in the routed database.
+The central region holds the sliced datapath in 31 horizontal bands of ten rows (2.7 um) each,
+bit 0 at the south, so bits 0 to 30 span 83.7 um from the south core edge (y 1.08 to 84.78 um).
+Band b holds bit b of every sliced register. The registers stand in columns of equal width, from
+west to east words 0 to 7, the power units' multipliers, the lane's multipliers and words 8 to 15.
+Each multiplier is a column that crosses all bands. The slice-placement script places these
+registers from their names after every synthesis or ECO, and a check holds each one inside its band
+in the routed database.
 
-The constants memory sits at the north edge of the central region, above the lane. The bands fill
-the region below it, ten rows (2.7 um) each, so bits 0 to 30 span 83.7 um from the south core edge.
-The remaining 48 um at the north holds the constants memory, the constant registers, the register
-file, the walker, the scheduler and the clock and reset logic, beneath the north pins.
+================================================ ============== =================
+sliced register                                  two units      three units
+================================================ ============== =================
+lane ``state_q`` (16 x 31)                       496            496
+mixing layer ``stage_q`` (16 x 31)               496            496
+mixing layer ``out_q`` (16 x 31)                 496            496
+``operand_a_q`` and ``operand_b_q`` (2 x 31)     310 (5 x 62)   372 (6 x 62)
+all sliced registers                             1,798          1,860
+columns                                          21, 4.38 um    22
+================================================ ============== =================
+
+The constants memory sits at the north edge of the central region, 6 um east of the clock pin. Its
+bottom edge, less the halo, bounds the central region at y 98.74 um. The remaining 57 um at the
+north, above the bands, holds the constants memory, the constant registers, the register file, the
+walker, the scheduler and the clock and reset logic, beneath the north pins.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
