@@ -55,7 +55,7 @@ port               dir width clock             edge  function
                                                      stitched
 ================== === ===== ================= ===== ================================================
 
-The parameter ``POWER_UNITS`` (3) changes no port.
+The parameter ``POWER_UNITS`` (2, or 3 as the alternative build) changes no port.
 
 Leaf stream
 -----------
@@ -65,13 +65,18 @@ A beat carries one leaf digest of eight 32-bit words and is taken at a rising ed
 beats form a subtree, and TLAST is set on leaf 255 and on no other. The walker's framing rules for a
 wrong TLAST are given in *Seosan-MTB specification*, section Leaf framing.
 
-A word with bit 31 set or equal to 0x7FFFFFFF is non-canonical. It is reduced modulo p (the value of
-the whole 32-bit word), used, and ERROR.NONCANONICAL is set.
+A word with bit 31 set or equal to 0x7FFFFFFF is non-canonical. The leaf buffer stores every beat
+as it arrives, and the word is reduced modulo p (the value of the whole 32-bit word) when the beat
+reaches the head of the buffer, and then used. ERROR.NONCANONICAL is set for every beat taken with a
+non-canonical word, also when the walker later drops the beat (after a missing TLAST, or a lone
+leaf at an early TLAST). The reference model sets the flag for the same beats.
 
-``s_leaf_tready`` is a register output. It is low while CORE_RESET is 1, while ACTIVE is 0, while the
-next subtree may not yet start (its level-buffer half is still in use), and while the two-entry skid
-buffer is full. The block takes 256 leaves per root interval on average (35,700 cycles), so the
-stream is idle most of the time and ready comes in bursts.
+``s_leaf_tready`` is a register output. It follows its conditions one cycle late, so a beat can be
+taken in the cycle after ACTIVE falls, and the two-entry buffer holds it. It is low while ACTIVE is
+0, while the next subtree may not yet start (its level-buffer half is still in use), and while the
+buffer is full. It is forced low in every cycle in which CORE_RESET is 1. A core reset empties the
+buffer. The block takes 256 leaves per root interval on average (53,550 cycles with two power
+units), so the stream is idle most of the time and ready comes in bursts.
 
 Node stream
 -----------
@@ -94,9 +99,15 @@ last                tlast     1 on a root (level 8) only
 
 The nodes of two subtrees interleave, and TLAST does not close a packet of one subtree. The tag in
 ``m_node_tuser`` names each node's subtree, and a receiver files nodes by tag, level and index.
-Within one subtree, nodes leave in the order in which their compressions finish, so each node
-follows its two children and the root comes last. A complete subtree sends 255 nodes exactly once.
-An aborted subtree sends the nodes of the compressions admitted before the abort and no root.
+Nodes leave in the order in which their compressions were admitted, which is also the order in
+which they finish, so each node follows its two children and the root comes last. A complete
+subtree sends 255 nodes exactly once. An aborted subtree sends the level 1 node of every complete
+leaf pair, including the pair that the TLAST beat closes and pair 127 when TLAST is missing, the
+higher nodes admitted before the beat that caused the abort, and no root.
+
+A beat counts as sent, for NODES, ROOTS and the release of its state slot, one cycle after the
+transfer. A core reset empties the two-entry node buffer. A node still offered when ``core_reset_q``
+rises is withdrawn and never sent.
 
 ``m_node_tready`` may stay low for any time. Finished nodes wait inside the block, admission stops
 when all 32 state slots are full, and the leaf stream is held off in turn. No node is lost.
@@ -108,16 +119,23 @@ The slave follows AXI4-Lite with 12-bit byte addresses and 32-bit data. ``s_axil
 ``s_axil_arprot`` are ignored, and address bits 1 and 0 are ignored.
 
 * One transaction is handled at a time. After it accepts a read or a write, the slave accepts
-  nothing more until that transaction's response has been taken.
-* ``s_axil_awready`` and ``s_axil_wready`` are raised together, for one cycle, and only when
-  ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high. Address and data are taken in the same
-  cycle, so a master that presents only one of them waits.
-* ``s_axil_arready`` is raised only when ``s_axil_arvalid`` is high and no write is ready, since a
-  write that is ready in the same cycle is taken first.
+  nothing more until that transaction's response has been taken and any core access it made has
+  ended.
+* ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are register outputs. When the slave
+  is idle and sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high at a ``clk_lite`` edge,
+  ``s_axil_awready`` and ``s_axil_wready`` are high together for the following cycle, and address
+  and data are taken at its end. A master that presents only one of them waits.
+* ``s_axil_arready`` is high for the cycle after an idle slave sees ``s_axil_arvalid`` high and no
+  write valid on both channels, since a write that is ready in the same cycle is taken first.
+* A transaction offered in the first ``clk_lite`` cycle after a reset is therefore taken at the
+  end of the second.
 * ``s_axil_bvalid`` and ``s_axil_rvalid`` are never high together. Each holds with its response
-  until ``s_axil_bready`` or ``s_axil_rready`` takes it.
-* The number of cycles from a request to its ready, and from acceptance to the response, is not
-  fixed. Every accepted transaction is answered unless ``s_axil_aresetn`` intervenes.
+  until ``s_axil_bready`` or ``s_axil_rready`` takes it. A register access is answered in the cycle
+  after it is taken. An access that needs the core (CONST, or a write of ERROR) takes a few cycles
+  more, a number that is not fixed.
+* The readies, ``s_axil_bvalid`` and ``s_axil_rvalid`` are forced low in every cycle in which
+  ``lite_reset_q`` is 1. Every accepted transaction is answered unless ``s_axil_aresetn``
+  intervenes.
 
 Register map
 ~~~~~~~~~~~~
@@ -153,10 +171,17 @@ ERROR          2    NONCANONICAL    a leaf word was at or above 0x7FFFFFFF
 ============== ==== =============== ============================================================
 
 CONTROL and ERROR honour byte 0 of WSTRB, and a write whose ``s_axil_wstrb[0]`` is 0 changes
-nothing. A write of 1 to an ERROR bit clears it. When RUN rises, the core preloads constants for
-about 20 cycles and then sets ACTIVE. When RUN falls, ``s_leaf_tready`` is low within three ``clk``
-cycles, no further state is admitted, and BUSY falls once the last admitted node has been accepted.
-Leaf beats taken before that stay buffered for the next run.
+nothing. A write of 1 to an ERROR bit clears it. Every write of ERROR is passed to the core, which
+clears the bits given, unless the core is in reset. A write of ERROR with ``s_axil_wstrb[0]`` at 0
+is an empty clear and returns OKAY. A core reset clears ERROR, ROOTS and NODES.
+
+When RUN rises, the core waits until no state is in flight, preloads the constants and then sets
+ACTIVE. With no state in flight ACTIVE follows RUN by 23 ``clk`` cycles. After a stop in
+mid-traffic, or after ``s_axil_aresetn``, it can wait up to one compression (3,150 cycles with two
+power units) for the states still in their rounds. When RUN falls, ``s_leaf_tready`` is low within
+three ``clk`` cycles, no further state is admitted, and BUSY falls once the last admitted node has
+been accepted. Leaf beats taken before that stay buffered for the next run. An admission that was
+decided before ACTIVE fell is cancelled if ACTIVE is 0 when its state would be loaded.
 
 The constants memory layout (round constant c_r word w at word 16r + w, α at 144, β at 145) is
 given in *Seosan-MTB specification*, section Memories. The constants must be loaded before RUN is
@@ -166,7 +191,8 @@ Responses
 ~~~~~~~~~
 
 Every access gets OKAY except in the cases below. A read that gets SLVERR returns 0. An access that
-gets SLVERR has no effect, unless a core reset interrupted it.
+gets SLVERR has no effect, unless a core reset interrupted it. When the core enters reset in the
+cycle in which it acknowledges an access, the response is SLVERR.
 
 ================================== =================================================== ========
 access                             condition                                           response
@@ -208,14 +234,21 @@ order is stated to be free.
    * - RUN written to 0 during the preload
      - The preload finishes, BUSY falls afterwards and ACTIVE stays 0.
    * - RUN written to 1 while the engine drains
-     - The core preloads the constants again and admission resumes. Nothing in flight is lost.
+     - The core waits until every admitted state has finished its rounds, preloads the constants
+       again and sets ACTIVE, and admission resumes. Nothing in flight is lost. Nodes that wait
+       for the node port do not delay the preload.
+   * - RUN falls after an admission has been decided
+     - The admission is cancelled if ACTIVE is 0 in the cycle in which the state would be loaded.
+       Its leaf pair stays in the leaf buffer, and no state slot is taken.
+   * - ``rst_n`` and the acknowledge of a core access in one cycle
+     - The response is SLVERR. The access may have taken effect.
    * - ERROR clear and a new error of the same kind in one cycle
      - The flag stays set.
    * - read of ROOTS, NODES or STATUS while a node is taken or the state changes
      - The order is free. The value read is the one from a cycle between the read's acceptance and
        its response.
    * - ``m_node_tready`` low and the admission of new work
-     - Admission continues while a state slot is free and stops when all 32 hold finished nodes.
+     - Admission continues while a state slot is free and stops when all 32 are occupied.
        The leaf stream is then held off. No node is lost or reordered.
    * - nodes of two subtrees on ``m_node``
      - The order between subtrees is free. Within one subtree, each node follows its children and
@@ -232,8 +265,9 @@ order is stated to be free.
      - Register accesses complete normally. Accesses that need the core follow the Responses
        table.
    * - ``s_axil_aresetn`` and an AXI4-Lite transaction
-     - The transaction is abandoned without a response. A CONST or ERROR write in progress may or
-       may not take effect. RUN is 0 after the reset.
+     - The transaction is abandoned without a response. The register file drops its core request
+       at its first edge in reset, and a core access that has started completes. A CONST or ERROR
+       write in progress may or may not take effect. RUN is 0 after the reset.
    * - ``s_axil_aresetn`` and the streams
      - RUN falls, so admission ends and the leaf stream is held off. The nodes in flight are sent.
    * - ``rst_n`` and ``s_axil_aresetn`` together
