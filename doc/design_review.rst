@@ -2,9 +2,11 @@ Seosan-MTB design review
 ========================
 
 The plan was reviewed against the requirements before design work began, and a second review
-worked further cases through the revised plan. Each finding below was shown with a failing case.
-The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last column names
-the bench run or flow check that covers it.
+worked further cases through the revised plan. DR-17 was found when the specification was brought
+up to date with the RTL, which already holds its fix. Each finding below was shown with a failing
+case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
+column names the bench run, model or flow check that covers it. A check marked as planned does not
+exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,15 +23,20 @@ the bench run or flow check that covers it.
        that needs about 60 um.
      - serious
      - Level-buffer pairs flush with the north core edge and state banks flush with the south.
-       Below 130.8 um of height the banks move beneath the central region.
-     - floorplan check in CI, first placed run's picture
+       Below 130.8 um of height the banks move beneath the central region. The two-unit outline
+       is 140.67 um high, so the banks sit in the columns.
+     - floorplan check (macro places, edges and orientation) and its broken layout with a state
+       bank facing the edge, placed layout picture
    * - DR-02
      - Two power units need at least 20 cycles a round, so they cannot give 140 cycles per
        compression.
      - serious
-     - ``POWER_UNITS`` is 3. Two units only if the first synthesis favours them, and only after the
-       goals change to 210 and 53,550.
-     - first synthesis, workload
+     - Two units were allowed if the first synthesis favoured them. It gave 64,320 cells with three
+       units and 58,146 with two, against about 50,000 planned, so ``POWER_UNITS`` is 2 (210 cycles
+       per compression, 53,550 per root). The sign-off goals are still those of a three-unit build
+       (140 and 36,000). They stand open until they are changed to 210 and 53,550, before a
+       two-unit build is judged.
+     - first synthesis, workload (210 and 53,550)
    * - DR-03
      - A core reset stopped ``clk_lite``. A joint power-on reset left BVALID and RVALID unknown, a
        running master waited forever for BVALID, and an odd-length reset shifted ``clk_lite`` by a
@@ -37,14 +44,14 @@ the bench run or flow check that covers it.
      - serious
      - ``clk_lite`` runs through a core reset, and the register file stays in reset for two
        ``clk_lite`` edges. DR-13 replaces the divider scheme.
-     - core reset, lite reset, both resets, four-state reset check
+     - reset_core, reset_lite, reset_both, planned four-state reset check
    * - DR-04
      - A scheduler that took leaf pairs first starved the older subtree's upper levels and gave
        37,744 cycles per root in the slot-level model.
      - serious
      - Older subtree first, by level and then index. The slot-level model shows no idle slot
        before the scheduler RTL is written.
-     - scheduler slot model, workload
+     - slot-level model (two and three units), workload
    * - DR-05
      - 140 cycles per compression leaves no room for an idle slot, and single root intervals
        alternated between 37,240 and 35,280 cycles.
@@ -58,19 +65,20 @@ the bench run or flow check that covers it.
      - serious
      - A state slot is released only when its node is taken, and work is admitted only into a
        free slot.
-     - stalls
+     - stalls (a node-port stall of 12,000 cycles with two units)
    * - DR-07
      - A stream register gated by ``tready | !tvalid`` saw no clock edge during a reset with
        ``m_node_tready`` low, so the old node was offered after the reset. At power-on the gate
        enables were unknown.
      - serious
      - Every clock-gate enable includes its domain's reset.
-     - reset under backpressure, four-state reset check
+     - reset_backpressure, planned four-state reset check
    * - DR-08
      - M4 and M6 are horizontal in ASAP7, so the 150 north pins could not use them.
      - minor
      - M5 and M7 on the north edge, M4 and M6 on the west and east edges.
-     - floorplan check in CI
+     - floorplan check (pin sides and layers) and its broken layout with a leaf pin on the north
+       edge
    * - DR-09
      - The round constant was added both in the lane and in the mixing layer, and the constants
        port was already full with 14 reads a slot.
@@ -84,19 +92,19 @@ the bench run or flow check that covers it.
      - minor
      - The wrappers hold ``ce_in`` low while ``test_mode`` is 1, and the constants are reloaded
        after scan.
-     - scan shift simulation
+     - SRAM wrapper unit bench (writes ignored in test mode), planned scan shift simulation
    * - DR-11
      - The kit's SRAM models OR a write into the old data, so a reused level-buffer address read
        back two nodes ORed together. They also drive unknown read data while disabled.
      - minor
      - The project's own models with a plain write, and read data registered where it is used.
-     - random, SRAM wrapper test
+     - known, random, workload, SRAM wrapper unit bench (one address written twice)
    * - DR-12
      - With two subtrees interleaved, 81 nodes of subtree n + 1 left before the root of subtree n,
        so a receiver that treats a TLAST packet as a subtree misfiles them.
      - minor
      - TLAST marks a root only, and the tag in ``m_node_tuser`` names the subtree.
-     - workload
+     - workload, stalls (every node filed by its tag)
    * - DR-13
      - With the divider cleared while both resets overlapped, ``clk_lite`` could restart in the
        opposite phase to the AXI4-Lite master, and with ``clk_lite`` stopped the register file
@@ -104,24 +112,36 @@ the bench run or flow check that covers it.
      - serious
      - The divider samples the new input ``clk_lite_phase``, which the top drives from its own
        divider, and is never reset.
-     - core reset, lite reset, both resets, four-state reset check
+     - reset_core, reset_lite, reset_both, planned four-state reset check
    * - DR-14
      - After ``rst_n`` alone the walker counts from leaf 0 while the source is in the middle of a
        subtree, so every later subtree would be misframed.
      - serious
      - TLAST and the leaf count must agree, or the subtree is aborted with an ERROR bit. The next
        subtree starts after TLAST.
-     - core reset, errors
+     - reset_core, framing, errors
    * - DR-15
      - The shift mode held ``scan_en`` at 1, so no sign-off mode timed the scan capture paths.
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed at
        100 MHz.
-     - shift-mode timing
+     - shift-mode timing in the sign-off configuration, not yet run
    * - DR-16
      - "Engine stopped" was not defined, so a CONST write could change the constants under
        compressions still in flight.
      - serious
      - RUN at 0 ends admission and the engine drains. STATUS.BUSY shows the drain, and CONST
        accesses get SLVERR until BUSY clears.
-     - registers, lite reset
+     - registers, errors, reset_lite
+   * - DR-17
+     - RUN is written back to 1 while the engine drains, for instance after ``s_axil_aresetn`` in
+       mid-traffic. The plan starts the 20-read preload when RUN rises, while the states still in
+       their rounds read their round constants in 14 cycles of every slot (every cycle with three
+       units). Both need the single port of the constants memory in the same cycles, so either the
+       preload or a round constant reads the wrong word.
+     - serious
+     - The preload starts only when no state is in flight, and ACTIVE follows within one
+       compression (3,150 cycles with two units). Finished nodes that wait for the node port do
+       not hold it up.
+     - reset_lite (RUN written back after a mid-traffic reset, ACTIVE 23 to 2,227 cycles later
+       with seeds 1 to 10)
