@@ -1,8 +1,10 @@
 Seosan-MTB documents
 ====================
 
-* `Seosan-MTB specification <spec.rst>`_ gives the function, the pipeline, the memories, the
-  clocks, resets and modes, and the floorplan.
+* `Seosan-MTB specification <spec.rst>`_ gives the function, the pipeline and its slot schedule,
+  the memories, the clocks, resets and modes, and the floorplan.
 * `Seosan-MTB interface <interface.rst>`_ gives the ports, both streams, the AXI4-Lite registers
   and the port timing.
+* `Seosan-MTB integration <integration.rst>`_ gives what the chip top needs from the block: the
+  hand-off views, clock and phase connection, insertion delay, scan, power and resets.
 * `Seosan-MTB design review <design_review.rst>`_ lists the review's findings and their fixes.
