@@ -1,0 +1,72 @@
+source flow/settings.tcl
+
+set passed 0
+set failed 0
+proc verdict {name ok detail} {
+  global passed failed
+  puts [format "%-4s %-18s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {$ok} { incr passed } else { incr failed }
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed ? 1 : 0}]
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+
+# standard cells over the core area that macros leave free
+proc utilization {def} {
+  read_def $def
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} { source $::env(CHECK_MUTATION) }
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+  odb::dbChip_destroy [[ord::get_db] getChip]
+  list $cells [expr {$core_area - $macros}]
+}
+
+# floorplan against the target, later stages reported
+set tolerance 0.005
+set floorplan $::env(FLOORPLAN_DEF)
+set stages {}
+foreach def [concat [list $floorplan] $::env(UTILIZATION_STAGES) [list $::env(UTILIZATION_DEF)]] {
+  if {$def ni $stages} { lappend stages $def }
+}
+foreach def $stages {
+  set name [file rootname [file tail $def]]
+  if {$name eq $design} { set name [file tail [file dirname $def]] }
+  if {![file exists $def]} {
+    verdict $name 0 "missing $def"
+    continue
+  }
+  if {[catch { utilization $def } result]} {
+    catch { odb::dbChip_destroy [[ord::get_db] getChip] }
+    verdict $name 0 "cannot read $def: $result"
+    continue
+  }
+  lassign $result cells free
+  set figure [expr {$cells / $free}]
+  set detail [format "%.2f%%, %.1f um2 of standard cells over %.1f um2 free" [expr {100 * $figure}] $cells $free]
+  if {$def eq $floorplan} {
+    verdict $name [expr {abs($figure - $utilization) <= $tolerance}] \
+      "$detail, target [format %.0f [expr {100 * $utilization}]]% within [format %.1f [expr {100 * $tolerance}]] points"
+  } else {
+    verdict $name 1 $detail
+  }
+}
+finish
