@@ -86,6 +86,8 @@ module seosan_mtb_tb;
   logic [2:0]   s_axil_arprot_drive = '0;
   logic         s_axil_arvalid_drive = 1'b0;
   logic         s_axil_rready_drive = 1'b0;
+  logic         scan_en_drive = 1'b0;
+  logic         test_mode_drive = 1'b0;
 
   // run control
   string test_name = "";
@@ -193,6 +195,9 @@ module seosan_mtb_tb;
   leaf_beat_t leaf_current;
   bit leaf_taken = 1'b0;
   int leaf_gap_percent = 0;
+  int leaf_pause_percent = 0;
+  int leaf_pause_cycles = 0;
+  longint leaf_pause_until = -1;
   longint leaves_taken = 0;
 
   int frame_count = 0;
@@ -235,6 +240,7 @@ module seosan_mtb_tb;
   bit read_open = 1'b0;
   int lite_reset_epoch = 0;
   bit master_busy = 1'b0;
+  bit lite_at_clk = 1'b0;
   int response_delay = 0;
 
   logic [31:0] constants_image [256];
@@ -269,15 +275,22 @@ module seosan_mtb_tb;
 
   function automatic void leaf_source_reset();
     leaf_queue.delete();
+    leaf_pause_until = -1;
     s_leaf_tvalid_drive = 1'b0;
     s_leaf_tlast_drive = 1'b0;
     leaf_taken = 1'b0;
   endfunction
 
+  // a pause after an odd leaf leaves the source idle while that leaf waits at the head of the
+  // leaf buffer for its pair to be admitted
   function automatic void leaf_offer();
     if (!s_leaf_tvalid_drive || leaf_taken) begin
+      if (leaf_taken && leaf_pause_percent > 0 && leaf_current.leaf % 2 == 1
+          && random_below(100) < leaf_pause_percent) begin
+        leaf_pause_until = cycle + 1 + random_below(leaf_pause_cycles);
+      end
       leaf_taken = 1'b0;
-      if (rst_n_drive && leaf_queue.size() > 0
+      if (rst_n_drive && leaf_queue.size() > 0 && cycle >= leaf_pause_until
           && (leaf_gap_percent == 0 || random_below(100) >= leaf_gap_percent)) begin
         leaf_current = leaf_queue.pop_front();
         s_leaf_tdata_drive = leaf_current.data;
@@ -325,6 +338,8 @@ module seosan_mtb_tb;
     s_axil_arprot = s_axil_arprot_drive;
     s_axil_arvalid = s_axil_arvalid_drive;
     s_axil_rready = s_axil_rready_drive;
+    scan_en = scan_en_drive;
+    test_mode = test_mode_drive;
   end
 
   // sampling at the rising edge
@@ -720,11 +735,46 @@ module seosan_mtb_tb;
       queue_random_leaves(256, 1'b1, 0);
     endfunction
 
+    // Pair j gives the add of digest word j a long end-around carry. Once P_j, P_(j+8) and h_j are
+    // reduced to two rows in carry-save form, the rows propagate from bit 0 through bit 21 or
+    // further and their sum reaches p, so the carry that enters at bit 0 ripples past bit 21.
+    static function automatic void queue_carry_pairs(bit last_at_end);
+      logic [30:0] pair [8][16];
+      beat_t data;
+      pair = '{
+        '{31'h13a8cd22, 31'h53689438, 31'h384c4b10, 31'h29401786, 31'h05b5b629, 31'h7f1c7705, 31'h7f492eab, 31'h31457636,
+          31'h6708b15a, 31'h59b1b6b8, 31'h6c127bd5, 31'h5fea0a62, 31'h357706f6, 31'h7ff4957b, 31'h28a34291, 31'h56d88054},
+        '{31'h7008e324, 31'h2d70bbe2, 31'h1352e215, 31'h32ac6291, 31'h08abbe14, 31'h6247ec68, 31'h5e9579b0, 31'h27c63f43,
+          31'h4a1403fd, 31'h6f8b74ba, 31'h64b80cd3, 31'h3cfc280a, 31'h703a92da, 31'h61db117f, 31'h58c9189d, 31'h08f50dec},
+        '{31'h69409687, 31'h35b3566a, 31'h154cea46, 31'h45302212, 31'h1c5c86d6, 31'h06294a5b, 31'h3b22ee0f, 31'h3c08c813,
+          31'h75c6bd43, 31'h30d800f9, 31'h28d6aeb8, 31'h0631ade5, 31'h081617fe, 31'h5bde0451, 31'h0b508c19, 31'h4c640b41},
+        '{31'h28b8b83b, 31'h41d6a78b, 31'h61058804, 31'h5b8d0214, 31'h54181d10, 31'h7c41692a, 31'h3036e178, 31'h2db5d2ba,
+          31'h14f3579f, 31'h701cb6f0, 31'h0335339d, 31'h40781eba, 31'h5d260007, 31'h0192adc7, 31'h2d3a195c, 31'h6c11ba6e},
+        '{31'h732bfdff, 31'h380535c4, 31'h4edeceaf, 31'h42c138f2, 31'h0412c603, 31'h3ef5034f, 31'h16b3da89, 31'h66c13f7c,
+          31'h35a8e202, 31'h5d377346, 31'h21790c20, 31'h768cf638, 31'h6b3361d4, 31'h3329f217, 31'h7417c433, 31'h4f7e877b},
+        '{31'h30a3ae8e, 31'h585e8a53, 31'h0a08c387, 31'h68dcd3c0, 31'h4f8f9a67, 31'h459cfc93, 31'h5fee81aa, 31'h47967629,
+          31'h764bf085, 31'h3603e624, 31'h0a82e8e8, 31'h0a42d739, 31'h5baabcd7, 31'h3cf43c6e, 31'h20230f96, 31'h1f406c09},
+        '{31'h53a7f1b3, 31'h11eab290, 31'h07ddc3f5, 31'h34b82532, 31'h518e59f8, 31'h1a123b4b, 31'h193badfd, 31'h009105e6,
+          31'h78b79e6d, 31'h554eca11, 31'h219ef3c5, 31'h16dd9f62, 31'h44c3bcdc, 31'h71748ca5, 31'h60d9ecfc, 31'h38b6e025},
+        '{31'h23c4f077, 31'h4a1f8457, 31'h63de4e9f, 31'h4bddb5c2, 31'h55cd3e29, 31'h5fc60e15, 31'h29aaa749, 31'h70370047,
+          31'h38119f87, 31'h1a06bd78, 31'h3836ee02, 31'h1b81435e, 31'h0c3d5658, 31'h1753baf4, 31'h64cf2081, 31'h7adebe80}
+      };
+      for (int j = 0; j < 8; j++) begin
+        for (int half = 0; half < 2; half++) begin
+          for (int w = 0; w < 8; w++) begin
+            data[32 * w +: 32] = {1'b0, pair[j][8 * half + w]};
+          end
+          queue_beat(data, last_at_end && j == 7 && half == 1);
+        end
+      end
+    endfunction
+
     // AXI4-Lite master
 
+    // in test mode the register file runs on clk itself
     static task automatic lite_edge_wait();
       @(posedge clk);
-      while (clk_lite_phase !== 1'b1) begin
+      while (clk_lite_phase !== 1'b1 && !lite_at_clk) begin
         @(posedge clk);
       end
     endtask
@@ -990,12 +1040,18 @@ module seosan_mtb_tb;
       s_axil_aresetn_drive = 1'b1;
     endtask
 
-    // every node of a subtree that is not aborted once its leaves are taken, and known answers of kind 1
+    // every node of a subtree that is not aborted once its leaves are taken, known answers of kind 1,
+    // and the level 1 node of each complete pair of an aborted subtree up to the pair that the
+    // aborting beat closes
     static function automatic bit node_required(int tag, int level, int index);
       if (record_required[tag][node_base(level) + index]) begin
         return 1'b1;
       end
-      return !record_aborted[tag] && span_end(level, index) <= record_leaves_accepted[tag];
+      if (record_aborted[tag]) begin
+        return level == 1 && span_end(1, index) <= record_leaves_accepted[tag]
+               && span_end(1, index) <= record_abort_leaf[tag] + 1;
+      end
+      return span_end(level, index) <= record_leaves_accepted[tag];
     endfunction
 
     static function automatic bit required_done();
@@ -1258,10 +1314,12 @@ module seosan_mtb_tb;
       power_on();
       load_constants_from_file();
       leaf_gap_percent = 30;
+      leaf_pause_percent = 5;
+      leaf_pause_cycles = 2000;
       node_ready_percent = 60;
       response_delay = 1;
-      queue_random_subtree();
-      queue_random_leaves(128, 1'b0, 0);
+      queue_random_leaves(256, 1'b1, 2);
+      queue_random_leaves(128, 1'b0, 2);
       start_engine();
       wait_cycles(scaled(6000) + random_below(4000));
 
@@ -1575,6 +1633,76 @@ module seosan_mtb_tb;
       clear_errors(3'b111);
       read_expect(ERROR_ADDRESS, 32'd0, OKAY, "ERROR cleared");
       finish_traffic(scaled(10000));
+      scan_use();
+    endtask
+
+    // Test mode is entered and left under both resets. In between, constants writes and traffic
+    // run with the register file on clk and are not judged. The macros are never enabled in test
+    // mode, so the constants memory reads back as before, and after the constants are reloaded
+    // the nodes are exact again.
+    static task automatic scan_use();
+      logic [1:0] response;
+      bit completed;
+      int words [18];
+
+      rst_n_drive = 1'b0;
+      s_axil_aresetn_drive = 1'b0;
+      lite_master_reset();
+      step();
+      leaf_source_reset();
+      wait_cycles(RESET_CYCLES);
+      checks_enabled = 1'b0;
+      test_mode_drive = 1'b1;
+      scan_en_drive = 1'b1;
+      wait_cycles(RESET_CYCLES);
+      lite_at_clk = 1'b1;
+      rst_n_drive = 1'b1;
+      s_axil_aresetn_drive = 1'b1;
+      wait_cycles(2);
+
+      // constants writes that must not reach the memory
+      for (int n = 0; n < 16; n++) begin
+        words[n] = n;
+      end
+      words[16] = 144;
+      words[17] = 145;
+      foreach (words[n]) begin
+        axil_write(const_address(words[n]), {1'b0, random_field()}, 4'hf, response, completed);
+      end
+
+      // traffic in test mode, with the clock gates open
+      axil_write(CONTROL_ADDRESS, 32'd1, 4'b0001, response, completed);
+      queue_random_leaves(48, 1'b0, 0);
+      leaf_offer();
+      wait_cycles(compression_cycles);
+
+      rst_n_drive = 1'b0;
+      s_axil_aresetn_drive = 1'b0;
+      lite_master_reset();
+      step();
+      leaf_source_reset();
+      wait_cycles(RESET_CYCLES);
+      test_mode_drive = 1'b0;
+      scan_en_drive = 1'b0;
+      lite_at_clk = 1'b0;
+      wait_cycles(RESET_CYCLES);
+      checks_enabled = 1'b1;
+      rst_n_drive = 1'b1;
+      s_axil_aresetn_drive = 1'b1;
+      node_forbidden_until = cycle + compression_cycles;
+      run_expected = 1'b0;
+      leaf_ready_forbidden_from = cycle;
+
+      foreach (words[n]) begin
+        read_expect(const_address(words[n]), const_shadow[words[n]], OKAY, "CONST after test mode");
+      end
+      read_expect(CONTROL_ADDRESS, 32'd0, OKAY, "CONTROL after test mode");
+      read_expect(STATUS_ADDRESS, 32'd0, OKAY, "STATUS after test mode");
+      read_expect(NODES_ADDRESS, 32'd0, OKAY, "NODES after test mode");
+      load_constants_from_file();
+      queue_random_leaves(32, 1'b0, 0);
+      start_engine();
+      finish_traffic(scaled(20000));
     endtask
 
     // framing errors, stop and drain, and constants access while running
@@ -1823,6 +1951,31 @@ module seosan_mtb_tb;
       finish_traffic(scaled(90000));
     endtask
 
+    // Subtree 0 holds the carry pairs and is closed early. Subtree 1 arrives with non-canonical
+    // words, gaps and pauses, and its last pair only after every other node of it has been sent.
+    // The first quarter of subtree 2 follows at once, so its level 6 node becomes ready while
+    // subtree 1 has nothing ready and still waits for its root.
+    static task automatic test_idle();
+      cycle_limit = scaled(160000);
+      power_on();
+      load_constants_from_file();
+      response_delay = random_below(3);
+      queue_carry_pairs(1'b1);
+      leaf_gap_percent = 20;
+      leaf_pause_percent = 10;
+      leaf_pause_cycles = 3000;
+      queue_random_leaves(254, 1'b0, 3);
+      start_engine();
+      wait_leaves_taken(scaled(120000));
+
+      leaf_gap_percent = 0;
+      leaf_pause_percent = 0;
+      wait_status(STATUS_BUSY, 1'b0, scaled(60000), "lane drained before the last pair");
+      queue_random_leaves(2, 1'b1, 0);
+      queue_random_leaves(64, 1'b0, 0);
+      finish_traffic(scaled(120000));
+    endtask
+
     // sustained throughput: six subtrees and half of a seventh back to back, measured from the
     // second root to the sixth; the half subtree keeps the lane full until the sixth root
     static task automatic test_workload();
@@ -1895,6 +2048,7 @@ module seosan_mtb_tb;
       "reset_lite": sequences::test_reset(1'b0, 1'b1);
       "reset_both": sequences::test_reset(1'b1, 1'b1);
       "reset_backpressure": sequences::test_reset_backpressure();
+      "idle": sequences::test_idle();
       "workload": sequences::test_workload();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
