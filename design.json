@@ -67,7 +67,8 @@
       "+test=reset_lite +seed=4",
       "+test=reset_both +seed=5",
       "+test=reset_backpressure",
-      "+test=workload"
+      "+test=workload",
+      "+test=idle +seed=6"
     ]
   },
   "spec": "doc/spec.rst",
