@@ -42,3 +42,24 @@ proc check_supplies {} {
   if {$open} { error "$open supply pins are not connected" }
   foreach net {VDD VSS} { check_power_grid -net $net }
 }
+
+# entries of a congestion or violation report
+proc report_entries {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# each congestion entry is a gcell edge over its adjusted capacity
+proc report_overflow {report} {
+  puts "global route overflow: [report_entries $report] gcell edges, see $report"
+}
+
+# the router's own check of the routed design must find no violation
+proc check_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set count [report_entries $report]
+  if {$count} { error "$count routing violations remain, see $report" }
+}

@@ -18,8 +18,32 @@ proc open_stage {stage} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
+# both modes at the slow and the fast corner, for the stages from the clock tree on
+proc open_scenes {stage} {
+  global build_dir thread_count platform_dir dont_use_cells signal_layers clock_layers clock_wire_layer
+  global tech_lef cell_lefs macro_lefs macro_libs corner_libs modes
+  set_thread_count $thread_count
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+  foreach lib [concat {*}[dict values $corner_libs] $macro_libs] { read_liberty $lib }
+  read_db $build_dir/$stage.odb
+  read_modes
+  dict for {corner libs} $corner_libs {
+    foreach mode $modes { define_scene ${mode}_$corner -mode $mode -liberty [concat $libs $macro_libs] }
+  }
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+proc read_modes {} {
+  global modes
+  foreach mode $modes { read_constraints constraints/$mode.sdc $mode }
+}
+
 # a query in the constraints that matches nothing stops the flow
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query ::strict_$query
@@ -29,7 +53,8 @@ proc read_constraints {sdc} {
       return $found
     } $query]
   }
-  set failed [catch { read_sdc $sdc } message]
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+  set failed [catch { read_sdc {*}$options $sdc } message]
   foreach query $queries {
     rename ::$query {}
     rename ::strict_$query ::$query
@@ -59,6 +84,13 @@ proc macro_instance {pattern} {
   }
   if {[llength $found] != 1} { error "expected one macro matching $pattern, found [llength $found]" }
   return [lindex $found 0]
+}
+
+# the one instance whose name matches the pattern
+proc instance_named {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] $pattern]
+  if {[llength $found] != 1} { error "expected one instance matching $pattern, found [llength $found]" }
+  [ord::get_db_block] findInst [lindex $found 0]
 }
 
 # box {x0 y0 x1 y1} in microns
@@ -126,4 +158,26 @@ proc report_timing_summary {stage} {
     report_worst_slack -$side -digits 1
     report_tns -$side -digits 1
   }
+}
+
+# worst and total slack of each scene, then the worst paths
+proc report_scene_summary {stage} {
+  global build_dir
+  file mkdir $build_dir/reports
+  set report $build_dir/reports/$stage.rpt
+  set channel [open $report w]
+  foreach scene [sta::scenes] {
+    foreach side {max min} {
+      set line [format "%-11s %s  wns %8.1f  tns %10.1f" [$scene name] $side \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 10 -format full_clock -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1 >> $report
+  report_clock_latency -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
 }

@@ -2,9 +2,44 @@ source flow/common.tcl
 source flow/checks.tcl
 open_stage 4_slices
 
-# timing-driven global placement around the fixed macros and sliced registers
-global_placement -timing_driven -density $place_density
+# Each SRAM brings all of its data pins out on M4 along one edge, and global routing overflowed where they
+# fan out. A strip of low density beside that edge, corners included, leaves their escape routes room. The strips
+# guide global placement only: legalization counts fixed taps and sliced registers in them as faults.
+set macros [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set strips {}
+foreach inst $macros {
+  lassign [instance_box $inst] x0 y0 x1 y1
+  if {[$inst getOrient] in {MY R180}} {
+    set strip [list [expr {$x1 + $macro_halo}] [expr {$x1 + $macro_halo + $pin_edge_strip}]]
+  } else {
+    set strip [list [expr {$x0 - $macro_halo - $pin_edge_strip}] [expr {$x0 - $macro_halo}]]
+  }
+  set region [list [lindex $strip 0] [expr {max($core_y0, $y0 - $macro_halo - $pin_edge_strip)}] \
+    [lindex $strip 1] [expr {min($core_y1, $y1 + $macro_halo + $pin_edge_strip)}]]
+  set facing_macro 0
+  foreach other $macros {
+    lassign [instance_box $other] a0 b0 a1 b1
+    if {$other ne $inst && [lindex $region 0] < $a1 && $a0 < [lindex $region 2] && [lindex $region 1] < $b1 && $b0 < [lindex $region 3]} { set facing_macro 1 }
+  }
+  if {!$facing_macro} { lappend strips [create_blockage -region $region -max_density $pin_edge_density] }
+}
+
+# timing- and routability-driven global placement around the fixed macros and sliced registers
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target -density $place_density
+foreach blockage $strips { odb::dbBlockage_destroy $blockage }
 source flow/scan_chains.tcl
+
+# A buffer at every port that switches. The test inputs are constant in the functional constraints, so the
+# port buffering passes them by and they get their buffer one by one.
+buffer_ports -buffer_cell $port_buffer
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] { [$iterm getInst] getMaster }]
+  if {[llength [lsearch -all -inline -not -glob [lmap master $loads { $master getName }] BUF*]]} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
 
 # buffering of high-fanout nets, such as the scan enable, repair of slew and capacitance, and legal rows
 estimate_parasitics -placement

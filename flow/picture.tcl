@@ -5,4 +5,5 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # cells, macros and pins without the power grid
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

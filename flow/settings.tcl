@@ -8,6 +8,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set thresholds {L SL R}
 set cell_lefs [lmap vt $thresholds { file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 
+set cell_gds [lmap vt $thresholds { file join $platform_dir gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set layer_map $platform_dir/KLayout/asap7.lyt
+
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}
 set macro_lefs [lmap name $macro_masters { file join $platform_dir lef $name.lef }]
 set macro_libs [lmap name $macro_masters { file join $platform_dir lib NLDM $name.lib }]
@@ -19,6 +22,11 @@ foreach vt {LVT SLVT RVT} {
     lappend slow_libs [file join $platform_dir lib NLDM asap7sc7p5t_[string map [list * $vt] $group]]
   }
 }
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+
+# timing from the clock tree on: each mode at the slow and the fast corner
+set modes {func shift}
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
 
 # cells kept out of synthesis and repair
 # DFFHQx4 and the asynchronous-reset flop have no scan twin, the scan flops are swapped in after the floorplan,
@@ -54,3 +62,24 @@ set band_rows 10
 
 # placement
 set place_density 0.62
+set pin_edge_strip 3.0
+set pin_edge_density 40
+set place_routing_target 0.9
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 50
+set hold_margin 5
+
+# routing
+# The datapath and the streams run west to east, and global routing overflowed on the horizontal layers while
+# the vertical ones stayed under half full. M4 and M6 give up less capacity, M5 and M7 somewhat less, and M2 and
+# M3, which lead into the cells' pins, keep the usual quarter in hand.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
+set route_bottom_layer M2
+set route_top_layer M7
+# fillers of each threshold, since the rows keep the implant of the cells beside each gap
+set fill_cells [concat {*}[lmap vt $thresholds { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -1,0 +1,104 @@
+source flow/settings.tcl
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set report $::env(CLOCK_REPORT)
+set spef $::env(CLOCK_SPEF)
+
+# limits at the slow corner in the functional mode; each may be lowered from the command line to see the check fail
+set insertion_limit [dict create \
+  clk [expr {[info exists ::env(CLOCK_INSERTION_CLK)] ? $::env(CLOCK_INSERTION_CLK) : 350}] \
+  clk_lite [expr {[info exists ::env(CLOCK_INSERTION_CLK_LITE)] ? $::env(CLOCK_INSERTION_CLK_LITE) : 420}]]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW)] ? $::env(CLOCK_SKEW) : 80}]
+set judged [expr {$mode eq "func" && $corner eq "slow"}]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
+read_def $::env(FINAL_DEF)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# extracted wires, the same for every corner since the kit has one set of rules
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+read_spef $spef
+
+# late and early arrival of the rising edge at a pin, in ps
+proc arrivals {pin clock} {
+  sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return {} }
+  list $late $early
+}
+
+set channel [open $report a]
+set failures 0
+proc verdict {name ok detail} {
+  global failures channel mode corner
+  set line [format "%-4s %-22s %-6s %-5s %s" [expr {$ok ? "ok" : "FAIL"}] $name $mode $corner $detail]
+  puts $line
+  puts $channel $line
+  if {!$ok} { incr failures }
+}
+
+# registers that a generated clock comes from, found back from its source pin through plain cells
+proc source_registers {pin registers depth} {
+  set found {}
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set inst [get_name [$driver instance]]
+    if {[dict exists $registers $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0} {
+      foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+        lappend found {*}[source_registers $input $registers [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+set registers {}
+foreach pin [all_registers -clock_pins] { dict set registers [get_name [$pin instance]] 1 }
+set dividers {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} continue
+  foreach source [get_property $clock sources] { lappend dividers {*}[source_registers $source $registers 4] }
+}
+
+# sinks: register and SRAM clock pins; the divider and the clock gates start clocks and are no sinks
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set late {}
+  set early {}
+  set slews {}
+  foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
+    if {[get_name [$pin instance]] in $dividers} continue
+    set times [arrivals $pin $name]
+    if {![llength $times]} continue
+    dict set late [get_full_name $pin] [lindex $times 0]
+    lappend early [lindex $times 1]
+    lappend slews [get_property $pin slew_max]
+  }
+  if {![dict size $late]} continue
+  set ranked [lsort -real -stride 2 -index 1 $late]
+  lassign [lrange $ranked 0 1] first earliest
+  lassign [lrange $ranked end-1 end] last latest
+  set macros [llength [lsearch -all -glob [dict keys $late] *u_macro/clk]]
+  set detail [format "%.1f ps at %s, earliest %.1f at %s, %d sinks with %d SRAMs, earliest early arrival %.1f" \
+    $latest $last $earliest $first [dict size $late] $macros [tcl::mathfunc::min {*}$early]]
+  if {$judged && [dict exists $insertion_limit $name]} {
+    verdict insertion_$name [expr {$latest <= [dict get $insertion_limit $name]}] "$detail (limit [dict get $insertion_limit $name])"
+    verdict skew_$name [expr {$latest - $earliest <= $skew_limit}] [format "%.1f ps (limit %s)" [expr {$latest - $earliest}] $skew_limit]
+  } else {
+    verdict insertion_$name 1 $detail
+    verdict skew_$name 1 [format "%.1f ps" [expr {$latest - $earliest}]]
+  }
+  verdict clock_slew_$name 1 [format "%.1f ps at most at a sink, no clock-path limit in the constraints" [tcl::mathfunc::max {*}$slews]]
+}
+close $channel
+puts "clock check $mode $corner: $failures failed"
+exit [expr {$failures ? 1 : 0}]
