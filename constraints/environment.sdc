@@ -1,5 +1,8 @@
 # port drivers
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# the block's own timing views leave the driver out, since the top times its own driving cells
+if {![info exists ::block_views] || !$::block_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
