@@ -26,13 +26,14 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
-# late and early arrival of the rising edge at a pin, in ps
-proc arrivals {pin clock} {
+# late and early arrival of the rising edge of each clock that reaches a pin, in ps
+proc arrivals {pin} {
   sta::with_output_to_variable text [list report_arrival -digits 3 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return {} }
-  list $late $early
+  set found {}
+  foreach {- clock early late} [regexp -all -inline {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    dict set found $clock [list $late $early]
+  }
+  return $found
 }
 
 set channel [open $report a]
@@ -70,20 +71,21 @@ foreach clock [all_clocks] {
 }
 
 # sinks: register and SRAM clock pins; the divider and the clock gates start clocks and are no sinks
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set late {}
-  set early {}
-  set slews {}
-  foreach pin [all_registers -clock $name -rise_clock $name -clock_pins] {
-    if {[get_name [$pin instance]] in $dividers} continue
-    set times [arrivals $pin $name]
-    if {![llength $times]} continue
-    dict set late [get_full_name $pin] [lindex $times 0]
-    lappend early [lindex $times 1]
-    lappend slews [get_property $pin slew_max]
-  }
-  if {![dict size $late]} continue
+set sinks {}
+set unread 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_name [$pin instance]] in $dividers} continue
+  set found [arrivals $pin]
+  if {![dict size $found]} { incr unread }
+  dict for {name times} $found { dict set sinks $name [get_full_name $pin] [concat $times [get_property $pin slew_max]] }
+}
+verdict arrivals [expr {!$unread}] "[llength [all_registers -clock_pins]] clock pins, $unread without an arrival"
+
+set unjudged [dict keys $insertion_limit]
+dict for {name pins} $sinks {
+  set late [dict map {pin times} $pins { lindex $times 0 }]
+  set early [lmap times [dict values $pins] { lindex $times 1 }]
+  set slews [lmap times [dict values $pins] { lindex $times 2 }]
   set ranked [lsort -real -stride 2 -index 1 $late]
   lassign [lrange $ranked 0 1] first earliest
   lassign [lrange $ranked end-1 end] last latest
@@ -91,6 +93,7 @@ foreach clock [get_clocks *] {
   set detail [format "%.1f ps at %s, earliest %.1f at %s, %d sinks with %d SRAMs, earliest early arrival %.1f" \
     $latest $last $earliest $first [dict size $late] $macros [tcl::mathfunc::min {*}$early]]
   if {$judged && [dict exists $insertion_limit $name]} {
+    set unjudged [lsearch -all -inline -not -exact $unjudged $name]
     verdict insertion_$name [expr {$latest <= [dict get $insertion_limit $name]}] "$detail (limit [dict get $insertion_limit $name])"
     verdict skew_$name [expr {$latest - $earliest <= $skew_limit}] [format "%.1f ps (limit %s)" [expr {$latest - $earliest}] $skew_limit]
   } else {
@@ -98,6 +101,11 @@ foreach clock [get_clocks *] {
     verdict skew_$name 1 [format "%.1f ps" [expr {$latest - $earliest}]]
   }
   verdict clock_slew_$name 1 [format "%.1f ps at most at a sink, no clock-path limit in the constraints" [tcl::mathfunc::max {*}$slews]]
+}
+
+# every clock with a limit must have been judged
+if {$judged} {
+  foreach name $unjudged { verdict insertion_$name 0 "no sinks found" }
 }
 close $channel
 puts "clock check $mode $corner: $failures failed"
