@@ -158,3 +158,6 @@ flow-ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views and the full sign-off, after the stage targets they depend on
+include release.mk

@@ -18,7 +18,7 @@ ci-model:
 	python3 model/make_cases.py --check
 
 ci-function:
-	signoff run signoff/seosan_mtb.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-function
+	signoff run signoff/seosan_mtb.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci-function
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci
