@@ -1,10 +1,14 @@
 include = "signoff/seosan_mtb.limits.toml"
 design = "design.json"
 
+# a run may judge a copy of the build, given by -D layout=FOLDER
+[vars]
+layout = "build/seosan_mtb"
+
 [files]
-synth = "build/seosan_mtb/synth/seosan_mtb.v"
-def = "build/seosan_mtb/final/seosan_mtb.def"
-gds = "build/seosan_mtb/final/seosan_mtb.gds"
+synth = "$layout/synth/seosan_mtb.v"
+def = "$layout/final/seosan_mtb.def"
+gds = "$layout/final/seosan_mtb.gds"
 
 # functional mode
 [[mode]]
