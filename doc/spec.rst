@@ -690,10 +690,10 @@ Outline
 
 The outline is a rectangle 1.3 times as wide as it is high. Until RTL freeze it is computed from
 the synthesized standard-cell area at 48% of the core area that the macros leave free, and at
-freeze it is fixed as a die-area goal in the limits. The figures below come from the synthesis of
-the present two-unit RTL at the slow corner (57,167 cells, seven of them macros, before the scan
-flops are swapped in). The floorplan recomputes them after every synthesis, and they are final
-only at RTL freeze.
+freeze it is fixed as a die-area goal in the limits. The RTL is frozen at commit 24d133a, and the
+figures below, from its two-unit synthesis at the slow corner (57,167 cells, seven of them macros,
+before the scan flops are swapped in), are the frozen outline. The die is 185.06 x 142.83 um, or
+26,431.8 um^2. A later RTL change needs a reason from a report, a review or a failing test.
 
 =============================================== ============================================
 item                                            value
