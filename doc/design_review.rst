@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work began, and a s
 worked further cases through the revised plan. DR-17 was found when the specification was brought
 up to date with the RTL, which already holds its fix. Each finding below was shown with a failing
 case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
-column names the bench run, model or flow check that covers it. A check marked as planned does not
-exist yet.
+column names the bench run, model or flow check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ exist yet.
      - serious
      - ``clk_lite`` runs through a core reset, and the register file stays in reset for two
        ``clk_lite`` edges. DR-13 replaces the divider scheme.
-     - reset_core, reset_lite, reset_both, planned four-state reset check
+     - reset_core, reset_lite, reset_both, four-state check after reset
    * - DR-04
      - A scheduler that took leaf pairs first starved the older subtree's upper levels and gave
        37,744 cycles per root in the slot-level model.
@@ -72,7 +71,7 @@ exist yet.
        enables were unknown.
      - serious
      - Every clock-gate enable includes its domain's reset.
-     - reset_backpressure, planned four-state reset check
+     - reset_backpressure, four-state check after reset
    * - DR-08
      - M4 and M6 are horizontal in ASAP7, so the 150 north pins could not use them.
      - minor
@@ -92,7 +91,7 @@ exist yet.
      - minor
      - The wrappers hold ``ce_in`` low while ``test_mode`` is 1, and the constants are reloaded
        after scan.
-     - SRAM wrapper unit bench (writes ignored in test mode), planned scan shift simulation
+     - SRAM wrapper unit bench (writes ignored in test mode), scan shift simulation (no macro enabled)
    * - DR-11
      - The kit's SRAM models OR a write into the old data, so a reused level-buffer address read
        back two nodes ORed together. They also drive unknown read data while disabled.
@@ -112,7 +111,7 @@ exist yet.
      - serious
      - The divider samples the new input ``clk_lite_phase``, which the top drives from its own
        divider, and is never reset.
-     - reset_core, reset_lite, reset_both, planned four-state reset check
+     - reset_core, reset_lite, reset_both, four-state check after reset
    * - DR-14
      - After ``rst_n`` alone the walker counts from leaf 0 while the source is in the middle of a
        subtree, so every later subtree would be misframed.
@@ -125,7 +124,7 @@ exist yet.
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed at
        100 MHz.
-     - shift-mode timing in the sign-off configuration, not yet run
+     - shift-mode setup and hold at SS, TT and FF in the sign-off run of r03
    * - DR-16
      - "Engine stopped" was not defined, so a CONST write could change the constants under
        compressions still in flight.
