@@ -27,12 +27,13 @@ block's bit band b, between y = 1.08 and 87.48 um.
 Hand-off views
 --------------
 
-The Makefile builds the netlists. The flow runs through detailed placement, and the views that come
-from the routed design are not built yet.
+``make views`` builds every hand-off view from a clean checkout, and ``make`` alone stops at the
+GDS and the clock check. The timing views are written one corner a session, from the functional
+constraints without the port driving cell, since the top times its own drivers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 12 26
+   :widths: 22 46 12 20
 
    * - view
      - file
@@ -42,38 +43,34 @@ from the routed design are not built yet.
      - ``build/seosan_mtb/synth/seosan_mtb.v``
      - ``synth``
      - built, without scan chains
-   * - netlist, placed
-     - ``build/seosan_mtb/6_detail_place.v``
-     - ``place``
-     - built, with the scan chains stitched and no clock tree
-   * - SDC, ``func`` mode
-     - ``constraints/func.sdc``
-     -
-     - source file
-   * - SDC, ``shift`` mode
-     - ``constraints/shift.sdc``
-     -
-     - source file
    * - netlist, routed
-     -
-     -
-     - not built yet
+     - ``build/seosan_mtb/final/seosan_mtb.v``
+     - ``final``
+     - built, run r03
    * - GDS
      - ``build/seosan_mtb/final/seosan_mtb.gds``
-     -
-     - not built yet
-   * - LEF
-     -
-     -
-     - not built yet
-   * - Liberty, SS and FF corners, each mode
-     -
-     -
-     - not built yet
+     - ``gds``
+     - built, run r03 (SRAM cells empty, the platform ships no SRAM layout)
+   * - LEF abstract
+     - ``build/seosan_mtb/views/seosan_mtb.lef``
+     - ``views``
+     - built from r03
+   * - Liberty, slow, typical and fast corners
+     - ``build/seosan_mtb/views/seosan_mtb_CORNER.lib``
+     - ``views``
+     - built from r03 (slow and fast checked by hand, typical not yet run)
    * - SPEF, each corner
+     - ``build/seosan_mtb/views/seosan_mtb_CORNER.spef``
+     - ``views``
+     - built from r03
+   * - SDC, ``func`` mode, as read by the layout
+     - ``build/seosan_mtb/views/seosan_mtb_func.sdc``
+     - ``views``
+     - built from r03
+   * - SDC source files, ``func`` and ``shift``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
      -
-     -
-     - not built yet
+     - source files
 
 Both SDC files read ``constraints/environment.sdc`` (port drivers and derates) and take the clocks'
 mean arrival from the SDC helper of the sign-off command. They hold ideal clocks.
@@ -91,18 +88,20 @@ toggling through every reset. ``clk_lite`` then rises on the ``clk`` edge that s
 clocks its register file from ``clk`` and the input has no effect.
 
 The top balances all sixteen slices and the NTT engines to the block's insertion delay. The limits
-hold at SS with 5% OCV. The figures come from the routed design, which has not been built, so none
-is measured yet.
+hold at SS with 5% OCV. The figures below are from the routed layout of run r03, on extracted
+wires, one mode and corner a session (``make clock-check``). Skew in ``shift`` includes the
+``clk_lite`` divider, which is clocked from the root net beside the pin and so captures
+``clk_lite_phase`` about 210 ps before the mean arrival at SS.
 
 ============ ======= ====== ======================== ================= =======================
 clock        mode    corner insertion delay          skew              limit
 ============ ======= ====== ======================== ================= =======================
-``clk``      func    SS     not measured yet         not measured yet  350 ps, skew 80 ps
-``clk``      func    FF     not measured yet         not measured yet
-``clk_lite`` func    SS     not measured yet         not measured yet  420 ps, skew 80 ps
-``clk_lite`` func    FF     not measured yet         not measured yet
-``clk``      shift   SS     not measured yet         not measured yet
-``clk``      shift   FF     not measured yet         not measured yet
+``clk``      func    SS     275.0 ps                 26.5 ps           350 ps, skew 80 ps
+``clk``      func    FF     167.5 ps                 22.0 ps
+``clk_lite`` func    SS     265.6 ps                 13.2 ps           420 ps, skew 80 ps
+``clk_lite`` func    FF     141.8 ps                 7.3 ps
+``clk``      shift   SS     275.0 ps                 237.1 ps
+``clk``      shift   FF     167.5 ps                 145.8 ps
 ============ ======= ====== ======================== ================= =======================
 
 The external delays of the ports count from the mean arrival of the clock at the block's
