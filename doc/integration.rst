@@ -58,7 +58,7 @@ constraints without the port driving cell, since the top times its own drivers.
    * - Liberty, slow, typical and fast corners
      - ``build/seosan_mtb/views/seosan_mtb_CORNER.lib``
      - ``views``
-     - built from r03 (slow and fast checked by hand, typical not yet run)
+     - fast written from r03, slow and typical not yet written with the final script
    * - SPEF, each corner
      - ``build/seosan_mtb/views/seosan_mtb_CORNER.spef``
      - ``views``
