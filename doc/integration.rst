@@ -58,7 +58,7 @@ constraints without the port driving cell, since the top times its own drivers.
    * - Liberty, slow, typical and fast corners
      - ``build/seosan_mtb/views/seosan_mtb_CORNER.lib``
      - ``views``
-     - fast written from r03, slow and typical not yet written with the final script
+     - written from r03
    * - SPEF, each corner
      - ``build/seosan_mtb/views/seosan_mtb_CORNER.spef``
      - ``views``
