@@ -55,3 +55,27 @@ ports without a buffer        323           0
 power                                       58.9 mW
 static IR drop                              0.41% (2.6 mV)
 ============================= ============= =============
+
+Full sign-off
+-------------
+
+The whole sign-off command then ran once on a copy of the routed layout (configuration at commit
+5cd1ac9, 35 minutes with 8 cores). 25 checks passed, among them slack, clocks, electrical, routing,
+drc, lvs, equiv, rtl, crossings, power, ir, coverage and mutants.
+
+=========== ================================================================== ===========================
+check       failure                                                            action
+=========== ================================================================== ===========================
+structure   10 constant outputs (bit 31 of each node word, the low response    listed under ``[[allow]]``
+            bit) and 10 unread inputs (byte address bits, protection types)    with the specification's
+                                                                               reason
+gatesim     ``registers`` on the final netlist, from every start: a constants  the bench keeps ``scan_en``
+            write in test mode was never accepted, because the bench raised     low in that sequence
+            ``scan_en`` there, which shifts every stitched flip-flop
+goals       210 and 53,550 cycles against 140 and 36,000                       open, two power units
+record      no recorded figures yet                                            recorded with ``--record``
+=========== ================================================================== ===========================
+
+The DRC deck found no marker beyond the kinds that stock blocks show (52,805 stock markers counted
+apart by the command). The SRAM macros have no layout in the platform, so DRC and LVS take them as
+black boxes at their LEF pins.

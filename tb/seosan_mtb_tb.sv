@@ -1652,8 +1652,9 @@ module seosan_mtb_tb;
       leaf_source_reset();
       wait_cycles(RESET_CYCLES);
       checks_enabled = 1'b0;
+      // scan_en stays low: in the stitched netlist it turns every flip-flop into a shift stage,
+      // and this sequence needs the register file and the core to keep working in test mode
       test_mode_drive = 1'b1;
-      scan_en_drive = 1'b1;
       wait_cycles(RESET_CYCLES);
       lite_at_clk = 1'b1;
       rst_n_drive = 1'b1;
@@ -1670,7 +1671,7 @@ module seosan_mtb_tb;
         axil_write(const_address(words[n]), {1'b0, random_field()}, 4'hf, response, completed);
       end
 
-      // traffic in test mode, with the clock gates open
+      // traffic in test mode
       axil_write(CONTROL_ADDRESS, 32'd1, 4'b0001, response, completed);
       queue_random_leaves(48, 1'b0, 0);
       leaf_offer();
@@ -1683,7 +1684,6 @@ module seosan_mtb_tb;
       leaf_source_reset();
       wait_cycles(RESET_CYCLES);
       test_mode_drive = 1'b0;
-      scan_en_drive = 1'b0;
       lite_at_clk = 1'b0;
       wait_cycles(RESET_CYCLES);
       checks_enabled = 1'b1;

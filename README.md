@@ -53,7 +53,11 @@ Open, each in `signoff/pending` with its figure:
   with two, against about 50,000 planned, so the build uses two units. That gives 210 cycles per
   compression and 53,550 per root, while the specification's limits still hold the three-unit
   figures of 140 and 36,000.
-* FULL_SIGNOFF_STATE
+* The full sign-off run on the r03 layout (runs/r03_routing.rst) passed 25 checks and failed
+  structure, gatesim, goals and record. Structure now passes with the ports the specification fixes
+  listed; the gatesim miss was the bench raising `scan_en` in its test-mode sequence, now kept low;
+  the figures are recorded in `runs/signoff.csv`. A whole run on one layout with all of these has
+  not been made yet.
 
 The global route of r03 ends with two gcell edges one track over capacity at state bank 1's south
 corner, each with free tracks; detailed routing then finished with no violation. The SRAM timing
