@@ -55,7 +55,8 @@ Open, each in `signoff/pending` with its figure:
   figures of 140 and 36,000.
 * The full sign-off run on the r03 layout (runs/r03_routing.rst) passed 25 checks and failed
   structure, gatesim, goals and record. Structure now passes with the ports the specification fixes
-  listed; the gatesim miss was the bench raising `scan_en` in its test-mode sequence, now kept low;
+  listed (a structure run passed); the gatesim miss was the bench raising `scan_en` in its
+  test-mode sequence, now kept low (a bench and gatesim run then passed 24 of 24 items);
   the figures are recorded in `runs/signoff.csv`. A whole run on one layout with all of these has
   not been made yet.
 
