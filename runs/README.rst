@@ -19,3 +19,6 @@ r03    routed, sign-off timing     +27.6 ps     0            +7.9 ps    n/a     
 Synthesis slack is the synthesis tool's estimate before layout repair, and synthesis area counts the macros too. The r02 and r03 slacks up to
 global route are the layout tool's, with ideal clocks before the tree. The routed row is the
 sign-off command's, on extracted parasitics (r03, second timing run).
+
+``signoff.csv`` holds the figures that the sign-off command recorded (``--record``) from the r03
+layout; the command writes it and its record check compares later runs with it.
