@@ -29,7 +29,7 @@ class Settings:
     subtrees: int = 8
     extra_subtrees: int = 2
     contexts: int = 2
-    priority: str = "contract"
+    priority: str = "older-first"
     power_units: int = 3
     extra_lag: int = 0
     node_latency: int = 4
@@ -561,7 +561,7 @@ def main(arguments=None):
     parser.add_argument("--subtrees", type=int)
     parser.add_argument("--extra-subtrees", type=int)
     parser.add_argument("--contexts", type=int, choices=(1, 2))
-    parser.add_argument("--priority", choices=("contract", "leaves-first", "newer-first"))
+    parser.add_argument("--priority", choices=("older-first", "leaves-first", "newer-first"))
     parser.add_argument("--power-units", type=int, choices=(2, 3))
     parser.add_argument("--extra-lag", type=int)
     parser.add_argument("--node-latency", type=int)
