@@ -70,6 +70,8 @@ module mtb_const_store
   logic [9:0][30:0]  high_word_q;
   logic [15:2][30:0] staging_q;
   logic [1:0][30:0]  first_words_q;
+  logic [30:0]       round_low_word;
+  logic [30:0]       round_high_word;
 
   logic              access_read;
   logic              access_write;
@@ -181,13 +183,26 @@ module mtb_const_store
     .gated_clk   (staging_clk)
   );
 
+  // The round index is four bits wide and the preloaded words stop at index 9, so the select is written
+  // out over the ten entries and gives zero above them instead of an unknown.
+  always_comb begin
+    round_low_word = '0;
+    round_high_word = '0;
+    for (int round = 0; round < 10; round++) begin
+      if (window_round_q == 4'(round)) begin
+        round_low_word = low_word_q[round];
+        round_high_word = high_word_q[round];
+      end
+    end
+  end
+
   always_ff @(posedge staging_clk) begin
     if (window_capture_q) begin
       staging_q[capture_word_q] <= memory_rdata[30:0];
     end
     if (window_read_q && window_end) begin
-      first_words_q[0] <= low_word_q[window_round_q];
-      first_words_q[1] <= high_word_q[window_round_q];
+      first_words_q[0] <= round_low_word;
+      first_words_q[1] <= round_high_word;
     end
   end
 

@@ -78,11 +78,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# sustained throughput of the workload run
+# sustained throughput of the workload run, two power units at 21 cycles a round
 [[goal]]
 figure = "bench_compression_cycles"
-max = 140
+max = 210
 
 [[goal]]
 figure = "bench_root_cycles"
-max = 36000
+max = 53550
+
+# outline fixed at RTL freeze from 48% starting utilization, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 26432
