@@ -6,6 +6,8 @@ THREADS := 8
 
 # synthesis reads the RTL and the functional constraints, which source the sign-off helper
 RUN_SYNTHESIS = nice $(SYNTHESIS) tools/synth.tcl
+# steps that the layout scripts call by name and the layout tool does in its own way
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 RUN_LAYOUT = nice $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit
 EQUIVALENCE_SCRIPT := tools/eqcheck.sh
 RUN_EQUIVALENCE = nice $(EQUIVALENCE_SCRIPT)
