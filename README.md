@@ -7,11 +7,13 @@ permutation over the integers modulo 2^31 - 1 (sixteen 31-bit words, ten rounds)
 AXI4-Lite register file on a divided clock starts the engine and loads the constants. The block is
 hardened flat on ASAP7 at 1.125 GHz (889 ps) with seven SRAM macros.
 
-![placed layout](doc/layout.png)
+![placement of the routed layout, routing hidden, with the seven SRAM macros, the 31 bit bands and the ports marked](doc/layout.png)
 
-The routed layout of run r03: level-buffer pairs (north) and state banks (south) in the west and
-east macro columns, the constants memory at the north, the banded datapath between them, leaf pins
-on the west edge, node pins on the east and the clock, AXI4-Lite and scan pins on the north.
+Placement of the routed layout with routing, power and the other standard cells hidden: the
+level-buffer pairs (north) and state banks (south) in the west and east macro columns, the constants
+memory at the north, the 31 bit bands between them (bit 0 at the south) with their sliced registers
+in two colours for odd and even bits, and the port markers on the west (leaf stream), east (nodes)
+and north (clock, AXI4-Lite and scan) edges.
 
 ## Targets and results
 
