@@ -13,6 +13,10 @@ module mtb_sram_256x128 (
   // scan shift must never write the macro
   assign macro_enable = ce & ~test_mode;
 
+  always_ff @(posedge clk) begin
+    assert (!(test_mode && macro_enable));
+  end
+
   fakeram_256x128 u_macro (
     .rd_out(rdata),
     .addr_in(addr),
