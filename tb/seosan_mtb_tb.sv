@@ -229,6 +229,7 @@ module seosan_mtb_tb;
   int node_ready_percent = 100;
   bit node_stall = 1'b0;
   longint last_node_cycle = 0;
+  int last_node_level = 0;
   longint node_forbidden_until = -1;
 
   // register file model
@@ -377,6 +378,7 @@ module seosan_mtb_tb;
     index = int'(m_node_tuser[7:0]);
     where = $sformatf("node tag %0d level %0d index %0d", tag, level, index);
     last_node_cycle = cycle;
+    last_node_level = level;
     nodes_since_reset++;
     if (m_node_tlast) begin
       roots_since_reset++;
@@ -1633,17 +1635,26 @@ module seosan_mtb_tb;
       clear_errors(3'b111);
       read_expect(ERROR_ADDRESS, 32'd0, OKAY, "ERROR cleared");
       finish_traffic(scaled(10000));
-      scan_use();
+      scan_use(1);
+      scan_use(2);
     endtask
 
     // Test mode is entered and left under both resets. In between, constants writes and traffic
     // run with the register file on clk and are not judged. The macros are never enabled in test
     // mode, so the constants memory reads back as before, and after the constants are reloaded
     // the nodes are exact again.
-    static task automatic scan_use();
+    static task automatic scan_use(input int level);
       logic [1:0] response;
       bit completed;
       int words [18];
+
+      // Bank 1 is disabled in test mode, so every node finished there takes the TUSER of the last
+      // node read before, and its level picks the level-buffer pair that the traffic addresses.
+      queue_random_leaves(1 << level, 1'b0, 0);
+      finish_traffic(scaled(20000));
+      if (last_node_level != level) begin
+        bench_fail($sformatf("last node before test mode at level %0d, not %0d", last_node_level, level));
+      end
 
       rst_n_drive = 1'b0;
       s_axil_aresetn_drive = 1'b0;
@@ -1671,11 +1682,11 @@ module seosan_mtb_tb;
         axil_write(const_address(words[n]), {1'b0, random_field()}, 4'hf, response, completed);
       end
 
-      // traffic in test mode
+      // traffic in test mode, long enough for compressions to finish into the level buffers
       axil_write(CONTROL_ADDRESS, 32'd1, 4'b0001, response, completed);
       queue_random_leaves(48, 1'b0, 0);
       leaf_offer();
-      wait_cycles(compression_cycles);
+      wait_cycles(2 * compression_cycles);
 
       rst_n_drive = 1'b0;
       s_axil_aresetn_drive = 1'b0;
