@@ -15,75 +15,79 @@ include tools/flow.mk
 include scripts/checks.mk
 include ci.mk
 
-.PHONY: all synth floorplan place clock route final gds clock-check test-clock-check layout-picture power-sources flow-ci equivalence check-floorplan test-check-floorplan picture clean
+.PHONY: all synth floorplan place clock route eco final gds clock-check test-clock-check layout-picture power-sources flow-ci equivalence check-floorplan test-check-floorplan picture clean
 .DELETE_ON_ERROR:
+
+# Each stage reruns when the content of its inputs changes, not their dates: a stamp beside the stage holds the
+# hashes of its inputs and is rewritten only when they differ, so a build folder restored beside a new checkout
+# resumes from the first stage whose inputs changed.
+define stamp
+$(1).inputs: $(2) FORCE
+	@mkdir -p $$(@D); sha256sum $(2) | cut -d " " -f 1 > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# a layout stage: name, script, stage it starts from
+define layout_stage
+$(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
+	mkdir -p $(LOGS)
+	$$(RUN_LAYOUT) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+$$(eval $$(call stamp,$(BUILD)/$(1),$(3) $(2) $(FLOW) $(LAYOUT_HOOKS)))
+endef
+
+.PHONY: FORCE
+FORCE:
 
 # synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) constraints/func.sdc constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk
+$(NETLIST): $(NETLIST).inputs
 	mkdir -p $(@D) $(LOGS)
 	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack) " $(LOGS)/synth.log
+$(eval $(call stamp,$(NETLIST),$(RTL) constraints/func.sdc constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk))
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/3_scan.odb
-
-$(BUILD)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || { tail -40 $(LOGS)/1_floorplan.log; exit 1; }
-
-$(BUILD)/2_power_grid.odb: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/power_grid.tcl > $(LOGS)/2_power_grid.log 2>&1 || { tail -40 $(LOGS)/2_power_grid.log; exit 1; }
-
-$(BUILD)/3_scan.odb: $(BUILD)/2_power_grid.odb flow/scan_swap.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/scan_swap.tcl > $(LOGS)/3_scan.log 2>&1 || { tail -40 $(LOGS)/3_scan.log; exit 1; }
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,2_power_grid,flow/power_grid.tcl,$(BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(BUILD)/2_power_grid.odb))
 
 # placement
 place: $(BUILD)/6_detail_place.odb
-
-$(BUILD)/4_slices.odb: $(BUILD)/3_scan.odb flow/slices.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/slices.tcl > $(LOGS)/4_slices.log 2>&1 || { tail -40 $(LOGS)/4_slices.log; exit 1; }
-
-$(BUILD)/5_global_place.odb: $(BUILD)/4_slices.odb flow/global_place.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/global_place.tcl > $(LOGS)/5_global_place.log 2>&1 || { tail -40 $(LOGS)/5_global_place.log; exit 1; }
-
-$(BUILD)/6_detail_place.odb: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/detail_place.tcl > $(LOGS)/6_detail_place.log 2>&1 || { tail -40 $(LOGS)/6_detail_place.log; exit 1; }
+$(eval $(call layout_stage,4_slices,flow/slices.tcl,$(BUILD)/3_scan.odb))
+$(eval $(call layout_stage,5_global_place,flow/global_place.tcl,$(BUILD)/4_slices.odb))
+$(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_global_place.odb))
 
 # clock tree, and repairs on the propagated clocks in both modes at both corners
 clock: $(BUILD)/8_clock_repair.odb
+$(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(BUILD)/6_detail_place.odb))
+$(eval $(call layout_stage,8_clock_repair,flow/clock_repair.tcl,$(BUILD)/7_clock_tree.odb))
 
-$(BUILD)/7_clock_tree.odb: $(BUILD)/6_detail_place.odb flow/clock_tree.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/clock_tree.tcl > $(LOGS)/7_clock_tree.log 2>&1 || { tail -40 $(LOGS)/7_clock_tree.log; exit 1; }
-
-$(BUILD)/8_clock_repair.odb: $(BUILD)/7_clock_tree.odb flow/clock_repair.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/clock_repair.tcl > $(LOGS)/8_clock_repair.log 2>&1 || { tail -40 $(LOGS)/8_clock_repair.log; exit 1; }
-
-# routing, fill and the final views
+# routing, the repairs on the routed design, fill and the final views
 route: $(BUILD)/10_detail_route.odb
-
-$(BUILD)/9_global_route.odb: $(BUILD)/8_clock_repair.odb flow/global_route.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/global_route.tcl > $(LOGS)/9_global_route.log 2>&1 || { tail -40 $(LOGS)/9_global_route.log; exit 1; }
-
-$(BUILD)/10_detail_route.odb: $(BUILD)/9_global_route.odb flow/detail_route.tcl $(FLOW)
-	$(RUN_LAYOUT) flow/detail_route.tcl > $(LOGS)/10_detail_route.log 2>&1 || { tail -40 $(LOGS)/10_detail_route.log; exit 1; }
+$(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(BUILD)/8_clock_repair.odb))
+$(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(BUILD)/9_global_route.odb))
+eco: $(BUILD)/11_eco.odb
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(DESIGN).def
 
-$(FINAL)/$(DESIGN).def: $(BUILD)/10_detail_route.odb flow/finish.tcl $(FLOW)
+$(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).inputs
 	mkdir -p $(@D)
-	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/11_finish.log 2>&1 || { tail -40 $(LOGS)/11_finish.log; exit 1; }
+	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/12_finish.log 2>&1 || { tail -40 $(LOGS)/12_finish.log; exit 1; }
+$(eval $(call stamp,$(FINAL)/$(DESIGN),$(BUILD)/11_eco.odb flow/finish.tcl $(FLOW) $(LAYOUT_HOOKS)))
 
 gds: $(FINAL)/$(DESIGN).gds
 
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py flow/settings.tcl
-	FINAL_DEF=$< FINAL_GDS=$@ nice $(PYTHON_EXE) flow/stream.py > $(LOGS)/12_stream.log 2>&1 || { tail -20 $(LOGS)/12_stream.log; exit 1; }
-	tail -1 $(LOGS)/12_stream.log
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds.inputs
+	FINAL_DEF=$(FINAL)/$(DESIGN).def FINAL_GDS=$@ nice $(PYTHON_EXE) flow/stream.py > $(LOGS)/13_stream.log 2>&1 || { tail -20 $(LOGS)/13_stream.log; exit 1; }
+	tail -1 $(LOGS)/13_stream.log
+$(eval $(call stamp,$(FINAL)/$(DESIGN).gds,$(FINAL)/$(DESIGN).def flow/stream.py flow/settings.tcl))
 
 # insertion delay, skew and clock slew of the routed design, one mode and corner a session
 CLOCK_MODES := func shift
-CLOCK_CORNERS := slow fast
+CLOCK_CORNERS := slow typical fast
 CLOCK_LIMITS :=
 CLOCK_REPORT = $(REPORTS)/clock_figures.rpt
 CLOCK_LOG = $(LOGS)/clock_figures.log
@@ -137,7 +141,7 @@ picture: $(REPORTS)/placed.png
 layout-picture: doc/layout.png
 
 doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl

@@ -9,7 +9,7 @@ open_scenes 7_clock_tree
 # buffer lands in the crowded datapath.
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_misses $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

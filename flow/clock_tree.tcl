@@ -38,7 +38,7 @@ detailed_placement
 
 # balanced tree from the clock pin through the clock gates, with the SRAM clock pins among the register sinks
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew
 
 # The divider is clocked from the root buffer beside the pin rather than from a leaf of the balanced tree.
 # Its clock-to-output delay and the mux then take the place of the tree's lower levels, so clk_lite

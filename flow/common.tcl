@@ -1,5 +1,8 @@
 source flow/settings.tcl
 
+# steps that the layout tool does in its own way
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 proc read_views {} {
   global tech_lef cell_lefs macro_lefs slow_libs macro_libs
   read_lef $tech_lef
@@ -16,6 +19,12 @@ proc open_stage {stage} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  pad_cells
+}
+
+proc pad_cells {} {
+  global padded_cells cell_padding
+  set_placement_padding -masters $padded_cells -left $cell_padding -right $cell_padding
 }
 
 # both modes at the slow and the fast corner, for the stages from the clock tree on
@@ -35,6 +44,7 @@ proc open_scenes {stage} {
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  pad_cells
 }
 
 proc read_modes {} {

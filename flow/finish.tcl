@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-open_scenes 10_detail_route
+open_scenes 11_eco
 
 # every gap in the rows filled, supplies joined
 filler_placement $fill_cells
@@ -18,5 +18,5 @@ write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $final_dir/$design.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed $platform_dir/rcx_patterns.rules
 report_scene_summary 11_final

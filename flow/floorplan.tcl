@@ -8,7 +8,6 @@ read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 
 # outline
-# the core is sized so that the synthesized standard cells fill the given share of what the macros leave free
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,22 +19,28 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} { set site_master [$lib findSite $site] }
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
-set row_count [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set site_count [expr {round($aspect_ratio * $row_count * $row_height / $site_width)}]
-initialize_floorplan -site $site -rows $row_count -sites $site_count -core_space $core_margin
+set row_count [expr {round($core_height / $row_height)}]
+set site_count [expr {round($core_width / $site_width)}]
+if {abs($row_count * $row_height - $core_height) > 1e-3 || abs($site_count * $site_width - $core_width) > 1e-3} {
+  error "core $core_width x $core_height um is off the site grid"
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" $cell_area $macro_area \
-  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
+  [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+  $cell_area $macro_area [expr {100 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]]
 
 # macros
 # fakeram pins all sit on the macro's west edge on M4; a y origin on the 48 nm M4 grid puts them on tracks
@@ -77,8 +82,10 @@ place_at $high0 $inner0_x $pair_y MY
 place_at $high1 $inner1_x $pair_y R0
 place_at $low1 $outer1_x $pair_y R0
 
-# state banks flush with the south core edge under their pair, or under their word half when the outline is too low
-set bank_y [snap [expr {$core_y0 + $pin_grid - 1e-6}] $pin_grid]
+# State banks under their pair, or under their word half when the outline is too low. Their lowest data pins
+# sit at their bottom corner, and on the core edge their wires had only the die margin below them, where global
+# routing overflowed. The banks stand a channel above the south edge, which the macro halo keeps free of rows.
+set bank_y [snap [expr {$core_y0 + $bank_channel + $pin_grid - 1e-6}] $pin_grid]
 if {$core_y1 - $core_y0 >= $buffer_height + $bank_height} {
   place_at $bank0 [expr {$core_x0 + [snap [expr {$inner0_x + $buffer_width - $bank_width - $core_x0}] $site_width]}] $bank_y MY
   place_at $bank1 $inner1_x $bank_y R0
@@ -174,6 +181,17 @@ foreach bus {s_axil_aresetn s_axil_awaddr s_axil_awprot s_axil_awvalid s_axil_aw
 place_north_pins [concat {rst_n clk_lite_phase} $lite_ports] $slice_x0 [expr {$centre_x - 1.0}] $north_pin_layers
 set scan_x0 [expr {$constants_x + $constants_width + $macro_halo + 1.0}]
 place_north_pins [concat {scan_en test_mode} [port_bits scan_in] [port_bits scan_out]] $scan_x0 $slice_x1 $north_pin_layers
+
+# The channel between a state bank and the level buffers above it carries the node and leaf stream wires to the
+# ports beside it and the fan-out of both macros' pins, and global routing overflowed there where cells took
+# its lower tracks for their own pins. A soft blockage keeps placement out of it and lets the taps stay.
+if {$bank_place eq "column"} {
+  foreach {bank lower upper} [list $bank0 $low0 $high0 $bank1 $high1 $low1] {
+    set x0 [expr {min([lindex [instance_box $bank] 0], [lindex [instance_box $lower] 0])}]
+    set x1 [expr {max([lindex [instance_box $bank] 2], [lindex [instance_box $upper] 2])}]
+    create_blockage -region [list $x0 [lindex [instance_box $bank] 3] $x1 [lindex [instance_box $lower] 1]] -soft
+  }
+}
 
 # taps and row cuts around the macros, which keep cells out of the halos; the pair channels keep no rows
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

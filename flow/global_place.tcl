@@ -25,6 +25,19 @@ foreach inst $macros {
   if {!$facing_macro} { lappend strips [create_blockage -region $region -max_density $pin_edge_density] }
 }
 
+# Between the outer macro columns and the core edges only the port logic belongs. Datapath cells placed there
+# pulled nets across the macros, where only M6 runs horizontally, and global routing overflowed at the state
+# banks' pin edges. A low density keeps those strips mostly to the port registers and buffers.
+lassign [slice_region] slice_x0 slice_y0 slice_x1 slice_y1
+foreach inst $macros {
+  lassign [instance_box $inst] x0 y0 x1 y1
+  if {$x1 <= $slice_x0} {
+    lappend strips [create_blockage -region [list $core_x0 $y0 [expr {$x0 - $macro_halo}] $y1] -max_density $outer_strip_density]
+  } elseif {$x0 >= $slice_x1} {
+    lappend strips [create_blockage -region [list [expr {$x1 + $macro_halo}] $y0 $core_x1 $y1] -max_density $outer_strip_density]
+  }
+}
+
 # timing- and routability-driven global placement around the fixed macros and sliced registers
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target -density $place_density
 foreach blockage $strips { odb::dbBlockage_destroy $blockage }

@@ -3,26 +3,19 @@ source flow/checks.tcl
 set ::clock_tree_built 1
 open_scenes 8_clock_repair
 
-# global routes
+# Global routes of the repaired placement, with no repair in this stage. Repairs here sized up and added cells
+# where the placement had left room for the wires, and each time a gcell edge ended over capacity among them.
+# The routed design is repaired on extracted wires in the ECO stage instead.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -verbose -congestion_report_file $build_dir/reports/9_congestion_first.rpt
-report_overflow $build_dir/reports/9_congestion_first.rpt
 
-# Repairs on the routed wires. Hold is mended only where it fails: padding every narrow margin here took over a
-# thousand buffers into the crowded datapath, and the routed design is repaired on extracted wires anyway.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-detailed_placement
-check_placement -verbose
-
-# All nets again around the repaired cells. A few single tracks stay over the adjusted capacity at the state
-# banks' pin edges, each with free tracks left; the detailed router's check is what stops the flow.
-global_route -verbose -congestion_report_file $build_dir/reports/9_congestion.rpt
-report_overflow $build_dir/reports/9_congestion.rpt
+# The router's rounds against overflow go on to their limit, since it otherwise ends them once two rounds gain
+# little. Detailed routing starts only from a route without overflow.
+set report $build_dir/reports/9_congestion.rpt
+global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $report
+report_overflow $report
+if {[report_entries $report]} { error "global route ends with overflow" }
 
 estimate_parasitics -global_routing
 report_scene_summary 9_global_route

@@ -38,13 +38,19 @@ set dont_use_cells {
 }
 
 # floorplan
+# The outline was fixed at RTL freeze, where the synthesized cells filled 48% of the core that the macros
+# leave free at 1.3:1 (3,387 sites by 521 rows). Later netlists keep it, and the utilization check reports
+# their own starting figure against the target.
 set site asap7sc7p5t
+set core_width 182.898
+set core_height 140.67
 set aspect_ratio 1.3
 set utilization 0.48
 set core_margin 1.08
 set edge_strip 8.0
 set macro_halo 1.0
 set pair_channel 3.0
+set bank_channel 1.08
 set clock_entry 6.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -64,8 +70,13 @@ set band_rows 10
 set place_density 0.62
 set pin_edge_strip 3.0
 set pin_edge_density 40
+set outer_strip_density 30
 set place_routing_target 0.9
 set port_buffer BUFx2_ASAP7_75t_L
+# A full adder brings many pin shapes on M2 into one cell, and the last gcell edges over capacity in the
+# datapath lay among the multiplier trees' full adders. They keep a site free on each side.
+set padded_cells [lmap vt $thresholds { string cat FAx1_ASAP7_75t_ $vt }]
+set cell_padding 1
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -81,5 +92,6 @@ set hold_margin 5
 set route_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15}
 set route_bottom_layer M2
 set route_top_layer M7
+set route_congestion_rounds 50
 # fillers of each threshold, since the rows keep the implant of the cells beside each gap
 set fill_cells [concat {*}[lmap vt $thresholds { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]

@@ -39,6 +39,8 @@ set die [rect_box [$block getDieArea]]
 set core [rect_box [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
+set fixed_width $core_width
+set fixed_height $core_height
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
@@ -66,6 +68,8 @@ foreach inst [$block getInsts] {
   }
 }
 set free [expr {$core_width * $core_height - $macro_area}]
+verdict outline [expr {[near $core_width $fixed_width 0.001] && [near $core_height $fixed_height 0.001]}] \
+  [format "core %.3f x %.3f um, fixed at %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
 verdict aspect [near [expr {$core_width / $core_height}] $aspect_ratio 0.01] [format "core %.2f x %.2f um" $core_width $core_height]
 verdict utilization [near [expr {$synthesized / $free}] $utilization 0.005] \
   [format "synthesized cells %.1f um2 over %.1f um2 free, %.1f%%" $synthesized $free [expr {100 * $synthesized / $free}]]
@@ -101,7 +105,7 @@ foreach {pattern column expected_orient} {
   verdict orientation [expr {[$inst getOrient] eq $expected_orient && [pin_side $inst] eq $faces}] "$name [$inst getOrient], pins [pin_side $inst]"
   verdict fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
   if {[string match *bank* $name]} {
-    verdict flush_south [near $y0 $core_y0 0.05] [format "%s at y %.3f, core %.3f" $name $y0 $core_y0]
+    verdict bank_channel [near $y0 [expr {$core_y0 + $bank_channel}] 0.05] [format "%s at y %.3f, core %.3f, channel %.2f um" $name $y0 $core_y0 $bank_channel]
   } else {
     verdict flush_north [near $y1 $core_y1 0.05] [format "%s top %.3f, core %.3f" $name $y1 $core_y1]
   }
