@@ -13,7 +13,8 @@ set judged [expr {$mode eq "func" && $corner eq "slow"}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-foreach lib [concat [dict get $corner_libs $corner] $macro_libs] { read_liberty $lib }
+set corner_tags [dict create slow _SS_ typical _TT_ fast _FF_]
+foreach lib [concat [string map [list _SS_ [dict get $corner_tags $corner]] $slow_libs] $macro_libs] { read_liberty $lib }
 read_def $::env(FINAL_DEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -70,13 +71,18 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend dividers {*}[source_registers $source $registers 4] }
 }
 
-# sinks: register and SRAM clock pins; the divider and the clock gates start clocks and are no sinks
+# sinks: register and SRAM clock pins; the divider and the clock gates start clocks and are no sinks, and the
+# divider's own arrival is given apart
 set sinks {}
+set divider_arrivals {}
 set unread 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_name [$pin instance]] in $dividers} continue
   set found [arrivals $pin]
   if {![dict size $found]} { incr unread }
+  if {[get_name [$pin instance]] in $dividers} {
+    dict for {name times} $found { dict set divider_arrivals $name [lindex $times 0] }
+    continue
+  }
   dict for {name times} $found { dict set sinks $name [get_full_name $pin] [concat $times [get_property $pin slew_max]] }
 }
 verdict arrivals [expr {!$unread}] "[llength [all_registers -clock_pins]] clock pins, $unread without an arrival"
@@ -100,6 +106,15 @@ dict for {name pins} $sinks {
     verdict insertion_$name 1 $detail
     verdict skew_$name 1 [format "%.1f ps" [expr {$latest - $earliest}]]
   }
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[dict values $late]]] / [dict size $late]}]
+  set figures [format "min %.1f mean %.1f max %.1f skew %.1f ps over %d sinks" $earliest $mean $latest \
+    [expr {$latest - $earliest}] [dict size $late]]
+  if {[dict exists $divider_arrivals $name]} {
+    set divider [dict get $divider_arrivals $name]
+    append figures [format ", divider %.1f ps, skew with the divider %.1f ps" $divider \
+      [expr {max($latest, $divider) - min($earliest, $divider)}]]
+  }
+  verdict figures_$name 1 $figures
   verdict clock_slew_$name 1 [format "%.1f ps at most at a sink, no clock-path limit in the constraints" [tcl::mathfunc::max {*}$slews]]
 }
 
