@@ -5,7 +5,9 @@ EQUIVALENCE := eqcheck
 THREADS := 8
 
 # synthesis reads the RTL and the functional constraints, which source the sign-off helper
-RUN_SYNTHESIS = nice $(SYNTHESIS) tools/synth.tcl
+# cells kept out of a resynthesis on top of the usual ones
+SYNTH_EXTRA_DONT_USE :=
+RUN_SYNTHESIS = SYNTH_EXTRA_DONT_USE='$(SYNTH_EXTRA_DONT_USE)' nice $(SYNTHESIS) tools/synth.tcl
 # steps that the layout scripts call by name and the layout tool does in its own way
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 RUN_LAYOUT = nice $(LAYOUT) -no_init -no_splash -threads $(THREADS) -exit

@@ -12,6 +12,11 @@ read_lef {*}$cell_lefs
 read_lef {*}$macro_lefs
 set_dont_use $dont_use_cells
 
+# a resynthesis with other cells may be asked for from make, for instance to show the slice placement on it
+if {[info exists ::env(SYNTH_EXTRA_DONT_USE)] && $::env(SYNTH_EXTRA_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_EXTRA_DONT_USE)
+}
+
 # design
 read_rtl -top $design {*}$sources
 set_register_policy keep
