@@ -2,9 +2,9 @@
 VIEWS := $(BUILD)/views
 CORNERS := slow typical fast
 VIEW_MODES := func shift
-OWN_CHECKS := check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check
+OWN_CHECKS := check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check views-check
 
-.PHONY: views views-check test-views-check signoff own-checks
+.PHONY: views views-check test-views-check signoff own-checks worst-paths
 
 TIMING_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
@@ -43,8 +43,20 @@ own-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+# every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the worst
+# paths of the sign-off timing; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run
+SIGNOFF_OPTIONS :=
+SIGNOFF_OUT := build/signoff/seosan_mtb
+
 signoff: views
-	signoff run signoff/seosan_mtb.toml -j 8 --out build/signoff/seosan_mtb; status=$$?; \
+	signoff run signoff/seosan_mtb.toml -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	exit $$status
+
+# five worst setup paths at SS in each mode and five worst hold paths at FF, by class, and the hold buffers
+worst-paths:
+	mkdir -p $(REPORTS)
+	SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing FINAL_DEF=$(FINAL)/$(DESIGN).def PATHS_REPORT=$(REPORTS)/worst_paths.txt \
+	  nice openroad -no_init -no_splash -exit scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 || { tail -5 $(LOGS)/worst_paths.log; exit 1; }
+	cat $(REPORTS)/worst_paths.txt

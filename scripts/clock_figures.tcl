@@ -71,6 +71,11 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend dividers {*}[source_registers $source $registers 4] }
 }
 
+# the shift mode clocks the register file from clk and has no generated clock, so the divider is found by name
+if {![llength $dividers]} {
+  set dividers [lsearch -all -inline -glob [dict keys $registers] u_clock_reset.lite_divider_q*]
+}
+
 # sinks: register and SRAM clock pins; the divider and the clock gates start clocks and are no sinks, and the
 # divider's own arrival is given apart
 set sinks {}
