@@ -85,22 +85,28 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds.inputs
 	tail -1 $(LOGS)/13_stream.log
 $(eval $(call stamp,$(FINAL)/$(DESIGN).gds,$(FINAL)/$(DESIGN).def flow/stream.py flow/settings.tcl))
 
-# insertion delay, skew and clock slew of the routed design, one mode and corner a session
+# insertion delay, skew and clock slew of the routed design, one mode and corner a session; the first session
+# extracts the wires for the others, which then run side by side
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow typical fast
 CLOCK_LIMITS :=
 CLOCK_REPORT = $(REPORTS)/clock_figures.rpt
 CLOCK_LOG = $(LOGS)/clock_figures.log
-CLOCK_FIGURES = FINAL_DEF=$(FINAL)/$(DESIGN).def CLOCK_REPORT=$(CLOCK_REPORT) CLOCK_SPEF=$(REPORTS)/clock_figures.spef \
+CLOCK_FIGURES = FINAL_DEF=$(FINAL)/$(DESIGN).def CLOCK_SPEF=$(REPORTS)/clock_figures.spef \
   $(CLOCK_LIMITS) nice openroad -no_init -no_splash -threads 4 -exit scripts/clock_figures.tcl
 
 clock-check: $(FINAL)/$(DESIGN).def scripts/clock_figures.tcl
 	mkdir -p $(REPORTS)
 	rm -f $(CLOCK_REPORT) $(CLOCK_LOG)
 	[ $(REPORTS)/clock_figures.spef -nt $(FINAL)/$(DESIGN).def ] || rm -f $(REPORTS)/clock_figures.spef
-	status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(CLOCK_FIGURES) >> $(CLOCK_LOG) 2>&1 || status=1; \
-	done; done; grep -E "^(ok|FAIL|clock check)" $(CLOCK_LOG); exit $$status
+	sessions=$$(for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode.$$corner; done; done); \
+	run() { CLOCK_MODE=$${1%.*} CLOCK_CORNER=$${1#*.} CLOCK_REPORT=$(CLOCK_REPORT).$$1 $(CLOCK_FIGURES) > $(CLOCK_LOG).$$1 2>&1; }; \
+	first=$$(echo $$sessions | cut -d " " -f 1); status=0; run $$first || status=1; \
+	pids=; for session in $$(echo $$sessions | cut -s -d " " -f 2-); do run $$session & pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $$sessions; do cat $(CLOCK_LOG).$$session >> $(CLOCK_LOG); cat $(CLOCK_REPORT).$$session >> $(CLOCK_REPORT) 2>/dev/null; \
+	  rm -f $(CLOCK_LOG).$$session $(CLOCK_REPORT).$$session; done; \
+	grep -E "^(ok|FAIL|clock check)" $(CLOCK_LOG); exit $$status
 
 # the check must fail when the insertion limit of clk at the slow corner is lowered below the tree's own
 test-clock-check: $(FINAL)/$(DESIGN).def scripts/clock_figures.tcl
