@@ -3,7 +3,8 @@ Seosan-MTB design review
 
 The plan was reviewed against the requirements before design work began, and a second review
 worked further cases through the revised plan. DR-17 was found when the specification was brought
-up to date with the RTL, which already holds its fix. Each finding below was shown with a failing
+up to date with the RTL, which already holds its fix. DR-18 to DR-21 came from reading the routed
+layout, its records and the mutant results. Each finding below was shown with a failing
 case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
@@ -21,7 +22,8 @@ column names the bench run, model or flow check that covers it.
        bank needs 130.8 um where the plan asked for 135, and the fallback left 22 um for a datapath
        that needs about 60 um.
      - serious
-     - Level-buffer pairs flush with the north core edge and state banks flush with the south.
+     - Level-buffer pairs flush with the north core edge and state banks 1.08 um above the south
+       edge (DR-20).
        Below 130.8 um of height the banks move beneath the central region. The two-unit outline
        is 140.67 um high, so the banks sit in the columns.
      - floorplan check (macro places, edges and orientation) and its broken layout with a state
@@ -144,3 +146,34 @@ column names the bench run, model or flow check that covers it.
        not hold it up.
      - reset_lite (RUN written back after a mid-traffic reset, ACTIVE 23 to 2,227 cycles later
        with seeds 1 to 10)
+   * - DR-18
+     - The constants store selected words 0 and 1 of a round constant with the four-bit round
+       index from a ten-entry array, so an index above 9 read an unknown in RTL, which the
+       equivalence proof took as free.
+     - minor
+     - The select is written out over the ten entries and gives zero above them. The outline stays
+       fixed.
+     - bench, gate-level simulation, coverage, mutants and equivalence in the sign-off run
+   * - DR-19
+     - A level buffer enabled while ``test_mode`` is 1 survived the mutant check, since the
+       test-mode traffic ended before any compression reached a level buffer.
+     - minor
+     - Each SRAM wrapper asserts that its macro enable stays low in test mode, and the test-mode
+       traffic runs two compressions after subtrees that end at levels 1 and 2.
+     - registers (fails on the mutant), mutants in the sign-off run
+   * - DR-20
+     - Global routing left gcell edges over capacity at the state banks' pin edges, in the channel
+       between a bank and its pair, and in the die margin under a bank, and detailed routing
+       started from it.
+     - serious
+     - Banks 1.08 um above the core edge, a cell-free channel, M6 straps at 8.64 um, sparse strips
+       outside the columns, padded full adders, no repair before global routing, and a stop on
+       any overflow before detailed routing (run record r04).
+     - the global-route stage and the ECO stage's incremental route, both stopping on overflow
+       (r12)
+   * - DR-21
+     - The outline followed the synthesized cell area, so any RTL change after freeze moved it.
+     - minor
+     - Die and core are set from the frozen figures in the floorplan settings, and the floorplan
+       check compares them.
+     - floorplan check (outline) and its broken case with a wider core

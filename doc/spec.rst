@@ -543,7 +543,9 @@ While the engine runs, the constants memory is read in 14 cycles of every slot w
 in its last round. That is all of its port with three units and 14 of 21 cycles with two. In each slot it loads words 2 to 15 of the round
 constant that the lane's current state needs into a 14-word staging register, as the memory access
 schedule gives. Words 0 and 1 of every round constant, α and β are held in registers from the
-preload. The mixing layer adds all sixteen words in one stage. AXI4-Lite reaches this memory only
+preload, ten pairs indexed by round, with α and β at index 9. The four-bit round index selects among
+the ten pairs and gives zero above index 9, which no round reaches. The mixing layer adds all
+sixteen words in one stage. AXI4-Lite reaches this memory only
 while the engine is stopped, as the register map states.
 
 Clocks
@@ -688,12 +690,14 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle 1.3 times as wide as it is high. Until RTL freeze it is computed from
-the synthesized standard-cell area at 48% of the core area that the macros leave free, and at
-freeze it is fixed as a die-area goal in the limits. The RTL is frozen at commit 24d133a, and the
-figures below, from its two-unit synthesis at the slow corner (57,167 cells, seven of them macros,
-before the scan flops are swapped in), are the frozen outline. The die is 185.06 x 142.83 um, or
-26,431.8 um^2. A later RTL change needs a reason from a report, a review or a failing test.
+The outline is a rectangle 1.3 times as wide as it is high. It was computed from the synthesized
+standard-cell area at 48% of the core area that the macros leave free, and fixed at RTL freeze
+(commit 24d133a) as a die-area goal in the limits. The figures below, from that two-unit synthesis
+at the slow corner (57,167 cells, seven of them macros, before the scan flops are swapped in), are
+the frozen outline, which the floorplan now sets directly. The die is 185.058 x 142.83 um, or
+26,431.8 um^2. A later RTL change needs a reason from a report, a review or a failing test, and
+keeps the outline. The one change since, the constants select of DR-18, synthesizes to 8,046.2
+um^2 of cells, a starting utilization of 48.33% in the fixed outline.
 
 =============================================== ============================================
 item                                            value
@@ -711,9 +715,10 @@ die, with a 1.08 um (four-row) core margin      185.06 x 142.83 um
 Macro columns
 ~~~~~~~~~~~~~
 
-The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 flush
-with the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
-(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 9.9 um at the present height. The
+The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 1.08 um
+above the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
+(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 9.9 um at the present height, 1.08
+um of it below the bank and 8.8 um between the bank and the pair. The
 column fits whenever the outline comes from 6,317 um^2 of cells or more (1.3 x 130.8^2 = 22,241
 um^2 of core). Below that, the state banks move to the south edge of the central region, beneath
 their word halves, and the bands sit above them.
@@ -724,7 +729,15 @@ a pair sit side by side with a 3 um channel between them for the outer macro's p
 macro has a 1 um halo. A strip of 8 um between each column and the core edge holds the port
 buffers and port registers. Its rows are short, and each must still receive its tap cells. The
 state bank sits beneath its pair, flush with the inner macro's core-side edge. Positions are
-snapped to the 0.054 um site grid.
+snapped to the 0.054 um site grid, and y origins to the 0.048 um M4 grid.
+
+Three rules keep global routing clear around the macros (run record r04). The bank's lowest data
+pins sit at its bottom corner, so the bank stands 1.08 um above the core edge, where the macro halo
+leaves no row, and their wires can spread below it. The channel between a bank and the pair above
+it carries the stream wires and both macros' pin fan-out, so a soft placement blockage keeps cells
+out of it. Wires that cross a macro have only M6 horizontally, so during global placement the strips
+between the columns and the core edges are held to 30% density, which leaves them mostly to the port
+logic, and the datapath stays in the central region.
 
 =============================================== ============================================
 item                                            value (x from the die's west edge)
@@ -732,7 +745,7 @@ item                                            value (x from the die's west edg
 west strip                                      7.99 um
 west column (low0, channel, high0)              9.07 to 45.50 um, 36.43 um wide
 channel in each pair                            2.99 um
-state bank 0                                    12.20 to 45.45 um, y 1.10 to 47.90 um
+state bank 0                                    12.20 to 45.45 um, y 2.16 to 48.96 um
 level-buffer pairs                              y 57.74 to 141.74 um
 central region between the columns              45.50 to 139.54 um, 94.03 um wide
 central region inside the halos                 46.50 to 138.54 um, 92.03 um wide
@@ -798,7 +811,7 @@ layer     use                                          pitch
 M1, M2    rails along the cell rows                    0.54 um
 M5        vertical straps, and macro grids across      2.16 um
           each SRAM's M4 supply pins
-M6        horizontal straps                            4.32 um
+M6        horizontal straps                            8.64 um
 M7        vertical straps, the block's power pins      10.8 um
 ========= ============================================ ==========
 
