@@ -159,8 +159,10 @@ column names the bench run, model or flow check that covers it.
        test-mode traffic ended before any compression reached a level buffer.
      - minor
      - Each SRAM wrapper asserts that its macro enable stays low in test mode, and the test-mode
-       traffic runs two compressions after subtrees that end at levels 1 and 2.
-     - registers (fails on the mutant), mutants in the sign-off run
+       traffic runs two compressions after subtrees that end at levels 1 and 2. The mutant check
+       builds mutants without assertions, and the extra accesses reach no port, so the mutant
+       stays a listed survivor with its reason in the testbench notes.
+     - registers (its assertion fails on the same change in every level buffer, in the RTL bench)
    * - DR-20
      - Global routing left gcell edges over capacity at the state banks' pin edges, in the channel
        between a bank and its pair, and in the die margin under a bank, and detailed routing
