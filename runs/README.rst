@@ -14,11 +14,37 @@ r02    detailed placement, three   +31.8 ps     0            -11.4 ps   n/a     
 r03    clock tree and repair, two  +4.4 ps      0            +3.2 ps    n/a        n/a        n/a        n/a
 r03    global route, two units     n/a          n/a          n/a        2 edges    n/a        n/a        n/a
 r03    routed, sign-off timing     +27.6 ps     0            +7.9 ps    n/a        0          69,192     9,697
+r04    global route                n/a          n/a          n/a        5 edges    n/a        n/a        n/a
+r05    global route                n/a          n/a          n/a        5 edges    n/a        n/a        n/a
+r06    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r07    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r08    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r09    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r10    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r11    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
+r12    routed, ECO, sign-off       +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
+r13    routed, resynthesized       +11.2 ps     0            +5.1 ps    0          0          n/a        n/a
+r14    whole sign-off, clean clone +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 ====== =========================== ============ ============ ========== ========== ========== ========== =============
 
-Synthesis slack is the synthesis tool's estimate before layout repair, and synthesis area counts the macros too. The r02 and r03 slacks up to
+The r04 to r11 rows give the final global route of each run, after the global-route stage's own
+repairs (r04_global_route.rst). r12 and r14 are the same commit's flow and give the same figures;
+r12 was judged by a whole sign-off run on a copy of its layout (SIGNOFF FAIL on goals and record
+only, both then mended), and r14 is the whole run from a clean clone. The r13 slacks are the layout
+tool's, on extracted wires; sign-off was not run on r13. Synthesis slack is the synthesis tool's estimate before layout repair, and synthesis area counts the macros too. The r02 and r03 slacks up to
 global route are the layout tool's, with ideal clocks before the tree. The routed row is the
 sign-off command's, on extracted parasitics (r03, second timing run).
 
-``signoff.csv`` holds the figures that the sign-off command recorded (``--record``) from the r03
-layout; the command writes it and its record check compares later runs with it.
+``signoff.csv`` holds the figures that the sign-off command recorded (``--record``) in the whole run
+r14 (commit 6cd2875); the command writes it and its record check compares later runs with it.
+
+========================== ============================================================
+record                     run
+========================== ============================================================
+r01_first_synthesis.rst    first synthesis, three and two power units
+r02_first_placement.rst    first placement at the target clock
+r03_routing.rst            clock tree, routing and the first full sign-off run
+r04_global_route.rst       r04 to r12, global route without overflow, ECO stage
+r13_slices.rst             slice placement on a resynthesized netlist
+r14_signoff.rst            whole sign-off run from a clean checkout, worst paths, clocks
+========================== ============================================================

@@ -1,8 +1,15 @@
 name,figure,value
-seosan_mtb,cell_area_um2,9696.56
+seosan_mtb,bench_compression_cycles,210
+seosan_mtb,bench_root_cycles,53550
+seosan_mtb,cell_area_um2,9471.31
 seosan_mtb,core_area_um2,25728.3
 seosan_mtb,die_area_um2,26431.8
-seosan_mtb,hold_slack_ns,0.007867
+seosan_mtb,excepted_endpoints,0
+seosan_mtb,exceptions,3
+seosan_mtb,hold_slack_ns,0.00367
 seosan_mtb,period_ns,0.889
-seosan_mtb,setup_slack_ns,0.027566
-seosan_mtb,synth_cells,57160
+seosan_mtb,power_mw,58.0772
+seosan_mtb,setup_slack_ns,0.022056
+seosan_mtb,synth_cells,58216
+seosan_mtb,timed_endpoints,48817
+seosan_mtb,wire_length_um,619487
