@@ -4,7 +4,9 @@ Seosan-MTB integration
 Each slice is one hard block ``seosan_mtb``, placed sixteen times on the chip beside the NTT
 engines. Leaf digests enter on the west edge and nodes leave on the east edge, and the clock,
 AXI4-Lite, resets and scan come in on the north edge. The ports and their protocols are given in
-*Seosan-MTB interface*, and the function in *Seosan-MTB specification*.
+*Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below come
+from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout, unless a row says
+otherwise.
 
 Block
 -----
@@ -12,68 +14,128 @@ Block
 =================================== ==================================================================
 item                                value
 =================================== ==================================================================
-die                                 185.06 x 142.83 um, from the present synthesis, final at RTL freeze
-core margin                         1.08 um on every side
-west edge                           leaf stream, 259 pins on M4 and M6
-east edge                           node stream, 275 pins on M4 and M6
-north edge                          ``clk`` at the centre on M7, 149 further pins on M5 and M7
+die                                 185.058 x 142.83 um (26,431.8 um^2), fixed at RTL freeze
+core                                182.898 x 140.67 um, 1.08 um from the die edge on every side
+standard cells                      66,885, 9,471.3 um^2, of them 14.76% SLVT
+macros                              seven SRAMs, 9,081.2 um^2
 signal layers                       M1 to M7
 layers left to the top              M8 and M9
+supply nets                         VDD and VSS, 0.63 V at SS
 =================================== ==================================================================
 
-Leaf and node data pins are in bit-major order, so bit b of each word lies at the height of the
-block's bit band b, between y = 1.08 and 87.48 um.
+Pin map
+-------
+
+All pins lie on the die edge. Coordinates are the pin centres from the die's lower left corner.
+M4 and M6 are horizontal and M5 and M7 vertical in the ASAP7 technology.
+
+===================================== ====== ======== ===============================================
+ports                                 edge   layers   position
+===================================== ====== ======== ===============================================
+``s_leaf_tdata`` (256)                west   M4, M6   y 1.26 to 87.31 um, bit-major, words alternate
+                                                      M4 and M6
+``s_leaf_tvalid``, ``s_leaf_tlast``,  west   M4, M6   y 104.75 to 106.76 um
+``s_leaf_tready``
+``m_node_tdata`` (256)                east   M4, M6   y 1.26 to 87.31 um, bit-major, words alternate
+                                                      M4 and M6
+``m_node_tuser`` (16), ``m_node_      east   M4, M6   y 104.75 to 113.72 um
+tvalid``, ``m_node_tlast``,
+``m_node_tready``
+``rst_n``, ``clk_lite_phase``,        north  M5, M7   x 46.72 to 47.48 um
+``s_axil_aresetn``
+AXI4-Lite write channels              north  M5, M7   x 47.89 to 70.61 um
+AXI4-Lite read channels               north  M5, M7   x 70.96 to 91.36 um
+``clk``                               north  M7       x 92.56 um, the centre of the edge
+``scan_en``, ``test_mode``            north  M5, M7   x 109.31 to 110.16 um
+``scan_in`` (16), ``scan_out`` (16)   north  M5, M7   x 111.04 to 138.13 um
+===================================== ====== ======== ===============================================
+
+In bit-major order bit b of every word of a stream lies at the height of the block's bit band b (2.7
+um per band from y = 1.08 um), word 0 lowest, and bit 31 of each word, always 0 on the node stream,
+above bit 30. The leaf-hash block that abuts the west edge should bring its bits out in the same
+order.
 
 Hand-off views
 --------------
 
-``make views`` builds every hand-off view from a clean checkout, and ``make`` alone stops at the
-GDS and the clock check. The timing views are written one corner a session, from the functional
-constraints without the port driving cell, since the top times its own drivers.
+``make views`` builds every hand-off view from the final routed database of a clean checkout, and
+``make views-check`` reads each one back with the tool that will use it. Views are built, not
+committed. The timing views are written one corner a session, from the functional constraints
+without the port driving cell, since the top times its own drivers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 46 12 20
+   :widths: 26 40 34
 
    * - view
-     - file
-     - make target
-     - status
-   * - netlist, synthesized
-     - ``build/seosan_mtb/synth/seosan_mtb.v``
-     - ``synth``
-     - built, without scan chains
-   * - netlist, routed
-     - ``build/seosan_mtb/final/seosan_mtb.v``
-     - ``final``
-     - built, run r03
-   * - GDS
-     - ``build/seosan_mtb/final/seosan_mtb.gds``
-     - ``gds``
-     - built, run r03 (SRAM cells empty, the platform ships no SRAM layout)
+     - file under ``build/seosan_mtb/``
+     - read back in r14
+   * - GDS, merged, with fill
+     - ``final/seosan_mtb.gds``
+     - by the sign-off command's DRC and LVS (SRAM cells empty, the platform ships no SRAM
+       layout)
    * - LEF abstract
-     - ``build/seosan_mtb/views/seosan_mtb.lef``
-     - ``views``
-     - built from r03
-   * - Liberty, slow, typical and fast corners
-     - ``build/seosan_mtb/views/seosan_mtb_CORNER.lib``
-     - ``views``
-     - written from r03
+     - ``views/seosan_mtb.lef``
+     - BLOCK 185.058 x 142.83 um, 684 signal pins on M1 to M7 at the edge, 17 M7 straps each for
+       VDD and VSS, nothing on M8 or M9
+   * - netlist, without and with supply pins
+     - ``views/seosan_mtb.v``, ``views/seosan_mtb_power.v``
+     - 66,892 instances with 7 macros, ports as in the abstract; every cell's supply pins on VDD
+       and VSS (the SRAM Liberty has no supply pins, so the macros are not judged)
+   * - Liberty, SS, TT and FF
+     - ``views/seosan_mtb_{slow,typical,fast}.lib``
+     - 684 pins each
    * - SPEF, each corner
-     - ``build/seosan_mtb/views/seosan_mtb_CORNER.spef``
-     - ``views``
-     - built from r03
-   * - SDC, ``func`` mode, as read by the layout
-     - ``build/seosan_mtb/views/seosan_mtb_func.sdc``
-     - ``views``
-     - built from r03
-   * - SDC source files, ``func`` and ``shift``
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     -
-     - source files
+     - ``views/seosan_mtb_{slow,typical,fast}.spef``
+     - 74,174 nets; 63 drivers without parasitics, none of them with a load
+   * - SDC, ``func`` and ``shift``, as timed in the layout
+     - ``views/seosan_mtb_{func,shift}.sdc``
+     - read on the netlist with every query matching; clocks ``clk`` and ``clk_lite``, and ``clk``
+   * - slice-placement script
+     - ``flow/slices.tcl`` (source)
+     - see Slice placement below
 
-Both SDC files read ``constraints/environment.sdc`` (port drivers and derates) and take the clocks'
-mean arrival from the SDC helper of the sign-off command. They hold ideal clocks.
+The kit has one set of extraction rules, so the three SPEF files hold the same values.
+
+Timing model against the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` also times every port of the routed netlist with its SPEF at SS and FF and
+compares each figure with the Liberty model. Both use the ``func`` constraints with the port
+drivers, loads and 5% derates, with zero port delays against ``clk`` at its pin and no
+uncertainty. The table gives one bit of each group and the largest difference of each kind. A
+positive difference means the model is pessimistic.
+
+==================== ====== ============ ========= ========= =======
+port                 corner figure       Liberty   routed    diff
+==================== ====== ============ ========= ========= =======
+``m_node_tdata[0]``  SS     output max   520.6     520.3     0.3
+``m_node_tdata[0]``  SS     output min   438.2     438.1     0.1
+``s_axil_rdata[0]``  SS     output max   462.6     462.4     0.2
+``s_axil_wdata[0]``  SS     setup        190.6     189.5     1.0
+``s_leaf_tdata[0]``  SS     setup        158.8     158.5     0.3
+``s_leaf_tdata[0]``  SS     hold         149.3     149.3     0.0
+``s_leaf_tdata[13]`` SS     hold         171.6     146.9     24.7
+``s_axil_araddr[2]`` SS     setup        309.6     286.4     23.2
+``m_node_tdata[0]``  FF     output max   281.6     281.3     0.3
+``s_leaf_tdata[0]``  FF     setup        57.6      57.6      0.0
+``s_leaf_tdata[230]`` FF    hold         107.8     98.4      9.3
+``s_axil_araddr[3]`` FF     setup        110.8     99.4      11.3
+==================== ====== ============ ========= ========= =======
+
+All 1,322 port figures appear in both at each corner. The model is optimistic by at most 0.6 ps at
+SS and 0.2 ps at FF (``s_axil_aresetn`` hold). Three differences matter to the top:
+
+* The clock-to-output arcs carry no derate. They agree with sign-off only when the top applies its
+  own 5% cell derate to the block, and are about 5% optimistic without it. The setup and hold
+  figures already hold the block's derates.
+* Setup and hold on about 170 inputs of the leaf stream and the AXI4-Lite address are pessimistic
+  by up to 24.7 ps at SS and 11.3 ps at FF. The model writer adds this margin, so the top loses
+  that much on those ports.
+* The model relates every port to ``clk``, the AXI4-Lite ports included. The top times the
+  AXI4-Lite ports on ``clk_lite`` with a two-cycle setup multicycle and a one-cycle hold
+  multicycle against ``clk``, or from its own ``clk_lite`` definition, so that their 980 ps budget
+  is not checked against the 889 ps period.
 
 Clocks
 ------
@@ -87,26 +149,64 @@ toggling through every reset. ``clk_lite`` then rises on the ``clk`` edge that s
 ``clk_lite_phase`` at 1, the same edge on which the master's clock rises. In ``shift`` the block
 clocks its register file from ``clk`` and the input has no effect.
 
-The top balances all sixteen slices and the NTT engines to the block's insertion delay. The limits
-hold at SS with 5% OCV. The figures below are from the routed layout of run r03, on extracted
-wires, one mode and corner a session (``make clock-check``). Skew in ``shift`` includes the
-``clk_lite`` divider, which is clocked from the root net beside the pin and so captures
-``clk_lite_phase`` about 210 ps before the mean arrival at SS.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-============ ======= ====== ======================== ================= =======================
-clock        mode    corner insertion delay          skew              limit
-============ ======= ====== ======================== ================= =======================
-``clk``      func    SS     275.0 ps                 26.5 ps           350 ps, skew 80 ps
-``clk``      func    FF     167.5 ps                 22.0 ps
-``clk_lite`` func    SS     265.6 ps                 13.2 ps           420 ps, skew 80 ps
-``clk_lite`` func    FF     141.8 ps                 7.3 ps
-``clk``      shift   SS     275.0 ps                 237.1 ps
-``clk``      shift   FF     167.5 ps                 145.8 ps
-============ ======= ====== ======================== ================= =======================
+The top balances all sixteen slices and the NTT engines to the figures below, from
+``make clock-check`` on the extracted routed layout, one mode and corner a session. Insertion
+delay is the late arrival at the clock pins of the sinks: every register and the seven SRAMs of
+the clock, 9,117 for ``clk`` and 83 for ``clk_lite`` in ``func``, and 9,200 for ``clk`` in
+``shift``, where the register file is on ``clk``. The divider register is not a sink. It is clocked
+from the root net beside the clock pin, so that ``clk_lite`` reaches its registers when ``clk``
+reaches its own, and its arrival is given apart.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     235.4    247.9    257.0    21.5    39.3     217.7
+``clk``      func   TT     174.5    183.7    193.3    18.8    28.9     164.4
+``clk``      func   FF     139.3    147.5    157.2    17.9    22.8     134.3
+``clk_lite`` func   SS     262.4    263.7    264.6    2.2
+``clk_lite`` func   TT     184.5    185.8    186.6    2.0
+``clk_lite`` func   FF     139.6    140.9    141.7    2.0
+``clk``      shift  SS     235.4    247.9    257.0    21.5    39.3     217.7
+``clk``      shift  TT     174.5    183.7    193.3    18.8    28.9     164.4
+``clk``      shift  FF     139.3    147.5    157.2    17.9    22.8     134.3
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps. The specification's limits at SS, 350 ps and 80 ps of skew for ``clk`` and
+420 ps and 80 ps for ``clk_lite``, are met over the sinks. With the divider counted as a sink of
+``clk``, the spread is 217.7 ps at SS.
+
+Port timing
+~~~~~~~~~~~
 
 The external delays of the ports count from the mean arrival of the clock at the block's
-registers, as *Seosan-MTB interface*, section Port timing, gives. The top therefore charges the
-insertion delay to its own side of each path.
+registers, as *Seosan-MTB interface*, section Port timing, gives: 247.9 ps for ``clk`` and 263.7
+ps for ``clk_lite`` at SS, 183.7 and 185.8 ps at TT, 147.5 and 140.9 ps at FF. The top charges that
+insertion delay to its own side of each path. The sign-off run measured a port skew of 10.7 ps
+between the port registers and that mean.
+
+================= ============ ========== ============== ===================================
+ports             clock        period     external delay left inside the block, at least
+================= ============ ========== ============== ===================================
+``s_leaf_*``      ``clk``      889 ps     355 ps         507 ps
+``m_node_*``      ``clk``      889 ps     400 ps         462 ps
+``s_axil_*``      ``clk_lite`` 1,778 ps   980 ps         771 ps
+other inputs      ``clk``      889 ps     445 ps         417 ps
+every port,       ``clk``      10 ns      4 ns           5,973 ps
+``shift``
+================= ============ ========== ============== ===================================
+
+Early capture of ``clk_lite_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider samples ``clk_lite_phase`` at its own clock arrival, 39.3 ps at SS, 28.9 ps at TT and
+22.8 ps at FF, which is 208.6, 154.8 and 124.7 ps before the mean arrival that the other ports
+count from. The top must time ``clk_lite_phase`` to that capture: its setup budget shrinks and its
+hold budget grows by that amount, so the top's divider output should reach the pin early in the
+cycle and need not be held long. In the sign-off configuration the divider is listed under
+``[[timing.offset]]`` with this reason, and the block's own timing of the input is met.
 
 Scan
 ----
@@ -115,14 +215,17 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, with their
 edge east of the clock. They shift at 100 MHz on ``clk`` with ``test_mode`` and ``scan_en`` at 1,
 and capture with ``scan_en`` at 0. The chains are stitched by location after global placement, so
 their order changes with every placement, and the top's patterns come from the final netlist.
+``make scan-check`` shifts a pattern through every chain of the final netlist.
 
 ===================================== =========================================
 item                                  value
 ===================================== =========================================
-chains                                16, balanced within 5%
-scan flops, two power units           9,194, 574 or 575 per chain
-source of the figures                 the stitching of the present netlist after
-                                      global placement
+chains                                16, 574 or 575 flops, 0.2% apart
+scan flops                            9,194, every register of the block
+scan flop                             ``SDFHx1_ASAP7_75t_L``, inverting output, so
+                                      each chain inverts at every stage
+test inputs                           ``test_mode`` and ``scan_en``, held at 0 in
+                                      ``func``
 ===================================== =========================================
 
 While ``test_mode`` is 1 the SRAM wrappers hold ``ce_in`` low, so scan neither reads nor writes a
@@ -134,15 +237,15 @@ Power
 -----
 
 The block has the supply nets VDD and VSS. Its power pins are its M7 straps, vertical, 0.544 um
-wide and 10.8 um apart per net, starting 1.5 um from the core edge. The top's M8 and M9 straps
-cross the block, which uses neither layer, and connect to the M7 straps. The top feeds the block at
-a pitch of 10.8 um.
+wide, 17 for each net at a pitch of 10.8 um. The top's M8 and M9 straps cross the block, which uses
+neither layer, and connect to the M7 straps. The top feeds the block at a pitch of 10.8 um along
+each strap.
 
-Static IR drop inside the block stays within 3% per rail (18.9 mV at 0.63 V), measured from a
-source on each M7 strap every 10.8 um, which stands for the chip's feed points. The drop of the
-chip's grid above those points belongs to the top's budget. The IR analysis takes 2.5 mW in each
-256x128 and 64x256 macro and 1 mW in the 256x32 macro, 16 mW in all, and the standard cells' power
-from the workload run's activity.
+The static IR drop of r14 is 0.73% (4.6 mV) on VDD and VSS, against the 3% of the specification,
+with an ideal source on each M7 strap every 10.8 um standing for the chip's feed points. The drop
+of the chip's grid above those points belongs to the top's budget, which the two levels share. The
+analysis takes 2.5 mW in each 256x128 and 64x256 macro and 1 mW in the 256x32 macro, 16 mW in all,
+and the standard cells' power from the workload run's activity, 58.1 mW at SS in all.
 
 Node stream
 -----------
@@ -185,3 +288,38 @@ next beat starts subtree 1. If RUN is 1 the engine restarts by itself after the 
 
 After power-on, software loads the constants into words 0 to 145 of the constants window and then
 writes RUN. The engine is active about 23 ``clk`` cycles later.
+
+Slice placement
+---------------
+
+``flow/slices.tcl`` places the sliced registers in their 31 bands. It runs as the stage after the
+scan-flop swap, on the database of that stage, and must run again after any resynthesis or netlist
+ECO, before global placement (``make`` does so whenever the netlist changes).
+
+It matches the registers by name, with the database's escaped brackets allowed:
+``u_quad_lane.state_q[i]``, ``u_mix_layer.stage_q[i]`` and ``u_mix_layer.out_q[i]``, where bit b of
+word w is index 31 w + b, and ``*.operand_a_q[b]`` and ``*.operand_b_q[b]`` of every modular
+multiplier. Each group is a column of the central region, from west to east words 0 to 7, the
+power units' multipliers, the lane's multipliers and words 8 to 15. Each register goes into its
+bit's band at the centre of its column, on the nearest free site of the band's rows, and is fixed
+there.
+
+The script stops with an error when a register finds no free site in its band, and when a word
+has no register at all. A register whose name no longer matches is left to global placement, so
+``make band-check`` on the routed database counts the registers of every sliced word and multiplier
+operand against the expected numbers and fails on any that is missing or outside its band. Run
+r13 placed all 1,798 registers of a netlist resynthesized without SLVT cells, and the band check
+passed on its routed database.
+
+Known limitations
+-----------------
+
+* The SRAM views of the platform are typical only, and the platform ships no SRAM layout. Timing
+  through the macros, power and IR are estimates, and DRC and LVS take the macros as black boxes
+  with their LEF pins.
+* The abstract covers M1 to M7 over the whole block. The top's router access to the pins was not
+  tried.
+* Hold at FF meets by 3.7 ps on scan-chain hops inside the block. Flat timing at the top was not
+  run.
+* Three mutants survive the mutant check (90% of 30, 100% of 20 in control logic), none of them
+  observable at the ports. The testbench notes give each reason.

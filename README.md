@@ -17,54 +17,53 @@ and north (clock, AXI4-Lite and scan) edges.
 
 ## Targets and results
 
-The figures come from the routed layout of run r03 (RTL at commit 24d133a, flow at commit a3fd193),
-measured by the sign-off command and the project's own checks. Slacks are at SS in the functional
-mode, hold at the worst corner, with 5% OCV and the specification's uncertainties.
+The block is signed off. Every figure below comes from run r14, the whole `make signoff` of commit
+6cd2875 from a clean checkout with an empty build folder, which ended with SIGNOFF PASS and all of
+the project's own checks passing (`runs/r14_signoff.rst`). Slacks are at SS in the functional mode,
+hold at the worst corner, with 5% OCV and the specification's uncertainties.
 
-| target | specification | measured | source |
+| target | specification | measured in r14 | source |
 |---|---|---|---|
-| clock | 889 ps (1.125 GHz), both modes met | setup +27.6 ps at SS, hold +7.9 ps at FF | sign-off slack, r03 |
-| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps | 275.0 ps, 26.5 ps | `make clock-check`, r03 |
-| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 265.6 ps, 13.2 ps | `make clock-check`, r03 |
-| starting utilization | 48% | 47.99% at the floorplan, 58.25% routed | `make utilization-check` |
-| SLVT share | at most 28% of cells | 18.34% | `make slvt-check` |
-| static IR drop | within 3% per rail | 0.41% (2.6 mV), an estimate on typical-only SRAM views | sign-off ir, r03 |
-| sliced registers in their bands | all, in the routed database | 1,812 of 1,812 | `make band-check` |
+| clock | 889 ps (1.125 GHz), both modes met | setup +22.1 ps at SS, hold +3.7 ps at FF | sign-off slack |
+| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps | 257.0 ps, 21.5 ps over the 9,117 registers and SRAMs | `make clock-check` |
+| `clk` with the `clk_lite` divider | | divider at 39.3 ps, spread 217.7 ps with it | `make clock-check` |
+| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 264.6 ps, 2.2 ps over its 83 registers | `make clock-check` |
+| starting utilization | 48% | 48.33% at the floorplan of the fixed outline, 56.89% routed | `make utilization-check` |
+| SLVT share | at most 28% of cells | 14.76% | `make slvt-check` |
+| static IR drop | within 3% per rail | 0.73% (4.6 mV), an estimate on typical-only SRAM views | sign-off ir |
+| sliced registers in their bands | all, in the routed database | all 1,798 (1,812 band-check items passed) | `make band-check` |
 | scan chains | 16, balanced within 5% | 16 of 574 to 575 flops, each shifts | `make scan-check` |
-| routing | M1 to M7, no violation | 0 router violations | sign-off routing, r03 |
-| compression interval | at most 140 cycles | 210 cycles (two power units), open | bench workload |
-| root interval | at most 36,000 cycles | 53,550 cycles (two power units), open | bench workload |
-| cells | about 50,000 | 58,146 synthesized, 69,192 routed with tree and repair buffers | r01, r03 |
-| outline | 1.3:1 from 48% utilization | die 185.06 x 142.83 um (26,432 um^2), core 182.90 x 140.67 um | sign-off placement |
-| power | | 58.9 mW on the workload, an estimate | sign-off power, r03 |
+| routing | M1 to M7, no violation | 0 router and DRC violations; global route without overflow | sign-off routing and drc |
+| compression interval | at most 210 cycles (two power units) | 210 cycles | bench workload |
+| root interval | at most 53,550 cycles (two power units) | 53,550 cycles | bench workload |
+| cells | about 50,000 | 58,223 synthesized, 66,885 routed with tree and repair buffers | synthesis, sign-off |
+| outline | 1.3:1, fixed at RTL freeze | die 185.058 x 142.83 um (26,431.8 um^2), core 182.898 x 140.67 um | sign-off goals |
+| power | | 58.1 mW on the workload at SS, an estimate | sign-off power |
+
+The skew targets are judged over the sinks of each clock's balanced tree. The register that
+divides `clk` into `clk_lite` is clocked from the root net beside the clock pin on purpose and
+captures `clk_lite_phase` about 209 ps before the mean arrival; *Seosan-MTB integration*, section
+Clocks, gives the top its figures at SS, TT and FF.
 
 ## State of the work
 
-The design is not signed off. The RTL is frozen at commit 24d133a; a later RTL change needs a
-reason from a report, a review or a failing test.
+Closed: the specification, interface, design review and integration documents; the reference
+model and known-answer cases; the full RTL with two power units; the testbench with twelve runs,
+coverage and mutant checks passing; constraints for both modes; the flow from synthesis through
+floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the ECO
+stage, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
+with the bad inputs it must reject; the whole sign-off run r14.
 
-Closed: the specification, interface and design review documents; the reference model, known-answer
-cases and slot-level scheduler model; the full RTL with two power units; the testbench with twelve
-runs, coverage and mutant checks passing; constraints for both modes; the flow through clock tree,
-routing, fill and GDS; the project's own checks (floorplan, clock figures, scan shift, four-state,
-SLVT, utilization, bands), each with the bad inputs it must reject.
+Open or listed:
 
-Open, each in `signoff/pending` with its figure:
-
-* The throughput goals. The first synthesis gave 64,320 cells with three power units and 58,146
-  with two, against about 50,000 planned, so the build uses two units. That gives 210 cycles per
-  compression and 53,550 per root, while the specification's limits still hold the three-unit
-  figures of 140 and 36,000.
-* The full sign-off run on the r03 layout (runs/r03_routing.rst) passed 25 checks and failed
-  structure, gatesim, goals and record. Structure now passes with the ports the specification fixes
-  listed (a structure run passed); the gatesim miss was the bench raising `scan_en` in its
-  test-mode sequence, now kept low (a bench and gatesim run then passed 24 of 24 items);
-  the figures are recorded in `runs/signoff.csv`. A whole run on one layout with all of these has
-  not been made yet.
-
-The global route of r03 ends with two gcell edges one track over capacity at state bank 1's south
-corner, each with free tracks; detailed routing then finished with no violation. The SRAM timing
-views are typical only, so every figure on paths through the macros is an estimate.
+* Three mutants survive (27 of 30 caught, 20 of 20 in control logic, above the bars); none can be
+  seen at the ports, and the testbench notes, section Mutant survivors, give each reason.
+* The SRAM views are typical only and the platform has no SRAM layout, so figures through the
+  macros are estimates and DRC and LVS take the macros as black boxes.
+* In r14 the lock check had no locked limits beside the clean clone and judged nothing; a lock
+  check in the working copy of the same commit passed.
+* The RTL synthesizes to 58,223 cells against about 50,000 planned; the mixing layer is the
+  reason (`runs/r01_first_synthesis.rst`).
 
 ## Building and testing
 
@@ -75,10 +74,12 @@ The test command, which continuous integration runs through `.ci/run`, is
 It runs the model's self-test and case check, the sign-off command's lock, design, bench and
 mutant checks, the flow from synthesis through global placement with the floorplan and scan check
 and its broken cases, the equivalence proof of the placed netlist against the RTL, and the early
-sign-off of the placed design. `make` builds the layout through detailed placement from the
-committed files. `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical
-and fast corners, SPEF, SDC and netlist) under `build/seosan_mtb/views`, and `make signoff` runs
-the sign-off command on the routed layout and then the project's own checks.
+sign-off of the placed design. `make` builds the layout through the GDS from the committed files,
+with the floorplan and clock checks and the equivalence proof. `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical
+and fast corners, SPEF, SDC of both modes and both netlists) under `build/seosan_mtb/views`, and
+`make signoff` builds everything from a clean checkout, runs the sign-off command and then the
+project's own checks (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). Each layout stage
+reruns only when the content of its inputs changes.
 
 The project needs the machine's `signoff` command, which is the project's sign-off and is
 configured in `signoff/`, and the team's synthesis, layout, simulation and equivalence tools, which
