@@ -2,8 +2,7 @@ Seosan-MTB release 1.0
 ======================
 
 Release 1.0 is the block ``seosan_mtb`` with two power units, hardened flat on ASAP7 at 889 ps,
-as built by ``make signoff`` from the release commit. The README names that commit and the run that
-checked it.
+as built by ``make signoff`` from commit 3765da4.
 
 Contents
 --------
@@ -27,9 +26,10 @@ Sign-off verdict
 
 Run r14, the whole ``make signoff`` of commit 6cd2875 from a clean checkout, ended with SIGNOFF
 PASS: 27 checks passed and 7 had nothing to judge, each with its reason. All eight of the project's
-own checks passed. The commits after it change documents and run records only. The release run
-r15 repeats the whole run with the sign-off command's release bars on the release commit, from a
-fresh clone with an empty build folder, and compares its figures with r14's.
+own checks passed. The commits after it up to the release change documents and run records only.
+The release run r15 repeated the whole run with the sign-off command's release bars on commit
+3765da4, from a fresh clone with an empty build folder: SIGNOFF PASS with 29 checks passed, lock and
+record among them, all eight own checks passed, and every figure equal to r14's.
 
 ================================ ==================================
 figure                           r14

@@ -25,6 +25,7 @@ r11    global route                n/a          n/a          n/a        1 edge  
 r12    routed, ECO, sign-off       +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 r13    routed, resynthesized       +11.2 ps     0            +5.1 ps    0          0          n/a        n/a
 r14    whole sign-off, clean clone +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
+r15    release sign-off, clean     +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 ====== =========================== ============ ============ ========== ========== ========== ========== =============
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -47,4 +48,5 @@ r03_routing.rst            clock tree, routing and the first full sign-off run
 r04_global_route.rst       r04 to r12, global route without overflow, ECO stage
 r13_slices.rst             slice placement on a resynthesized netlist
 r14_signoff.rst            whole sign-off run from a clean checkout, worst paths, clocks
+r15_release.rst            release run of the release commit from a clean checkout
 ========================== ============================================================

@@ -17,9 +17,12 @@ and north (clock, AXI4-Lite and scan) edges.
 
 ## Targets and results
 
-The block is signed off. Every figure below comes from run r14, the whole `make signoff` of commit
-6cd2875 from a clean checkout with an empty build folder, which ended with SIGNOFF PASS and all of
-the project's own checks passing (`runs/r14_signoff.rst`). Slacks are at SS in the functional mode,
+The block is signed off and released as 1.0 at commit 3765da4 (`doc/release.rst`). Every figure
+below comes from run r14, the whole `make signoff` of commit 6cd2875 from a clean checkout with an
+empty build folder, which ended with SIGNOFF PASS and all of the project's own checks passing
+(`runs/r14_signoff.rst`). The release run r15 repeated it on commit 3765da4 from a fresh clone with
+the sign-off command's release bars: SIGNOFF PASS, all own checks passing, and the same figures
+(`runs/r15_release.rst`). Slacks are at SS in the functional mode,
 hold at the worst corner, with 5% OCV and the specification's uncertainties.
 
 | target | specification | measured in r14 | source |
@@ -52,7 +55,7 @@ model and known-answer cases; the full RTL with two power units; the testbench w
 coverage and mutant checks passing; constraints for both modes; the flow from synthesis through
 floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the ECO
 stage, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
-with the bad inputs it must reject; the whole sign-off run r14.
+with the bad inputs it must reject; the whole sign-off runs r14 and r15 and release 1.0.
 
 Open or listed:
 
@@ -60,8 +63,8 @@ Open or listed:
   seen at the ports, and the testbench notes, section Mutant survivors, give each reason.
 * The SRAM views are typical only and the platform has no SRAM layout, so figures through the
   macros are estimates and DRC and LVS take the macros as black boxes.
-* In r14 the lock check had no locked limits beside the clean clone and judged nothing; a lock
-  check in the working copy of the same commit passed.
+* In r14 the lock check had no locked limits beside the clean clone and judged nothing; in the
+  release run r15 it passed.
 * The RTL synthesizes to 58,223 cells against about 50,000 planned; the mixing layer is the
   reason (`runs/r01_first_synthesis.rst`).
 
