@@ -17,7 +17,7 @@ and north (clock, AXI4-Lite and scan) edges.
 
 ## Targets and results
 
-The block is signed off and released as 1.0 at commit 3765da4 (`doc/release.rst`). Every figure
+The block is signed off and released as 1.0 at commit 3765da4 (*Seosan-MTB release 1.0*). Every figure
 below comes from run r14, the whole `make signoff` of commit 6cd2875 from a clean checkout with an
 empty build folder, which ended with SIGNOFF PASS and all of the project's own checks passing
 (`runs/r14_signoff.rst`). The release run r15 repeated it on commit 3765da4 from a fresh clone with
