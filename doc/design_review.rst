@@ -126,7 +126,7 @@ column names the bench run, model or flow check that covers it.
      - serious
      - The shift mode leaves ``scan_en`` free, so shift and capture paths are both timed at
        100 MHz.
-     - shift-mode setup and hold at SS, TT and FF in the sign-off run of r03
+     - shift-mode setup and hold at SS, TT and FF in the sign-off runs of r03 and r14
    * - DR-16
      - "Engine stopped" was not defined, so a CONST write could change the constants under
        compressions still in flight.
