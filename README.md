@@ -9,9 +9,9 @@ hardened flat on ASAP7 at 1.125 GHz (889 ps) with seven SRAM macros.
 
 ![placement of the routed layout, routing hidden, with the seven SRAM macros, the 31 bit bands and the ports marked](doc/layout.png)
 
-Placement of the routed layout with routing, power and the other standard cells hidden: the
-level-buffer pairs (north) and state banks (south) in the west and east macro columns, the constants
-memory at the north, the 31 bit bands between them (bit 0 at the south) with their sliced registers
+Placement of the routed layout of r14 with routing, power and the other standard cells hidden: the
+level-buffer pairs (north) and state banks (south) in the west and east macro columns, with the
+cell-free channel between them hatched, the constants memory at the north, the 31 bit bands between them (bit 0 at the south) with their sliced registers
 in two colours for odd and even bits, and the port markers on the west (leaf stream), east (nodes)
 and north (clock, AXI4-Lite and scan) edges.
 
