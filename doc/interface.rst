@@ -151,10 +151,11 @@ offset         name      access reset       content
                                             reset, 32 bits, wrapping
 0x014          NODES     RO     0           nodes sent on ``m_node`` since the last core
                                             reset, 32 bits, wrapping
+0x018          SLOTS     RO     0           state slots occupied, 0 to 32
 0x400 to 0x7FC CONST     RW                 constants memory word (offset - 0x400) / 4
 ============== ========= ====== =========== =================================================
 
-CONTROL resets with ``s_axil_aresetn``, and ERROR, ROOTS and NODES with ``rst_n``. The constants
+CONTROL resets with ``s_axil_aresetn``, and ERROR, ROOTS, NODES and SLOTS with ``rst_n``. The constants
 memory has no reset. Bits not listed below read as 0 and ignore writes.
 
 ============== ==== =============== ============================================================
@@ -168,12 +169,22 @@ STATUS         2    CORE_RESET      the core is in reset (``core_reset_q``)
 ERROR          0    TLAST_EARLY     a subtree was aborted by TLAST before leaf 255
 ERROR          1    TLAST_MISSING   a subtree was aborted by leaf 255 without TLAST
 ERROR          2    NONCANONICAL    a leaf word was at or above 0x7FFFFFFF
+SLOTS          5:0  COUNT           state slots occupied, 0 to 32
 ============== ==== =============== ============================================================
 
 CONTROL and ERROR honour byte 0 of WSTRB, and a write whose ``s_axil_wstrb[0]`` is 0 changes
 nothing. A write of 1 to an ERROR bit clears it. Every write of ERROR is passed to the core, which
 clears the bits given, unless the core is in reset. A write of ERROR with ``s_axil_wstrb[0]`` at 0
-is an empty clear and returns OKAY. A core reset clears ERROR, ROOTS and NODES.
+is an empty clear and returns OKAY. A core reset clears ERROR, ROOTS, NODES and SLOTS.
+
+A state slot is occupied, and counts in COUNT, from the cycle after its admission is committed until
+its node counts as sent. Every admitted compression frees its slot this way, those of aborted
+subtrees included.
+BUSY is 1 whenever COUNT is not 0, and also while the constants preload runs. COUNT reads 0 while
+CORE_RESET is 1. STATUS, ROOTS, NODES and SLOTS return a value that they held in one cycle between
+the read's acceptance and its response.
+
+Release 1.1 added SLOTS. In release 1.0 the offset 0x018 is unmapped and gets SLVERR.
 
 When RUN rises, the core waits until no state is in flight, preloads the constants and then sets
 ACTIVE. With no state in flight ACTIVE follows RUN by 23 ``clk`` cycles. After a stop in
@@ -202,14 +213,14 @@ CONST write                        WDATA is 0x7FFFFFFF or above                 
 CONST write                        WSTRB is not 4'b1111                                SLVERR
 ERROR write                        CORE_RESET is 1                                     SLVERR
 CONST access or ERROR write        the core enters reset while it is in progress       SLVERR
-read or write                      offset 0x018 to 0x3FC or 0x800 to 0xFFC             SLVERR
-write to ID, STATUS, ROOTS, NODES  none                                                OKAY,
-                                                                                       ignored
+read or write                      offset 0x01C to 0x3FC or 0x800 to 0xFFC             SLVERR
+write to ID, STATUS, ROOTS, NODES, none                                                OKAY,
+SLOTS                                                                                  ignored
 ================================== =================================================== ========
 
 A CONST or ERROR write that a core reset interrupts may have taken effect even though it returns
-SLVERR, and it may have been performed twice. Reads of ID, CONTROL, STATUS, ERROR, ROOTS and NODES and writes of CONTROL always get OKAY,
-also during a core reset.
+SLVERR, and it may have been performed twice. Reads of ID, CONTROL, STATUS, ERROR, ROOTS, NODES
+and SLOTS and writes of CONTROL always get OKAY, also during a core reset.
 
 Meeting requests
 ----------------

@@ -29,7 +29,8 @@ module              function
 ``mtb_power_unit``  one multiplier shared by four threads, chain sequencer, results
 ``mtb_quad_lane``   L_i and three multipliers, one state word per cycle
 ``mtb_mix_layer``   matrix M, round-constant add and digest adds, two stages
-``mtb_state_store`` slot cadence, channel ring, state slots, state bank access, node reads
+``mtb_state_store`` slot cadence, channel ring, state slots and their count, state bank access,
+                    node reads
 ``mtb_loader``      initial states from leaf pairs or level-buffer reads, half-sums
 ``mtb_tree_walker`` leaf pairing, framing, level scheduling, node tags, level-buffer addresses
 ``mtb_const_store`` engine start, constants memory access, staging register, constant
@@ -462,6 +463,11 @@ the order of admission. A state slot is released one cycle after its node has be
 ``m_node_tready`` is low, finished nodes wait in their slots (bank 0, address 32 + s) and the lane
 stays busy until 17 nodes wait. Admission then stops until a slot is released, and the lane
 empties as the states in flight finish. No node is lost, however long the stall.
+
+The number of occupied slots is the allocation pointer minus the release pointer, six bits wide,
+so it reads 0 to 32. The register file reads it as SLOTS and forces it to 0 while the core is in
+reset, since the pointers clear one cycle after ``core_reset_q`` rises. SLOTS was added in release
+1.1. Release 1.0 has the same pointers but no register for their difference.
 
 Start, stop and drain
 ~~~~~~~~~~~~~~~~~~~~~
