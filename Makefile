@@ -171,3 +171,6 @@ clean:
 
 # hand-off views and the full sign-off, after the stage targets they depend on
 include release.mk
+
+# ECO 1 on the routed database of release 1.0
+include eco.mk
