@@ -29,3 +29,37 @@ $(ECO_NETLIST): $(ECO_NETLIST).inputs $(ECO_BUILD)/design.json
 	grep -E "^(cells|registers|area|worst slack) " $(ECO_BUILD)/logs/synth.log
 $(eval $(call stamp,$(ECO_NETLIST),$(ECO_COPIED) $(ECO_PATCH)))
 
+# the logic that the change adds in front of the registers of release 1.0, synthesized on its own
+ECO_LOGIC := $(ECO_BUILD)/patch/slots_logic.v
+
+$(ECO_LOGIC): $(ECO_LOGIC).inputs
+	mkdir -p $(@D) $(ECO_BUILD)/logs
+	$(RUN_PATCH_SYNTHESIS) $(@D) slots_logic eco/slots_logic.sv > $(ECO_BUILD)/logs/patch_synth.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/patch_synth.log; exit 1; }
+	grep -E "^(cells|registers|area) " $(ECO_BUILD)/logs/patch_synth.log
+$(eval $(call stamp,$(ECO_LOGIC),eco/slots_logic.sv tools/eco_synth.tcl flow/settings.tcl))
+
+# the change on the final routed database of release 1.0, then its GDS
+ECO_FINAL := $(ECO_BUILD)/final
+.PHONY: eco1 eco1-gds
+
+eco1: $(ECO_FINAL)/$(DESIGN).def
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_FINAL)/$(DESIGN).inputs
+	mkdir -p $(ECO_BUILD)/logs
+	ECO_DIR=$(ECO_BUILD) ECO_PATCH_NETLIST=$(ECO_LOGIC) $(RUN_LAYOUT) eco/slots.tcl > $(ECO_BUILD)/logs/eco1.log 2>&1 || { tail -40 $(ECO_BUILD)/logs/eco1.log; exit 1; }
+	grep -E "^eco1: " $(ECO_BUILD)/logs/eco1.log
+$(eval $(call stamp,$(ECO_FINAL)/$(DESIGN),$(FINAL)/$(DESIGN).def $(ECO_LOGIC) eco/slots.tcl $(FLOW) $(LAYOUT_HOOKS)))
+
+eco1-gds: $(ECO_FINAL)/$(DESIGN).gds
+
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).gds.inputs
+	FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def FINAL_GDS=$@ nice $(PYTHON_EXE) flow/stream.py > $(ECO_BUILD)/logs/stream.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/stream.log; exit 1; }
+	tail -1 $(ECO_BUILD)/logs/stream.log
+$(eval $(call stamp,$(ECO_FINAL)/$(DESIGN).gds,$(ECO_FINAL)/$(DESIGN).def flow/stream.py flow/settings.tcl))
+
+# continuous integration: the patched copy's description and testbench, and its mutants
+CI_STEPS += ci-eco1
+.PHONY: ci-eco1
+
+ci-eco1: $(ECO_BUILD)/design.json
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-eco1

@@ -1,3 +1,96 @@
+diff --git a/rtl/mtb_axil_regs.sv b/rtl/mtb_axil_regs.sv
+index dca2576..b221e70 100644
+--- a/rtl/mtb_axil_regs.sv
++++ b/rtl/mtb_axil_regs.sv
+@@ -34,7 +34,8 @@ module mtb_axil_regs (
+   input  logic        busy,
+   input  logic [2:0]  error_flags,
+   input  logic [31:0] root_count,
+-  input  logic [31:0] node_count
++  input  logic [31:0] node_count,
++  input  logic [5:0]  slot_count
+ );
+ 
+   localparam logic [31:0] ID_VALUE = 32'h4D54_4231;
+@@ -46,6 +47,7 @@ module mtb_axil_regs (
+   localparam logic [9:0] OFFSET_ERROR = 10'h003;
+   localparam logic [9:0] OFFSET_ROOTS = 10'h004;
+   localparam logic [9:0] OFFSET_NODES = 10'h005;
++  localparam logic [9:0] OFFSET_SLOTS = 10'h006;
+ 
+   localparam logic [8:0] CORE_ERROR_CLEAR = 9'h100;
+ 
+@@ -114,7 +116,7 @@ module mtb_axil_regs (
+ 
+   assign write_offset = awaddr[11:2];
+   assign write_const = awaddr[11:10] == 2'b01;
+-  assign write_mapped = write_offset <= OFFSET_NODES;
++  assign write_mapped = write_offset <= OFFSET_SLOTS;
+   assign const_blocked = run_q | busy | core_in_reset;
+   assign const_write_bad = (wstrb != 4'b1111) | (wdata >= 32'h7FFF_FFFF);
+ 
+@@ -160,6 +162,7 @@ module mtb_axil_regs (
+         OFFSET_ERROR: read_value = {29'd0, error_flags};
+         OFFSET_ROOTS: read_value = root_count;
+         OFFSET_NODES: read_value = node_count;
++        OFFSET_SLOTS: read_value = {26'd0, slot_count & {6{~core_in_reset}}};
+         default: read_error = 1'b1;
+       endcase
+     end
+diff --git a/rtl/mtb_state_store.sv b/rtl/mtb_state_store.sv
+index 423e26d..120b33e 100644
+--- a/rtl/mtb_state_store.sv
++++ b/rtl/mtb_state_store.sv
+@@ -52,7 +52,8 @@ module mtb_state_store
+   output logic                         node_last,
+ 
+   output logic                         occupied,
+-  output logic                         in_flight
++  output logic                         in_flight,
++  output logic [5:0]                   slot_count
+ );
+ 
+   localparam int SLOT_CYCLES = POWER_CHAIN_CYCLES / (THREADS_PER_UNIT * POWER_UNITS);
+@@ -321,6 +322,7 @@ module mtb_state_store
+ 
+   assign occupied = alloc_pointer_q != release_pointer_q;
+   assign in_flight = alloc_pointer_q != finish_pointer_q;
++  assign slot_count = alloc_pointer_q - release_pointer_q;
+ 
+   // finished node from bank 1: context, level and index within the subtree's half
+   always_ff @(posedge clk) begin
+diff --git a/rtl/seosan_mtb.sv b/rtl/seosan_mtb.sv
+index d04009a..6f5fea5 100644
+--- a/rtl/seosan_mtb.sv
++++ b/rtl/seosan_mtb.sv
+@@ -90,6 +90,7 @@ module seosan_mtb
+   // scheduler, walker and loader
+   logic                         occupied;
+   logic                         in_flight;
++  logic [5:0]                   slot_count;
+   logic                         admit_open;
+   logic                         fetch_first;
+   logic                         fetch_second;
+@@ -193,7 +194,8 @@ module seosan_mtb
+     .busy             (busy),
+     .error_flags      (error_flags),
+     .root_count       (root_count),
+-    .node_count       (node_count)
++    .node_count       (node_count),
++    .slot_count       (slot_count)
+   );
+ 
+   mtb_leaf_in u_leaf_in (
+@@ -320,7 +322,8 @@ module seosan_mtb
+     .node_user          (node_user),
+     .node_last          (node_last),
+     .occupied           (occupied),
+-    .in_flight          (in_flight)
++    .in_flight          (in_flight),
++    .slot_count         (slot_count)
+   );
+ 
+   mtb_const_store u_const_store (
 diff --git a/tb/README.rst b/tb/README.rst
 index c509f26..ac7adea 100644
 --- a/tb/README.rst
