@@ -90,15 +90,16 @@ $(eval $(call stamp,$(FINAL)/$(DESIGN).gds,$(FINAL)/$(DESIGN).def flow/stream.py
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow typical fast
 CLOCK_LIMITS :=
-CLOCK_REPORT = $(REPORTS)/clock_figures.rpt
-CLOCK_LOG = $(LOGS)/clock_figures.log
-CLOCK_FIGURES = FINAL_DEF=$(FINAL)/$(DESIGN).def CLOCK_SPEF=$(REPORTS)/clock_figures.spef \
-  $(CLOCK_LIMITS) nice openroad -no_init -no_splash -threads 4 -exit scripts/clock_figures.tcl
+CLOCK_REPORT = $(OWN_REPORTS)/clock_figures.rpt
+CLOCK_LOG = $(OWN_LOGS)/clock_figures.log
+CLOCK_SPEF = $(OWN_REPORTS)/clock_figures.spef
+CLOCK_FIGURES = FINAL_DEF=$(OWN_FINAL)/$(DESIGN).def CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_LIMITS) \
+  $(RUN_OPEN_CHECK) scripts/clock_figures.tcl
 
-clock-check: $(FINAL)/$(DESIGN).def scripts/clock_figures.tcl
-	mkdir -p $(REPORTS)
+clock-check: $(call layout_input,$(FINAL)/$(DESIGN).def) scripts/clock_figures.tcl
+	mkdir -p $(OWN_REPORTS) $(OWN_LOGS)
 	rm -f $(CLOCK_REPORT) $(CLOCK_LOG)
-	[ $(REPORTS)/clock_figures.spef -nt $(FINAL)/$(DESIGN).def ] || rm -f $(REPORTS)/clock_figures.spef
+	[ $(CLOCK_SPEF) -nt $(OWN_FINAL)/$(DESIGN).def ] || rm -f $(CLOCK_SPEF)
 	sessions=$$(for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode.$$corner; done; done); \
 	run() { CLOCK_MODE=$${1%.*} CLOCK_CORNER=$${1#*.} CLOCK_REPORT=$(CLOCK_REPORT).$$1 $(CLOCK_FIGURES) > $(CLOCK_LOG).$$1 2>&1; }; \
 	first=$$(echo $$sessions | cut -d " " -f 1); status=0; run $$first || status=1; \
@@ -109,32 +110,34 @@ clock-check: $(FINAL)/$(DESIGN).def scripts/clock_figures.tcl
 	grep -E "^(ok|FAIL|clock check)" $(CLOCK_LOG); exit $$status
 
 # the check must fail when the insertion limit of clk at the slow corner is lowered below the tree's own
-test-clock-check: $(FINAL)/$(DESIGN).def scripts/clock_figures.tcl
+test-clock-check: $(call layout_input,$(FINAL)/$(DESIGN).def) scripts/clock_figures.tcl
 	if $(MAKE) --no-print-directory clock-check CLOCK_MODES=func CLOCK_CORNERS=slow CLOCK_LIMITS=CLOCK_INSERTION_CLK=200 \
-	  CLOCK_REPORT=$(REPORTS)/clock_figures_lowered.rpt CLOCK_LOG=$(LOGS)/clock_figures_lowered.log > /dev/null 2>&1; then \
+	  CLOCK_REPORT=$(OWN_REPORTS)/clock_figures_lowered.rpt CLOCK_LOG=$(OWN_LOGS)/clock_figures_lowered.log > /dev/null 2>&1; then \
 	  echo "not detected: insertion limit of clk lowered to 200 ps"; exit 1; fi
-	grep -m1 "^FAIL insertion_clk " $(LOGS)/clock_figures_lowered.log
+	grep -m1 "^FAIL insertion_clk " $(OWN_LOGS)/clock_figures_lowered.log
 
 # sources for the static IR check at the top's feed points, as lines for the sign-off configuration
 power-sources: $(REPORTS)/power_sources.toml
 
 $(REPORTS)/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.tcl
 	mkdir -p $(@D)
-	FINAL_DEF=$< SOURCES_FILE=$@ nice openroad -no_init -no_splash -exit scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
+	FINAL_DB=$(FINAL)/$(DESIGN).odb SOURCES_FILE=$@ $(RUN_CHECK) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	grep -E "^(VDD|VSS):" $(LOGS)/power_sources.log
 
 # floorplan and scan targets against the placed design; each case under tests/cases must trip the check it names
-CHECKED := 6_detail_place
-CHECK_FLOORPLAN = PLACED_DEF=$(BUILD)/$(CHECKED).def FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
-  nice openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Another database is checked in its final state, against the floorplan of the flow's own layout.
+CHECKED := $(if $(OWN_FLOW),6_detail_place,final/$(DESIGN))
+CHECK_FLOORPLAN = PLACED_DB=$(OWN_LAYOUT)/$(CHECKED).odb FLOORPLAN_DEF=$(BUILD)/1_floorplan.def \
+  $(RUN_CHECK) scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/$(CHECKED).odb scripts/check_floorplan.tcl
-	$(CHECK_FLOORPLAN) > $(LOGS)/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(LOGS)/check_floorplan.log; exit 1; }
-	grep -E "^(FAIL|floorplan check)" $(LOGS)/check_floorplan.log
+check-floorplan: $(call layout_input,$(BUILD)/$(CHECKED).odb) scripts/check_floorplan.tcl
+	mkdir -p $(OWN_LOGS)
+	$(CHECK_FLOORPLAN) > $(OWN_LOGS)/check_floorplan.log 2>&1 || { grep -E "^(ok|FAIL) " $(OWN_LOGS)/check_floorplan.log; exit 1; }
+	grep -E "^(FAIL|floorplan check)" $(OWN_LOGS)/check_floorplan.log
 
-test-check-floorplan: $(BUILD)/$(CHECKED).odb scripts/check_floorplan.tcl
-	@for case in tests/cases/check_floorplan/*.tcl; do \
-	  log=$(LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
+test-check-floorplan: $(call layout_input,$(BUILD)/$(CHECKED).odb) scripts/check_floorplan.tcl
+	@mkdir -p $(OWN_LOGS); for case in tests/cases/check_floorplan/*.tcl; do \
+	  log=$(OWN_LOGS)/check_floorplan_$$(basename $$case .tcl).log; \
 	  expected=$$(sed -n 's/^# fails: //p' $$case); \
 	  if CHECK_MUTATION=$$case $(CHECK_FLOORPLAN) > $$log 2>&1; then echo "not detected: $$case"; exit 1; fi; \
 	  grep -q "^FAIL $$expected " $$log || { echo "failed otherwise than on $$expected: $$case"; exit 1; }; \
@@ -147,13 +150,11 @@ picture: $(REPORTS)/placed.png
 layout-picture: doc/layout.png
 
 doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(RUN_PICTURE) flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  nice openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ $(RUN_PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # the last netlist of the flow against the RTL
 PROVED := 6_detail_place

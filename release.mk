@@ -1,31 +1,41 @@
 # hand-off views and the full sign-off
-VIEWS := $(BUILD)/views
+# VIEWS_LAYOUT may name another folder with a final database, whose views are then built and checked there.
+VIEWS_LAYOUT = $(OWN_LAYOUT)
+VIEWS = $(VIEWS_LAYOUT)/views
+VIEWS_LOGS = $(VIEWS_LAYOUT)/logs
 CORNERS := slow typical fast
 VIEW_MODES := func shift
-OWN_CHECKS := check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check views-check
+OWN_CHECKS = check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check views-check \
+  $(if $(OWN_FLOW),,lef-compare)
 
-.PHONY: views views-check test-views-check signoff own-checks worst-paths
+.PHONY: views views-check test-views-check lef-compare test-lef-compare signoff own-checks worst-paths
 
-TIMING_VIEWS := $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
-LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+TIMING_VIEWS = $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+LAYOUT_VIEWS = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-VIEW_INPUTS := $(FINAL)/$(DESIGN).def flow/views.tcl $(FLOW) $(LAYOUT_HOOKS)
+VIEWS_OWN_FLOW = $(filter $(BUILD),$(VIEWS_LAYOUT))
+VIEW_INPUTS = $(if $(VIEWS_OWN_FLOW),$(FINAL)/$(DESIGN).def,$(VIEWS_LAYOUT)/views_database.inputs) flow/views.tcl $(FLOW) $(LAYOUT_HOOKS)
+VIEW_GDS = $(if $(VIEWS_OWN_FLOW),$(FINAL)/$(DESIGN).gds,$(VIEWS_LAYOUT)/views_gds.inputs)
 
-views: $(TIMING_VIEWS) $(LAYOUT_VIEWS) $(FINAL)/$(DESIGN).gds
+views: $(TIMING_VIEWS) $(LAYOUT_VIEWS) $(VIEW_GDS)
 
 # one session a corner, so that each view holds its own corner's delays
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_INPUTS)
-	mkdir -p $(@D) $(LOGS)
-	VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+	mkdir -p $(@D) $(VIEWS_LOGS)
+	BUILD_DIR=$(VIEWS_LAYOUT) VIEW_CORNER=$* $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_LOGS)/views_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/views_$*.log; exit 1; }
 
 $(LAYOUT_VIEWS) &: $(VIEW_INPUTS)
-	mkdir -p $(VIEWS) $(LOGS)
-	$(RUN_LAYOUT) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
+	mkdir -p $(VIEWS) $(VIEWS_LOGS)
+	BUILD_DIR=$(VIEWS_LAYOUT) $(RUN_LAYOUT) flow/views.tcl > $(VIEWS_LOGS)/views_layout.log 2>&1 || { tail -20 $(VIEWS_LOGS)/views_layout.log; exit 1; }
+
+# the database and the GDS of another folder, hashed so that no rule of the flow that made them is started
+$(eval $(call layout_stamp,$(VIEWS_LAYOUT)/views_database.inputs,$(VIEWS_LAYOUT)/final/$(DESIGN).odb))
+$(eval $(call layout_stamp,$(VIEWS_LAYOUT)/views_gds.inputs,$(VIEWS_LAYOUT)/final/$(DESIGN).gds))
 
 # each view read back by the tool that will use it, and the Liberty's port figures against static timing of the
 # routed netlist at the slow and the fast corner
-VIEWS_CHECK_DIR = $(BUILD)/views_check
-VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CHECK_WORK=$(1) nice openroad -no_init -no_splash -exit scripts/views_check.tcl
+VIEWS_CHECK_DIR = $(VIEWS_LAYOUT)/views_check
+VIEWS_CHECK = VIEWS_DIR=$(VIEWS) CHECK_WORK=$(1) CHECK_COMMAND="$(RUN_OPEN_CHECK)" $(RUN_OPEN_CHECK) scripts/views_check.tcl
 
 views-check: $(TIMING_VIEWS) $(LAYOUT_VIEWS) scripts/views_check.tcl
 	mkdir -p $(VIEWS_CHECK_DIR)
@@ -33,6 +43,18 @@ views-check: $(TIMING_VIEWS) $(LAYOUT_VIEWS) scripts/views_check.tcl
 
 test-views-check: $(TIMING_VIEWS) $(LAYOUT_VIEWS) scripts/views_check.tcl
 	$(call run_cases,views_check,$(call VIEWS_CHECK,$(VIEWS_CHECK_DIR)/cases/$$name))
+
+# the abstract of another database against the flow's own, for a change that must keep the block's outline,
+# pins and blockages
+LEF_REFERENCE = $(BUILD)/views/$(DESIGN).lef
+LEF_COMPARE = LEF_REFERENCE=$(LEF_REFERENCE) LEF_CHANGED=$(VIEWS)/$(DESIGN).lef tclsh scripts/lef_compare.tcl
+
+lef-compare: $(VIEWS)/$(DESIGN).lef scripts/lef_compare.tcl
+	mkdir -p $(CHECKS)
+	$(LEF_COMPARE) > $(CHECKS)/lef_compare.log 2>&1; status=$$?; cat $(CHECKS)/lef_compare.log; exit $$status
+
+test-lef-compare: $(VIEWS)/$(DESIGN).lef scripts/lef_compare.tcl
+	$(call run_cases,lef_compare,$(LEF_COMPARE))
 
 own-checks:
 	@passed=0; failed=0; \
@@ -48,15 +70,19 @@ own-checks:
 SIGNOFF_OPTIONS :=
 SIGNOFF_OUT := build/signoff/seosan_mtb
 
+# further targets that a later include adds, such as the checks of an ECO's database
+SIGNOFF_CHECKS :=
+
 signoff: views
 	signoff run signoff/seosan_mtb.toml -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
+	for target in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
 # five worst setup paths at SS in each mode and five worst hold paths at FF, by class, and the hold buffers
 worst-paths:
 	mkdir -p $(REPORTS)
-	SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing FINAL_DEF=$(FINAL)/$(DESIGN).def PATHS_REPORT=$(REPORTS)/worst_paths.txt \
-	  nice openroad -no_init -no_splash -exit scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 || { tail -5 $(LOGS)/worst_paths.log; exit 1; }
+	SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing FINAL_DB=$(FINAL)/$(DESIGN).odb PATHS_REPORT=$(REPORTS)/worst_paths.txt \
+	  $(RUN_CHECK) scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 || { tail -5 $(LOGS)/worst_paths.log; exit 1; }
 	cat $(REPORTS)/worst_paths.txt

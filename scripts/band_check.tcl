@@ -14,14 +14,12 @@ proc finish {} {
   exit [expr {$failed ? 1 : 0}]
 }
 
-set def $::env(BAND_DEF)
-if {![file exists $def]} {
-  verdict input 0 "missing $def"
+set database $::env(BAND_DB)
+if {![file exists $database]} {
+  verdict input 0 "missing $database"
   finish
 }
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $def
+read_db $database
 set block [ord::get_db_block]
 if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne "" && [catch { source $::env(CHECK_MUTATION) } message]} {
   verdict case 0 "$::env(CHECK_MUTATION): $message"

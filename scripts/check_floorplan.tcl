@@ -1,8 +1,6 @@
 source flow/settings.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $::env(PLACED_DEF)
+read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 if {[info exists ::env(CHECK_MUTATION)]} { source $::env(CHECK_MUTATION) }
@@ -195,7 +193,8 @@ proc driven_by_port {net port} {
     if {$driver eq "NULL"} { return 0 }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INVx* $master]} {
+    # the repairs after the clock tree may drive the enable with a clock inverter
+    if {[regexp {^(INVx|CKINVDCx)} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match BUFx* $master]} {
       return 0

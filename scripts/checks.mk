@@ -1,16 +1,34 @@
 include tools/simulation.mk
+include tools/checks.mk
 
 .PHONY: checks test-checks scan-check test-scan-check xcheck test-xcheck slvt-check test-slvt-check \
   utilization-check test-utilization-check band-check test-band-check
 .DELETE_ON_ERROR:
 
 CHECKS := build/checks
-CHECK_LAYOUT = nice openroad -no_init -no_splash -threads 2 -exit
 
-# the final views once the routed design exists, else the placed ones
-CHECK_VIEWS = $(if $(wildcard $(BUILD)/final/$(DESIGN).def),$(BUILD)/final/$(DESIGN),$(BUILD)/6_detail_place)
+# The checks judge the flow's own layout unless OWN_LAYOUT names another folder with a final database, such as
+# an ECO's. Their logs and reports then go beside that database and under CHECKS.
+OWN_LAYOUT := $(BUILD)
+OWN_FINAL = $(OWN_LAYOUT)/final
+OWN_LOGS = $(OWN_LAYOUT)/logs
+OWN_REPORTS = $(OWN_LAYOUT)/reports
+OWN_RTL = $(or $(RTL),rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# A stage of the flow's own layout is a prerequisite that make may rebuild. A database in another folder is
+# hashed into a stamp instead, so that checking it never starts a rule of the flow that made it.
+OWN_FLOW = $(filter $(BUILD),$(OWN_LAYOUT))
+layout_input = $(if $(OWN_FLOW),$(1),$(2))
+
+define layout_stamp
+$(1): FORCE
+	@mkdir -p $$(@D); sha256sum $(2) > $$@.new || exit 1; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# the final database once the routed design exists, else the placed one
+CHECK_VIEWS = $(if $(wildcard $(OWN_FINAL)/$(DESIGN).odb),$(OWN_FINAL)/$(DESIGN),$(OWN_LAYOUT)/6_detail_place)
 CHECK_NETLIST = $(CHECK_VIEWS).v
-CHECK_DEF = $(CHECK_VIEWS).def
+CHECK_DB = $(CHECK_VIEWS).odb
 
 checks: scan-check xcheck slvt-check utilization-check band-check
 
@@ -35,7 +53,7 @@ endef
 
 # scan shift through every chain of the netlist, against the chain order of the stitched layout
 SCAN_NETLIST = $(CHECK_NETLIST)
-SCAN_STITCHED = $(BUILD)/5_global_place.def
+SCAN_STITCHED = $(BUILD)/5_global_place.odb
 SCAN_RECORD = $(CHECKS)/scan/$(notdir $(basename $(SCAN_STITCHED)))_chains.txt
 SCAN_MODELS = $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))_cells.v
 MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
@@ -43,13 +61,15 @@ SCAN_CHECK = SCAN_NETLIST=$(SCAN_NETLIST) CHAIN_RECORD=$(SCAN_RECORD) CELL_MODEL
   MACRO_MODELS="$(MACRO_MODELS)" SCAN_WORK=$(1) SIMULATION="$(call SIMULATE,$(1)/files.f,scan_check_tb,1)" \
   tclsh scripts/scan_check.tcl
 
-$(SCAN_RECORD): $(wildcard $(SCAN_STITCHED)) scripts/scan_record.tcl flow/settings.tcl
+$(SCAN_RECORD): $(SCAN_RECORD:.txt=.inputs) scripts/scan_record.tcl
 	mkdir -p $(@D)
-	STITCHED_DEF=$(SCAN_STITCHED) CHAIN_RECORD=$@ $(CHECK_LAYOUT) scripts/scan_record.tcl > $(@:.txt=.log) 2>&1 || $(call STEP_FAILED,$(@:.txt=.log))
+	STITCHED_DB=$(SCAN_STITCHED) CHAIN_RECORD=$@ $(RUN_CHECK) scripts/scan_record.tcl > $(@:.txt=.log) 2>&1 || $(call STEP_FAILED,$(@:.txt=.log))
+$(eval $(call layout_stamp,$(SCAN_RECORD:.txt=.inputs),$(SCAN_STITCHED)))
 
-$(SCAN_MODELS): $(wildcard $(SCAN_NETLIST)) scripts/cell_models.tcl flow/settings.tcl
+$(SCAN_MODELS): $(SCAN_MODELS:.v=.inputs) scripts/cell_models.tcl flow/settings.tcl
 	mkdir -p $(@D)
 	tclsh scripts/cell_models.tcl $(SCAN_NETLIST) $@ > $(@:.v=.log) 2>&1 || $(call STEP_FAILED,$(@:.v=.log))
+$(eval $(call layout_stamp,$(SCAN_MODELS:.v=.inputs),$(SCAN_NETLIST)))
 
 scan-check: $(SCAN_RECORD) $(SCAN_MODELS) scripts/scan_check.tcl
 	$(call SCAN_CHECK,$(CHECKS)/scan/run) > $(CHECKS)/scan/check.log 2>&1; status=$$?; cat $(CHECKS)/scan/check.log; exit $$status
@@ -58,11 +78,11 @@ test-scan-check: $(SCAN_RECORD) $(SCAN_MODELS) scripts/scan_check.tcl
 	$(call run_cases,scan_check,$(call SCAN_CHECK,$(CHECKS)/scan_check/cases/$$name))
 
 # four-state simulation of the RTL from unknown: no control output unknown once both resets have acted
-RTL_SOURCES = $(or $(RTL),rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RTL_SOURCES = $(OWN_RTL)
 XCHECK_BENCH := scripts/xcheck_gate_monitor.sv scripts/xcheck_tb.sv
 XCHECK = XCHECK_SOURCES="$(RTL_SOURCES) $(sort $(wildcard sim/*.sv))" XCHECK_BENCH="$(XCHECK_BENCH)" \
-  XCHECK_TOP_FILE=rtl/$(DESIGN).sv XCHECK_WORK=$(1) SIMULATION="$(call SIMULATE,$(1)/files.f,xcheck_tb,1)" \
-  tclsh scripts/xcheck.tcl
+  XCHECK_TOP_FILE=$(filter $(DESIGN).sv %/$(DESIGN).sv,$(RTL_SOURCES)) XCHECK_WORK=$(1) \
+  SIMULATION="$(call SIMULATE,$(1)/files.f,xcheck_tb,1)" tclsh scripts/xcheck.tcl
 
 xcheck: scripts/xcheck.tcl $(XCHECK_BENCH)
 	mkdir -p $(CHECKS)
@@ -84,12 +104,12 @@ test-slvt-check: scripts/slvt_share.tcl
 	$(call run_cases,slvt_check,$(SLVT_CHECK))
 
 # utilization at the floorplan against the starting figure, then at every later stage that has been built
-UTILIZATION_FLOORPLAN = $(BUILD)/1_floorplan.def
-UTILIZATION_DEF = $(CHECK_DEF)
-UTILIZATION_STAGES = $(wildcard $(addprefix $(BUILD)/,$(addsuffix .def,2_power_grid 3_scan 4_slices \
+UTILIZATION_FLOORPLAN = $(BUILD)/1_floorplan.odb
+UTILIZATION_DB = $(CHECK_DB)
+UTILIZATION_STAGES = $(wildcard $(addprefix $(OWN_LAYOUT)/,$(addsuffix .odb,2_power_grid 3_scan 4_slices \
   5_global_place 6_detail_place 7_clock_tree 8_clock_repair 9_global_route 10_detail_route)))
-UTILIZATION_CHECK = FLOORPLAN_DEF=$(UTILIZATION_FLOORPLAN) UTILIZATION_DEF=$(UTILIZATION_DEF) \
-  UTILIZATION_STAGES="$(UTILIZATION_STAGES)" $(CHECK_LAYOUT) scripts/utilization.tcl
+UTILIZATION_CHECK = FLOORPLAN_DB=$(UTILIZATION_FLOORPLAN) UTILIZATION_DB=$(UTILIZATION_DB) \
+  UTILIZATION_STAGES="$(UTILIZATION_STAGES)" $(RUN_CHECK) scripts/utilization.tcl
 
 utilization-check: scripts/utilization.tcl
 	mkdir -p $(CHECKS)
@@ -100,8 +120,8 @@ test-utilization-check: scripts/utilization.tcl
 	$(call run_cases,utilization_check,$(UTILIZATION_CHECK))
 
 # every sliced register inside its bit's band, in the routed layout once it exists
-BAND_DEF = $(CHECK_DEF)
-BAND_CHECK = BAND_DEF=$(BAND_DEF) $(CHECK_LAYOUT) scripts/band_check.tcl
+BAND_DB = $(CHECK_DB)
+BAND_CHECK = BAND_DB=$(BAND_DB) $(RUN_CHECK) scripts/band_check.tcl
 
 band-check: scripts/band_check.tcl
 	mkdir -p $(CHECKS)

@@ -1,8 +1,4 @@
-source flow/settings.tcl
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $::env(FINAL_DEF)
+read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

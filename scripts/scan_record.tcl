@@ -1,13 +1,9 @@
-source flow/settings.tcl
-
 # chain order as stitched, from each scan_in through buffers and inverters
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-if {![file exists $::env(STITCHED_DEF)]} {
-  puts "FAIL record: no stitched layout $::env(STITCHED_DEF)"
+if {![file exists $::env(STITCHED_DB)]} {
+  puts "FAIL record: no stitched layout $::env(STITCHED_DB)"
   exit 1
 }
-read_def $::env(STITCHED_DEF)
+read_db $::env(STITCHED_DB)
 set block [ord::get_db_block]
 
 proc next_stops {net} {
@@ -44,13 +40,13 @@ foreach bterm [$block getBTerms] {
   while 1 {
     set stops [next_stops $net]
     if {[llength $stops] != 1} {
-      puts "FAIL record: chain $chain forks or stops after $length flops in $::env(STITCHED_DEF)"
+      puts "FAIL record: chain $chain forks or stops after $length flops in $::env(STITCHED_DB)"
       exit 1
     }
     set stop [lindex $stops 0]
     if {[string match *dbBTerm* $stop]} {
       if {[$stop getName] ne "scan_out\[$chain\]"} {
-        puts "FAIL record: chain $chain ends on [$stop getName] in $::env(STITCHED_DEF)"
+        puts "FAIL record: chain $chain ends on [$stop getName] in $::env(STITCHED_DB)"
         exit 1
       }
       break
@@ -58,7 +54,7 @@ foreach bterm [$block getBTerms] {
     puts $channel "$chain [string map {\\ {}} [$stop getName]]"
     incr length
     if {$length > 100000} {
-      puts "FAIL record: chain $chain loops in $::env(STITCHED_DEF)"
+      puts "FAIL record: chain $chain loops in $::env(STITCHED_DB)"
       exit 1
     }
     set net [[$stop findITerm QN] getNet]

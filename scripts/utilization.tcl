@@ -14,12 +14,9 @@ proc finish {} {
   exit [expr {$failed ? 1 : 0}]
 }
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-
 # standard cells over the core area that macros leave free
-proc utilization {def} {
-  read_def $def
+proc utilization {database} {
+  read_db $database
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} { source $::env(CHECK_MUTATION) }
@@ -42,27 +39,27 @@ proc utilization {def} {
 
 # floorplan against the target, later stages reported
 set tolerance 0.005
-set floorplan $::env(FLOORPLAN_DEF)
+set floorplan $::env(FLOORPLAN_DB)
 set stages {}
-foreach def [concat [list $floorplan] $::env(UTILIZATION_STAGES) [list $::env(UTILIZATION_DEF)]] {
-  if {$def ni $stages} { lappend stages $def }
+foreach database [concat [list $floorplan] $::env(UTILIZATION_STAGES) [list $::env(UTILIZATION_DB)]] {
+  if {$database ni $stages} { lappend stages $database }
 }
-foreach def $stages {
-  set name [file rootname [file tail $def]]
-  if {$name eq $design} { set name [file tail [file dirname $def]] }
-  if {![file exists $def]} {
-    verdict $name 0 "missing $def"
+foreach database $stages {
+  set name [file rootname [file tail $database]]
+  if {$name eq $design} { set name [file tail [file dirname $database]] }
+  if {![file exists $database]} {
+    verdict $name 0 "missing $database"
     continue
   }
-  if {[catch { utilization $def } result]} {
+  if {[catch { utilization $database } result]} {
     catch { odb::dbChip_destroy [[ord::get_db] getChip] }
-    verdict $name 0 "cannot read $def: $result"
+    verdict $name 0 "cannot read $database: $result"
     continue
   }
   lassign $result cells free
   set figure [expr {$cells / $free}]
   set detail [format "%.2f%%, %.1f um2 of standard cells over %.1f um2 free" [expr {100 * $figure}] $cells $free]
-  if {$def eq $floorplan} {
+  if {$database eq $floorplan} {
     verdict $name [expr {abs($figure - $utilization) <= $tolerance}] \
       "$detail, target [format %.0f [expr {100 * $utilization}]]% within [format %.1f [expr {100 * $tolerance}]] points"
   } else {

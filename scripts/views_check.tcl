@@ -129,7 +129,7 @@ switch -glob $step {
     foreach session $sessions {
       set ::env(CHECK_STEP) $session
       file delete $work_dir/$session.figures
-      set channels($session) [open "|[list openroad -no_init -no_splash -threads 2 -exit [info script] >& $work_dir/$session.log]" w]
+      set channels($session) [open "|[concat $::env(CHECK_COMMAND) [list [info script] >& $work_dir/$session.log]]" w]
     }
     foreach session $sessions {
       set stopped [catch { close $channels($session) }]

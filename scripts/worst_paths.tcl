@@ -1,6 +1,5 @@
 # five worst setup paths at SS in each mode and five worst hold paths at FF, from the sign-off timing reports,
 # each with its class, and the hold buffers of the final layout with those on SRAM pins
-source flow/settings.tcl
 set timing_dir $::env(SIGNOFF_TIMING)
 set summary $::env(PATHS_REPORT)
 set path_count 5
@@ -57,9 +56,7 @@ foreach {mode corner side} {func SS setup shift SS setup func FF hold shift FF h
 }
 
 # hold buffers of the final layout, and those whose output reaches an SRAM pin
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-read_def $::env(FINAL_DEF)
+read_db $::env(FINAL_DB)
 set hold 0
 set on_macro 0
 foreach inst [[ord::get_db_block] getInsts] {
