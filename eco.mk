@@ -63,3 +63,31 @@ CI_STEPS += ci-eco1
 
 ci-eco1: $(ECO_BUILD)/design.json
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-eco1
+
+# the ECO database's views, sign-off and own checks, which make signoff runs after release 1.0's
+ECO_RTL = $(ECO_TREE)/rtl/mtb_pkg.sv $(filter-out $(ECO_TREE)/rtl/mtb_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+ECO_SIGNOFF_OUT := build/signoff/$(ECO)
+SIGNOFF_CHECKS += eco1-signoff
+.PHONY: eco1-views eco1-own-checks eco1-signoff eco1-equivalence
+
+all: eco1-gds eco1-equivalence
+
+eco1-views: eco1-gds
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT=$(ECO_BUILD)
+
+eco1-own-checks: eco1-views eco1-tree
+	$(MAKE) --no-print-directory own-checks OWN_LAYOUT=$(ECO_BUILD) CHECKS=build/checks/$(ECO) OWN_RTL="$(ECO_RTL)"
+
+eco1-signoff: eco1-views eco1-synth
+	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
+	$(MAKE) --no-print-directory worst-paths SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) FINAL=$(ECO_FINAL) REPORTS=$(ECO_BUILD)/reports \
+	  LOGS=$(ECO_BUILD)/logs || status=1; \
+	exit $$status
+
+# the changed database's netlist proved equal to the patched RTL
+eco1-equivalence: $(ECO_FINAL)/$(DESIGN).def $(ECO_NETLIST) $(EQUIVALENCE_SCRIPT)
+	$(RUN_EQUIVALENCE) $(ECO_BUILD)/equivalence $(ECO_FINAL)/$(DESIGN).v $(ECO_BUILD)/synth/stages $(ECO_RTL) \
+	  > $(ECO_BUILD)/logs/equivalence.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/equivalence.log; exit 1; }
+	tail -1 $(ECO_BUILD)/logs/equivalence.log
