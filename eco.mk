@@ -91,3 +91,10 @@ eco1-equivalence: $(ECO_FINAL)/$(DESIGN).def $(ECO_NETLIST) $(EQUIVALENCE_SCRIPT
 	$(RUN_EQUIVALENCE) $(ECO_BUILD)/equivalence $(ECO_FINAL)/$(DESIGN).v $(ECO_BUILD)/synth/stages $(ECO_RTL) \
 	  > $(ECO_BUILD)/logs/equivalence.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/equivalence.log; exit 1; }
 	tail -1 $(ECO_BUILD)/logs/equivalence.log
+
+# the changed part of the layout for the documents
+.PHONY: eco1-picture
+eco1-picture: doc/layout_eco1.png
+
+doc/layout_eco1.png: $(ECO_FINAL)/$(DESIGN).def eco/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(RUN_PICTURE) eco/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1

@@ -4,9 +4,84 @@ Seosan-MTB integration
 Each slice is one hard block ``seosan_mtb``, placed sixteen times on the chip beside the NTT
 engines. Leaf digests enter on the west edge and nodes leave on the east edge, and the clock,
 AXI4-Lite, resets and scan come in on the north edge. The ports and their protocols are given in
-*Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below come
-from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout, unless a row says
-otherwise.
+*Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below are
+those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout,
+unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register SLOTS (*Seosan-MTB interface*, section Register map). It
+was made as an ECO on the routed database of release 1.0. The stage ``eco/slots.tcl`` placed 37
+new cells in free sites beside the AXI4-Lite register file and the state store, moved and removed
+no cell, and routed again only the nets whose pins changed. The figures in this section come from
+run r16 on the ECO database (``runs/r16_eco1.rst``). The rest of this document gives release 1.0,
+and holds for 1.1 wherever this section is silent.
+
+Nothing changes at the pins. The LEF abstract of 1.1 equals that of 1.0 in outline, in all 686
+pins (684 signals and the two supplies) and in all 26 obstruction lines (``make lef-compare`` on
+the ECO database). The clock tree, the scan chains and the power grid are those of 1.0. The top
+must still replace every view with the one built from the ECO database (``make eco1-views``
+writes them under ``build/seosan_mtb_eco1/views``), because the timing model and the parasitics
+changed.
+
+The insertion delays, measured again on the ECO database, moved by 0.4 ps at most. Only the
+``clk_lite`` registers, whose neighbours were routed again, arrive later.
+
+============ ====== ====== =============================== ===============================
+clock        mode   corner min / mean / max, skew in 1.0    min / mean / max, skew in 1.1
+============ ====== ====== =============================== ===============================
+``clk``      func   SS     235.4 / 247.9 / 257.0, 21.5     235.5 / 247.9 / 257.0, 21.5
+``clk``      func   TT     174.5 / 183.7 / 193.3, 18.8     174.5 / 183.8 / 193.3, 18.8
+``clk``      func   FF     139.3 / 147.5 / 157.2, 17.9     139.3 / 147.5 / 157.2, 17.9
+``clk_lite`` func   SS     262.4 / 263.7 / 264.6, 2.2      262.8 / 264.1 / 264.9, 2.2
+``clk_lite`` func   TT     184.5 / 185.8 / 186.6, 2.0      184.8 / 186.0 / 186.8, 2.0
+``clk_lite`` func   FF     139.6 / 140.9 / 141.7, 2.0      139.8 / 141.1 / 141.8, 2.0
+============ ====== ====== =============================== ===============================
+
+All figures are in ps. The divider register's arrival is unchanged (39.3 ps at SS, 28.9 ps at TT,
+22.9 ps at FF), as is the ``shift`` tree.
+
+The timing model changed on the AXI4-Lite ports and on outputs whose registers now drive the new
+cells as well. The table gives the largest change of each group of Liberty figures, 1.1 less 1.0,
+in ps. A positive change of a setup, hold or latest output figure asks more of the top, and a
+positive change of an earliest output eases its hold. Every figure not in the table moved by less
+than 2 ps.
+
+==================================== ============ ========= =========
+ports                                figure       SS        FF
+==================================== ============ ========= =========
+``s_axil_araddr[11:2]``              setup        +98.0     +41.6
+``s_axil_araddr[11:2]``              hold         -7.1      -3.6
+``s_axil_arvalid``                   setup        +86.9     +40.2
+``s_axil_arvalid``                   hold         -2.1      -1.2
+``s_axil_awaddr[11:2]``              setup        +40.1     +21.2
+``s_axil_awaddr[11:2]``              hold         +39.9     +15.0
+``s_axil_awvalid``, ``s_axil_wvalid`` setup       +33.9     +17.7
+``s_axil_awvalid``, ``s_axil_wvalid`` hold        -3.5      -2.2
+``s_axil_wdata``, ``s_axil_wstrb``   setup        +29.3     +15.1
+``s_axil_arready``, ``awready``,     output max   +20.6     +9.5
+``wready``, ``bvalid``
+``s_axil_arready``, ``awready``,     output min   +13.7     +6.0
+``wready``
+``s_axil_rvalid``                    output max   +12.7     +7.6
+``s_axil_rvalid``                    output min   +14.0     +3.3
+``s_axil_rdata``                     output max   +10.9     +4.5
+``s_axil_rdata``                     output min   +8.6      +4.1
+``s_leaf_tready``                    output max   +11.9     +6.0
+``m_node_tvalid``                    output max   +10.4     +5.3
+``scan_out``                         output max   +25.1     +12.0
+``scan_out``                         output min   +18.7     +10.9
+==================================== ============ ========= =========
+
+The read address now passes through the decode of SLOTS into the read-data registers, and the
+write address and the write data reach the new gate in front of the write response's error flag.
+The outputs are slower because the registers that drive them (``arready_q``, ``awready_q``,
+``core_reset_q``, ``lite_reset_q`` and the slot pointers) carry the new cells' inputs as well. The
+largest AXI4-Lite setup figure is 418 ps at SS, within the 771 ps that the port budget leaves
+inside the block, and the sign-off run of the ECO database met every port budget. The views check
+found the 1.1 model optimistic against its routed netlist by at most 0.7 ps at SS and 0.2 ps at FF
+(``s_axil_aresetn`` hold), and pessimistic by up to 24.7 ps, as in 1.0.
 
 Block
 -----

@@ -1,11 +1,86 @@
-Seosan-MTB release 1.0
-======================
+Seosan-MTB releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the read-only register SLOTS, which gives the number of occupied
+state slots (*Seosan-MTB interface*, section Register map). It was made as an ECO on the final
+routed database of release 1.0, as ``make`` rebuilds it, and ``make signoff`` builds and signs it off together with release 1.0,
+which stays as it was.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench change        ``eco/slots.patch``, applied by make to a copy of the tree under
+                                ``build/seosan_mtb_eco1/tree``
+logic of the change             ``eco/slots_logic.sv``, synthesized on its own to 37 cells
+ECO stage                       ``eco/slots.tcl``, on release 1.0's final routed database
+sign-off configuration          ``signoff/seosan_mtb_eco1.toml`` with the locked limits of 1.0,
+                                a ``[frozen]`` table and the ECO's own goals
+make targets                    ``eco.mk``: ``eco1``, ``eco1-gds``, ``eco1-views``,
+                                ``eco1-own-checks``, ``eco1-equivalence``, ``eco1-signoff``
+run records                     ``runs/r16_eco1.rst``, ``runs/r17_release.rst``
+=============================== =================================================================
+
+What changed
+~~~~~~~~~~~~
+
+The change adds 37 cells and removes, resizes and moves none. It adds no register: the read-data
+register and the response flags of release 1.0 take the new values. Every cell and wire that the
+change did not touch is where release 1.0 put it, and ports, pins, pin order, outline, clock tree
+and placement are frozen against release 1.0 by the sign-off command.
+
+================================ =============================================
+figure                           release 1.1
+================================ =============================================
+cells added, removed             37, 0 (at most 150 added)
+cells resized, moved             0, 0 (none may move)
+nets routed again                93 by the sign-off count, 89 by the stage
+fill cells                       143 removed and 28 added around the new cells
+================================ =============================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r16, the sign-off of the ECO database built from commit c0507bb with ``--record``, ended with
+SIGNOFF PASS: 29 checks passed, frozen and goals among them, and 5 had nothing to judge, each with
+its reason. All nine of the project's own checks passed on the ECO database, and the equivalence
+checker proved its netlist equal to the patched RTL (``runs/r16_eco1.rst``).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make eco1-views`` builds the same set of views as release 1.0 from the ECO database, under
+``build/seosan_mtb_eco1/views``. The views check reads them back, and ``make lef-compare`` finds
+the LEF abstract equal to release 1.0's in outline, pins and obstructions. *Seosan-MTB
+integration*, section Release 1.1, gives the re-measured insertion delays and the ports whose
+timing model changed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The limitations of release 1.0 below hold for 1.1 too.
+* The new logic loads the outputs of ``arready_q``, ``awready_q``, ``core_reset_q``,
+  ``lite_reset_q`` and the slot pointers, so several AXI4-Lite and stream outputs leave the block
+  up to 21 ps later at SS, and the read address needs up to 98 ps more setup. Every port budget is
+  still met.
+* The testbench reads SLOTS between node transfers spaced for settled values, so a release of a
+  slot one cycle early or late would not be seen. It also takes a SLOTS read and a STATUS read
+  launched alike to sample the same cycle (*Seosan-MTB interface* allows any cycle between
+  acceptance and response).
+
+Release 1.0
+-----------
 
 Release 1.0 is the block ``seosan_mtb`` with two power units, hardened flat on ASAP7 at 889 ps,
 as built by ``make signoff`` from commit 3765da4.
 
 Contents
---------
+~~~~~~~~
 
 =============================== =================================================================
 item                            content
@@ -22,7 +97,7 @@ run records                     ``runs/``
 =============================== =================================================================
 
 Sign-off verdict
-----------------
+~~~~~~~~~~~~~~~~
 
 Run r14, the whole ``make signoff`` of commit 6cd2875 from a clean checkout, ended with SIGNOFF
 PASS: 27 checks passed and 7 had nothing to judge, each with its reason. All eight of the project's
@@ -45,7 +120,7 @@ die                              185.058 x 142.83 um
 ================================ ==================================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` builds the GDS, the LEF abstract, both netlists, Liberty and SPEF at SS, TT and FF and
 the SDC of both modes from the final routed database, and ``make views-check`` reads each back and
@@ -53,7 +128,7 @@ compares the timing model with the routed netlist. *Seosan-MTB integration* list
 pin map, the insertion delay per corner and what the top must allow for.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The platform's SRAM views are typical only and it ships no SRAM layout. Figures through the
   macros, power and IR are estimates, and DRC and LVS take the macros as black boxes.

@@ -26,6 +26,7 @@ r12    routed, ECO, sign-off       +22.1 ps     0            +3.7 ps    0       
 r13    routed, resynthesized       +11.2 ps     0            +5.1 ps    0          0          n/a        n/a
 r14    whole sign-off, clean clone +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 r15    release sign-off, clean     +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
+r16    ECO 1 on routed 1.0         +22.1 ps     0            +3.7 ps    0          0          66,922     9,475
 ====== =========================== ============ ============ ========== ========== ========== ========== =============
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -36,8 +37,10 @@ tool's, on extracted wires; sign-off was not run on r13. Synthesis slack is the 
 global route are the layout tool's, with ideal clocks before the tree. The routed row is the
 sign-off command's, on extracted parasitics (r03, second timing run).
 
-``signoff.csv`` holds the figures that the sign-off command recorded (``--record``) in the whole run
-r14 (commit 6cd2875); the command writes it and its record check compares later runs with it.
+``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
+``seosan_mtb`` in the whole run r14 (commit 6cd2875), and those of ``seosan_mtb_eco1`` in r16
+(commit c0507bb). The command writes it and its record check compares later runs with it. The r16
+row is the sign-off command's, on the ECO database.
 
 ========================== ============================================================
 record                     run
@@ -49,4 +52,5 @@ r04_global_route.rst       r04 to r12, global route without overflow, ECO stage
 r13_slices.rst             slice placement on a resynthesized netlist
 r14_signoff.rst            whole sign-off run from a clean checkout, worst paths, clocks
 r15_release.rst            release run of the release commit from a clean checkout
+r16_eco1.rst               ECO 1 (register SLOTS) on the routed release 1.0, its sign-off
 ========================== ============================================================

@@ -13,3 +13,17 @@ seosan_mtb,setup_slack_ns,0.022056
 seosan_mtb,synth_cells,58216
 seosan_mtb,timed_endpoints,48817
 seosan_mtb,wire_length_um,619487
+seosan_mtb_eco1,bench_compression_cycles,210
+seosan_mtb_eco1,bench_root_cycles,53550
+seosan_mtb_eco1,cell_area_um2,9474.8
+seosan_mtb_eco1,core_area_um2,25728.3
+seosan_mtb_eco1,die_area_um2,26431.8
+seosan_mtb_eco1,excepted_endpoints,0
+seosan_mtb_eco1,exceptions,3
+seosan_mtb_eco1,hold_slack_ns,0.00367
+seosan_mtb_eco1,period_ns,0.889
+seosan_mtb_eco1,power_mw,58.0781
+seosan_mtb_eco1,setup_slack_ns,0.022056
+seosan_mtb_eco1,synth_cells,57586
+seosan_mtb_eco1,timed_endpoints,48817
+seosan_mtb_eco1,wire_length_um,619996

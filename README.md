@@ -5,7 +5,8 @@ subtrees of 256-bit leaf digests on an AXI4-Stream port, compresses every pair w
 permutation over the integers modulo 2^31 - 1 (sixteen 31-bit words, ten rounds), and streams all
 255 nodes of each subtree, tagged with subtree, level and index, on a second AXI4-Stream port. An
 AXI4-Lite register file on a divided clock starts the engine and loads the constants. The block is
-hardened flat on ASAP7 at 1.125 GHz (889 ps) with seven SRAM macros.
+hardened flat on ASAP7 at 1.125 GHz (889 ps) with seven SRAM macros. Release 1.1 adds a register
+with the number of occupied state slots, made as an ECO on the routed layout of release 1.0.
 
 ![placement of the routed layout, routing hidden, with the seven SRAM macros, the 31 bit bands and the ports marked](doc/layout.png)
 
@@ -15,9 +16,44 @@ cell-free channel between them hatched, the constants memory at the north, the 3
 in two colours for odd and even bits, and the port markers on the west (leaf stream), east (nodes)
 and north (clock, AXI4-Lite and scan) edges.
 
-## Targets and results
+## Release 1.1
 
-The block is signed off and released as 1.0 at commit 3765da4 (*Seosan-MTB release 1.0*). Every figure
+Release 1.1 adds the read-only register SLOTS at offset 0x018, with the number of occupied state
+slots (*Seosan-MTB interface*, section Register map). It was made as an ECO on the final routed
+database of release 1.0, which `make` still builds and `make signoff` still signs off unchanged.
+The RTL and testbench change is the patch `eco/slots.patch`, which make applies to a copy of the
+tree, and `eco/slots.tcl` adds the 37 cells of the change to the routed database with every other
+cell locked (`runs/r16_eco1.rst`). The figures below come from run r16, the sign-off of the ECO
+database built from commit c0507bb, which ended with SIGNOFF PASS, with all nine of the project's
+own checks passing on that database.
+
+![north part of the release 1.1 layout with the 37 cells and the nets of the ECO highlighted](doc/layout_eco1.png)
+
+The ECO's cells and nets in the north part of the layout, the other cells and wires hidden: the
+decode of the new register beside the AXI4-Lite pins (west), the slot count beside the state
+store's pointers (east), the wires between them passing the constants memory, and the read-data
+and response registers that take the new values (boxes).
+
+| target | specification | release 1.1, r16 | release 1.0, r14 |
+|---|---|---|---|
+| cells added | at most 150 | 37 | |
+| cells moved | none | 0, and none removed or resized | |
+| nets routed again | recorded | 93 | |
+| frozen against 1.0 | ports, pins, pin order, outline, clock tree, placement | 0 changes | |
+| clock | 889 ps, both modes met | setup +22.1 ps at SS, hold +3.7 ps at FF | setup +22.1 ps, hold +3.7 ps |
+| `clk` insertion and skew at SS | at most 350 ps, within 80 ps | 257.0 ps, 21.5 ps | 257.0 ps, 21.5 ps |
+| `clk_lite` insertion and skew at SS | at most 420 ps, within 80 ps | 264.9 ps, 2.2 ps | 264.6 ps, 2.2 ps |
+| routing | no violation | 0 router and DRC violations | 0 |
+| static IR drop | within 3% per rail | 0.73%, an estimate | 0.73% |
+| compression and root interval | 210 and 53,550 cycles | 210 and 53,550 | 210 and 53,550 |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| power | | 58.1 mW on the workload at SS, an estimate | 58.1 mW |
+| pins and abstract | unchanged | LEF equal to 1.0's in outline, 686 pins and obstructions | |
+
+## Release 1.0: targets and results
+
+The block is signed off and released as 1.0 at commit 3765da4 (*Seosan-MTB releases*, section
+Release 1.0). Every figure
 below comes from run r14, the whole `make signoff` of commit 6cd2875 from a clean checkout with an
 empty build folder, which ended with SIGNOFF PASS and all of the project's own checks passing
 (`runs/r14_signoff.rst`). The release run r15 repeated it on commit 3765da4 from a fresh clone with
@@ -39,7 +75,7 @@ hold at the worst corner, with 5% OCV and the specification's uncertainties.
 | routing | M1 to M7, no violation | 0 router and DRC violations; global route without overflow | sign-off routing and drc |
 | compression interval | at most 210 cycles (two power units) | 210 cycles | bench workload |
 | root interval | at most 53,550 cycles (two power units) | 53,550 cycles | bench workload |
-| cells | about 50,000 | 58,223 synthesized, 66,885 routed with tree and repair buffers | synthesis, sign-off |
+| cells | about 50,000 | 58,216 standard cells synthesized (58,223 instances with the seven SRAM macros, as the synthesis log counts them), 66,885 routed with tree and repair buffers | synthesis, sign-off `synth_cells` and placement |
 | outline | 1.3:1, fixed at RTL freeze | die 185.058 x 142.83 um (26,431.8 um^2), core 182.898 x 140.67 um | sign-off goals |
 | power | | 58.1 mW on the workload at SS, an estimate | sign-off power |
 
@@ -55,7 +91,9 @@ model and known-answer cases; the full RTL with two power units; the testbench w
 coverage and mutant checks passing; constraints for both modes; the flow from synthesis through
 floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the ECO
 stage, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
-with the bad inputs it must reject; the whole sign-off runs r14 and r15 and release 1.0.
+with the bad inputs it must reject; the whole sign-off runs r14 and r15 and release 1.0; ECO 1
+(register SLOTS): its specification, test, patch, ECO stage, sign-off configuration, views and
+the sign-off run r16 of its database.
 
 Open or listed:
 
@@ -65,8 +103,13 @@ Open or listed:
   macros are estimates and DRC and LVS take the macros as black boxes.
 * In r14 the lock check had no locked limits beside the clean clone and judged nothing; in the
   release run r15 it passed.
-* The RTL synthesizes to 58,223 cells against about 50,000 planned; the mixing layer is the
+* The RTL synthesizes to 58,216 standard cells against about 50,000 planned; the mixing layer is the
   reason (`runs/r01_first_synthesis.rst`).
+* Release 1.1: the new cells load the outputs of the AXI4-Lite ready registers, the reset
+  registers and the slot pointers, so some ports' timing figures moved (read address setup up to
+  98 ps more at SS, ready outputs up to 21 ps later), all within their budgets; the testbench does
+  not pin a slot's release to its exact cycle (`tb/README.rst` in the patched copy).
+* The release run of 1.1 from a fresh clone is still to be recorded.
 
 ## Building and testing
 
@@ -76,13 +119,17 @@ The test command, which continuous integration runs through `.ci/run`, is
 
 It runs the model's self-test and case check, the sign-off command's lock, design, bench and
 mutant checks, the flow from synthesis through global placement with the floorplan and scan check
-and its broken cases, the equivalence proof of the placed netlist against the RTL, and the early
-sign-off of the placed design. `make` builds the layout through the GDS from the committed files,
+and its broken cases, the equivalence proof of the placed netlist against the RTL, the early
+sign-off of the placed design, and the lock, design, bench and mutant checks of release 1.1 on
+the patched copy of the tree. `make` builds the layout through the GDS from the committed files,
 with the floorplan and clock checks and the equivalence proof. `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical
 and fast corners, SPEF, SDC of both modes and both netlists) under `build/seosan_mtb/views`, and
 `make signoff` builds everything from a clean checkout, runs the sign-off command and then the
-project's own checks (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). Each layout stage
-reruns only when the content of its inputs changes.
+project's own checks (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`), for release 1.0 and
+then for release 1.1. `make eco1` builds release 1.1 on the routed database of release 1.0, and
+`make eco1-views`, `make eco1-own-checks`, `make eco1-equivalence` and `make eco1-signoff` give
+its views, own checks, equivalence proof and sign-off (`eco.mk`). Each layout stage reruns only
+when the content of its inputs changes.
 
 The project needs the machine's `signoff` command, which is the project's sign-off and is
 configured in `signoff/`, and the team's synthesis, layout, simulation and equivalence tools, which
@@ -100,7 +147,8 @@ used are Verilator, OpenROAD, Yosys and KLayout. `build/` is a link to a folder 
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the layout scripts and settings by stage |
 | `scripts/` | the project's own checks beside sign-off |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `signoff/` | the sign-off configurations of releases 1.0 and 1.1 and the specification's limits |
+| `eco/` | release 1.1: the RTL and testbench patch, the logic of the change and the ECO stage |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
