@@ -15,7 +15,7 @@ Release 1.1 adds the read-only register SLOTS (*Seosan-MTB interface*, section R
 was made as an ECO on the routed database of release 1.0. The stage ``eco/slots.tcl`` placed 37
 new cells in free sites beside the AXI4-Lite register file and the state store, moved and removed
 no cell, and routed again only the nets whose pins changed. The figures in this section come from
-run r16 on the ECO database (``runs/r16_eco1.rst``). The rest of this document gives release 1.0,
+run r16 on the ECO database (``runs/r16_eco1.rst``), and the release run r17 gave the same. The rest of this document gives release 1.0,
 and holds for 1.1 wherever this section is silent.
 
 Nothing changes at the pins. The LEF abstract of 1.1 equals that of 1.0 in outline, in all 686

@@ -6,8 +6,8 @@ Release 1.1
 
 Release 1.1 is release 1.0 with the read-only register SLOTS, which gives the number of occupied
 state slots (*Seosan-MTB interface*, section Register map). It was made as an ECO on the final
-routed database of release 1.0, as ``make`` rebuilds it, and ``make signoff`` builds and signs it off together with release 1.0,
-which stays as it was.
+routed database of release 1.0, as ``make`` rebuilds it, and is built by ``make signoff`` from
+commit 3558783 together with release 1.0, which stays as it was.
 
 Contents
 ~~~~~~~~
@@ -46,10 +46,24 @@ fill cells                       143 removed and 28 added around the new cells
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
 
-Run r16, the sign-off of the ECO database built from commit c0507bb with ``--record``, ended with
-SIGNOFF PASS: 29 checks passed, frozen and goals among them, and 5 had nothing to judge, each with
-its reason. All nine of the project's own checks passed on the ECO database, and the equivalence
-checker proved its netlist equal to the patched RTL (``runs/r16_eco1.rst``).
+Run r17, the whole ``make signoff`` of commit 3558783 from a fresh clone with an empty build
+folder and ``signoff run ... --release`` for both configurations, ended with SIGNOFF PASS for
+``seosan_mtb_eco1``: 30 checks passed, lock, frozen, goals and record among them, and 4 had
+nothing to judge, each with its reason. All nine of the project's own checks passed on the ECO
+database, and the equivalence checker proved its netlist equal to the patched RTL. In the same run
+release 1.0 was rebuilt and passed again with r14's figures (``runs/r17_release.rst``). The
+ECO's first sign-off run r16, on a build of commit c0507bb, recorded the figures that r17 matched.
+
+================================ ==================================
+figure                           r17, release 1.1
+================================ ==================================
+setup slack, func, SS            +22.1 ps
+hold slack, FF                   +3.7 ps
+``clk`` insertion, skew, SS      257.0 ps, 21.5 ps
+``clk_lite`` insertion, skew, SS 264.9 ps, 2.2 ps
+static IR drop                   0.73%, an estimate
+die                              185.058 x 142.83 um, as in 1.0
+================================ ==================================
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -27,6 +27,8 @@ r13    routed, resynthesized       +11.2 ps     0            +5.1 ps    0       
 r14    whole sign-off, clean clone +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 r15    release sign-off, clean     +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
 r16    ECO 1 on routed 1.0         +22.1 ps     0            +3.7 ps    0          0          66,922     9,475
+r17    whole sign-off 1.0, clean   +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
+r17    whole sign-off 1.1, clean   +22.1 ps     0            +3.7 ps    0          0          66,922     9,475
 ====== =========================== ============ ============ ========== ========== ========== ========== =============
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -53,4 +55,5 @@ r13_slices.rst             slice placement on a resynthesized netlist
 r14_signoff.rst            whole sign-off run from a clean checkout, worst paths, clocks
 r15_release.rst            release run of the release commit from a clean checkout
 r16_eco1.rst               ECO 1 (register SLOTS) on the routed release 1.0, its sign-off
+r17_release.rst            release run of both releases from a fresh clone
 ========================== ============================================================

@@ -85,5 +85,29 @@ the timing model are in *Seosan-MTB integration*, section Release 1.1. Among the
 the read address needs up to 98 ps more setup at SS, and the outputs of the ready registers leave
 up to 21 ps later, because the new cells load those registers. Every port budget is still met.
 
+Test
+----
+
+The SLOTS checks run at the end of the ``registers`` run, since the bench already has the twelve
+runs that the sign-off command allows, and add about 34,000 cycles to it. With the testbench part
+of the patch alone on the RTL of release 1.0, ``registers`` failed at its first SLOTS read
+(SLVERR) and the other eleven runs failed at their closing SLOTS read. The mutant draw of the
+sign-off command placed no mutant in the new lines, so ten were made by hand in copies of the
+patched RTL (sum for difference, the wrong pointer, three count bits forced, the reset mask
+removed and inverted, the write decode one word short and one long, the offset moved to 0x01C).
+The bench caught all ten. The mask-removed mutant survived the first version of the test, which
+then got a sweep of a core reset over a SLOTS read.
+
+Weaknesses of the test, as found in writing it:
+
+* The bench spaces its SLOTS reads so that each sees a settled count, so a slot released one cycle
+  early or late would pass.
+* The reset sweep takes a SLOTS read and a STATUS read launched alike to sample the same cycle,
+  which *Seosan-MTB interface* does not require. It holds for this register file.
+* The ``reset_core`` and ``reset_both`` runs do not read SLOTS right after their resets in
+  mid-traffic, because the engine may be active again by then, so the core-reset cases rest on
+  ``registers`` alone.
+* BUSY is compared with the count only in settled states, full and stepping down.
+
 Not done: the repair did not buffer the loaded register outputs, since nothing missed its limit,
 and the release 1.0 configuration was not run again on this build (r17 runs both).

@@ -23,9 +23,12 @@ slots (*Seosan-MTB interface*, section Register map). It was made as an ECO on t
 database of release 1.0, which `make` still builds and `make signoff` still signs off unchanged.
 The RTL and testbench change is the patch `eco/slots.patch`, which make applies to a copy of the
 tree, and `eco/slots.tcl` adds the 37 cells of the change to the routed database with every other
-cell locked (`runs/r16_eco1.rst`). The figures below come from run r16, the sign-off of the ECO
-database built from commit c0507bb, which ended with SIGNOFF PASS, with all nine of the project's
-own checks passing on that database.
+cell locked (`runs/r16_eco1.rst`). Release 1.1 is commit 3558783 (*Seosan-MTB releases*, section
+Release 1.1); later commits change documents and run records only. Run r17, the whole
+`make signoff` of that commit from a fresh clone with the sign-off command's release bars, ended
+with SIGNOFF PASS for both releases, with all of the project's own checks passing on both
+databases (`runs/r17_release.rst`). The figures below come from r17. Those of 1.1 are equal to the
+ECO's first sign-off run r16 (commit c0507bb), and those of 1.0 to r14.
 
 ![north part of the release 1.1 layout with the 37 cells and the nets of the ECO highlighted](doc/layout_eco1.png)
 
@@ -34,7 +37,7 @@ decode of the new register beside the AXI4-Lite pins (west), the slot count besi
 store's pointers (east), the wires between them passing the constants memory, and the read-data
 and response registers that take the new values (boxes).
 
-| target | specification | release 1.1, r16 | release 1.0, r14 |
+| target | specification | release 1.1, r17 | release 1.0, r17 |
 |---|---|---|---|
 | cells added | at most 150 | 37 | |
 | cells moved | none | 0, and none removed or resized | |
@@ -46,15 +49,14 @@ and response registers that take the new values (boxes).
 | routing | no violation | 0 router and DRC violations | 0 |
 | static IR drop | within 3% per rail | 0.73%, an estimate | 0.73% |
 | compression and root interval | 210 and 53,550 cycles | 210 and 53,550 | 210 and 53,550 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| mutants caught | the sign-off command's bars, 26 of 30 and 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | power | | 58.1 mW on the workload at SS, an estimate | 58.1 mW |
 | pins and abstract | unchanged | LEF equal to 1.0's in outline, 686 pins and obstructions | |
 
 ## Release 1.0: targets and results
 
 The block is signed off and released as 1.0 at commit 3765da4 (*Seosan-MTB releases*, section
-Release 1.0). Every figure
-below comes from run r14, the whole `make signoff` of commit 6cd2875 from a clean checkout with an
+Release 1.0). Every figure below comes from run r14, the whole `make signoff` of commit 6cd2875 from a clean checkout with an
 empty build folder, which ended with SIGNOFF PASS and all of the project's own checks passing
 (`runs/r14_signoff.rst`). The release run r15 repeated it on commit 3765da4 from a fresh clone with
 the sign-off command's release bars: SIGNOFF PASS, all own checks passing, and the same figures
@@ -92,8 +94,8 @@ coverage and mutant checks passing; constraints for both modes; the flow from sy
 floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the ECO
 stage, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
 with the bad inputs it must reject; the whole sign-off runs r14 and r15 and release 1.0; ECO 1
-(register SLOTS): its specification, test, patch, ECO stage, sign-off configuration, views and
-the sign-off run r16 of its database.
+(register SLOTS): its specification, test, patch, ECO stage, sign-off configuration and views,
+its sign-off run r16, the release run r17 of both releases and release 1.1.
 
 Open or listed:
 
@@ -109,7 +111,6 @@ Open or listed:
   registers and the slot pointers, so some ports' timing figures moved (read address setup up to
   98 ps more at SS, ready outputs up to 21 ps later), all within their budgets; the testbench does
   not pin a slot's release to its exact cycle (`tb/README.rst` in the patched copy).
-* The release run of 1.1 from a fresh clone is still to be recorded.
 
 ## Building and testing
 
