@@ -39,8 +39,9 @@ clock        mode   corner min / mean / max, skew in 1.0    min / mean / max, sk
 ``clk_lite`` func   FF     139.6 / 140.9 / 141.7, 2.0      139.8 / 141.1 / 141.8, 2.0
 ============ ====== ====== =============================== ===============================
 
-All figures are in ps. The divider register's arrival is unchanged (39.3 ps at SS, 28.9 ps at TT,
-22.9 ps at FF), as is the ``shift`` tree.
+All figures are in ps. The divider register's arrival moved by 0.1 ps at most (39.3 ps at SS,
+28.9 ps at TT, 22.9 ps at FF), and in ``shift`` the figures of ``clk`` are those of ``func`` to
+within 0.1 ps, as in 1.0.
 
 The timing model changed on the AXI4-Lite ports and on outputs whose registers now drive the new
 cells as well. The table gives the largest change of each group of Liberty figures, 1.1 less 1.0,
