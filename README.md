@@ -91,8 +91,8 @@ Clocks, gives the top its figures at SS, TT and FF.
 Closed: the specification, interface, design review and integration documents; the reference
 model and known-answer cases; the full RTL with two power units; the testbench with twelve runs,
 coverage and mutant checks passing; constraints for both modes; the flow from synthesis through
-floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the ECO
-stage, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
+floorplan, power grid, scan, slice placement, clock tree, global and detailed routing, the repair
+stage on the routed design, fill and GDS; the hand-off views and their read-back check; the project's own checks, each
 with the bad inputs it must reject; the whole sign-off runs r14 and r15 and release 1.0; ECO 1
 (register SLOTS): its specification, test, patch, ECO stage, sign-off configuration and views,
 its sign-off run r16, the release run r17 of both releases and release 1.1.
