@@ -7,6 +7,18 @@ on the north edge, on the divided clock ``clk_lite``, starts and stops the engin
 constants and reports status and errors. The function behind the ports is given in
 *Seosan-MTB specification*.
 
+Releases
+--------
+
+Release 2.0 has the ports, pins, port timing and register map of release 1.1 unchanged, SLOTS at
+0x018 included, and ID reads the same 0x4D544231. Software therefore cannot tell the releases
+apart by their registers, and the top, which knows which slice it carries, must. Release 2.0 runs
+three power units where release 1.x runs two, so its slot is 14 cycles instead of 21. It sustains
+one compression every 140 cycles and one root every 35,700 cycles, against 210 and 53,550 in
+release 1.x. The slot also sets the longest wait for ACTIVE after a stop and the fastest rise of
+SLOTS, both given under Register map. The minimum reset lengths do not depend on the slot and are
+the same in every release.
+
 Ports
 -----
 
@@ -55,7 +67,7 @@ port               dir width clock             edge  function
                                                      stitched
 ================== === ===== ================= ===== ================================================
 
-The parameter ``POWER_UNITS`` (2, or 3 as the alternative build) changes no port.
+Release 2.0 sets the parameter ``POWER_UNITS`` to 3 and release 1.x to 2. It changes no port.
 
 Leaf stream
 -----------
@@ -75,8 +87,8 @@ leaf at an early TLAST). The reference model sets the flag for the same beats.
 taken in the cycle after ACTIVE falls, and the two-entry buffer holds it. It is low while ACTIVE is
 0, while the next subtree may not yet start (its level-buffer half is still in use), and while the
 buffer is full. It is forced low in every cycle in which CORE_RESET is 1. A core reset empties the
-buffer. The block takes 256 leaves per root interval on average (53,550 cycles with two power
-units), so the stream is idle most of the time and ready comes in bursts.
+buffer. The block takes 256 leaves per root interval on average (35,700 cycles in release 2.0,
+53,550 in release 1.x), so the stream is idle most of the time and ready comes in bursts.
 
 Node stream
 -----------
@@ -184,15 +196,18 @@ BUSY is 1 whenever COUNT is not 0, and also while the constants preload runs. CO
 CORE_RESET is 1. STATUS, ROOTS, NODES and SLOTS return a value that they held in one cycle between
 the read's acceptance and its response.
 
-Release 1.1 added SLOTS. In release 1.0 the offset 0x018 is unmapped and gets SLVERR.
+Release 1.1 added SLOTS, and release 2.0 has release 1.1's register map. In release 1.0 the
+offset 0x018 is unmapped and gets SLVERR. At most one state is admitted per slot, so COUNT rises by
+at most one every 14 cycles in release 2.0 and every 21 in release 1.x.
 
 When RUN rises, the core waits until no state is in flight, preloads the constants and then sets
 ACTIVE. With no state in flight ACTIVE follows RUN by 23 ``clk`` cycles. After a stop in
-mid-traffic, or after ``s_axil_aresetn``, it can wait up to one compression (3,150 cycles with two
-power units) for the states still in their rounds. When RUN falls, ``s_leaf_tready`` is low within
-three ``clk`` cycles, no further state is admitted, and BUSY falls once the last admitted node has
-been accepted. Leaf beats taken before that stay buffered for the next run. An admission that was
-decided before ACTIVE fell is cancelled if ACTIVE is 0 when its state would be loaded.
+mid-traffic, or after ``s_axil_aresetn``, it can wait up to one compression (2,100 cycles in release
+2.0, 3,150 in release 1.x) for the states still in their rounds. When RUN falls, ``s_leaf_tready``
+is low within three ``clk`` cycles, no further state is admitted, and BUSY falls once the last
+admitted node has been accepted. Leaf beats taken before that stay buffered for the next run. An
+admission that was decided before ACTIVE fell is cancelled if ACTIVE is 0 when its state would be
+loaded.
 
 The constants memory layout (round constant c_r word w at word 16r + w, α at 144, β at 145) is
 given in *Seosan-MTB specification*, section Memories. The constants must be loaded before RUN is
@@ -290,7 +305,8 @@ Resets at the ports
 
 ``core_reset_q`` is 1 in every ``clk`` cycle after an edge that samples ``rst_n`` low, and
 ``lite_reset_q`` in every ``clk_lite`` cycle after an edge that samples ``s_axil_aresetn`` low. Both
-resets are at least 4 ``clk`` cycles long (two ``clk_lite`` edges for ``s_axil_aresetn``).
+resets are at least 4 ``clk`` cycles long (two ``clk_lite`` edges for ``s_axil_aresetn``) in every
+release, since neither length depends on the slot.
 
 .. list-table::
    :header-rows: 1

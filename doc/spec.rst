@@ -5,8 +5,9 @@ Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digest
 subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
 p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
 its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz with seven SRAM
-macros. It was planned at about 50,000 standard cells, and its two-unit build synthesizes to about
-57,000.
+macros. It was planned at about 50,000 standard cells. Release 2.0 runs three power units and
+synthesizes to 62,825 cells, seven of them macros (run r18). Releases 1.0 and 1.1 run two and
+synthesize to about 57,000.
 
 Design
 ------
@@ -45,41 +46,72 @@ SRAMs, clock gates and the clock mux sit behind the wrappers ``mtb_sram_256x128`
 ``mtb_sram_64x256``, ``mtb_sram_256x32``, ``mtb_clock_gate`` and ``mtb_clock_mux``. The ports,
 stream protocols and registers are given in *Seosan-MTB interface*.
 
+Releases
+--------
+
+Three releases are built from one source tree. They have the same ports, function and floorplan
+structure, and differ in the number of power units and in the register SLOTS.
+
+======= ========================== ===== ===================== ==================================
+release level                      power register map          built from
+                                   units
+======= ========================== ===== ===================== ==================================
+2.0     ``seosan_mtb_three_units`` 3     1.1's, SLOTS at 0x018 ``rtl/`` with ``eco/slots.patch``
+                                                               and then
+                                                               ``three_units/power_units.patch``
+1.1     ``seosan_mtb_eco1``        2     SLOTS at 0x018        ECO 1 on release 1.0's routed
+                                                               database
+1.0     ``seosan_mtb``             2     without SLOTS         ``rtl/``
+======= ========================== ===== ===================== ==================================
+
+The RTL in ``rtl/`` is release 1.0 and stays byte-identical, because release 1.0 and its ECO are
+rebuilt from it. Release 2.0 is release 1.1 with the default of ``POWER_UNITS`` raised from 2 to 3.
+Make applies the two patches, in the order given, to a copy of the tree under
+``build/seosan_mtb_three_units/tree`` (``make three-units-tree``), and every step that builds or
+checks release 2.0 reads that copy. Its testbench is release 1.1's, run with ``+power_units=3``.
+
+ID reads 0x4D544231 in every release, so software cannot tell release 2.0 from release 1.x by its
+registers. The top knows which slice it carries. Where the releases differ, this specification
+gives release 2.0 first and then release 1.x.
+
 Throughput
 ----------
 
 A state spends one slot of lane time per round. The slot is set by the power units. Each
 state-round needs a chain of 40 products, which one power thread issues within 168 cycles
 (``POWER_CHAIN_CYCLES``), and the 4 x ``POWER_UNITS`` threads start one chain per slot, so a slot
-lasts 168 / (4 x ``POWER_UNITS``) cycles (``SLOT_CYCLES``). The lane needs 14 cycles of each slot.
-A compression takes ten rounds of 15 slots in its channel, and the 15 channels together finish one
-compression every 10 slots.
+lasts 168 / (4 x ``POWER_UNITS``) cycles (``SLOT_CYCLES``). The lane needs 14 cycles of each slot,
+which is the whole slot with three units. A compression takes ten rounds of 15 slots in its
+channel, and the 15 channels together finish one compression every 10 slots.
 
-The parameter ``POWER_UNITS`` is 2. The first full synthesis at the slow corner gave 64,320 cells
-with three power units and 58,146 with two, against about 50,000 planned. Two units come nearer,
-so the build uses two. Three units remain the alternative that the same RTL builds when the
-parameter is set to 3.
+Release 2.0 sets ``POWER_UNITS`` to 3 and release 1.x to 2. The first full synthesis at the slow
+corner gave 64,320 cells with three power units and 58,146 with two, against about 50,000 planned
+(run r01). Two units came nearer, so release 1.x was built with two. Release 2.0 builds the
+planned three units on release 1.1 for 1.5 times the throughput at the same clock. Its first
+synthesis gave 62,825 cells and 10,385 registers (run r18).
 
-=============================== ================== ==============
-figure                          two units (built)  three units
-=============================== ================== ==============
-slot (one state-round)          21 cycles          14 cycles
-lane cycles per slot            14 of 21           14 of 14
-power threads                   8                  12
-compression                     210 cycles         140 cycles
-subtree root (255 compressions) 53,550 cycles      35,700 cycles
-cells at the first synthesis    58,146             64,320
-=============================== ================== ==============
+==================================== ============= =============
+figure                               release 2.0   release 1.x
+==================================== ============= =============
+power units                          3             2
+slot (one state-round)               14 cycles     21 cycles
+lane cycles per slot                 14 of 14      14 of 21
+power threads                        12            8
+compression                          140 cycles    210 cycles
+subtree root (255 compressions)      35,700 cycles 53,550 cycles
+sign-off goal, compression           140 cycles    210 cycles
+sign-off goal, root                  36,000 cycles 53,550 cycles
+cells at the level's first synthesis 62,825 (r18)  58,146 (r01)
+==================================== ============= =============
 
 The workload run streams at least six subtrees and reports the mean interval between consecutive
 roots over at least four intervals after the second root (``FIGURE root_cycles N``) and that mean
-divided by 255 (``FIGURE compression_cycles N``). The two-unit build measures exactly 53,550 and
-210. A three-unit build of the same RTL measures 35,700 and 140. The root interval of 53,550 cycles
-is exactly 2,550 slots, so a single idle lane slot in steady state lengthens it.
-
-The sign-off goals are those of a three-unit build, at most 140 cycles per compression and 36,000
-per root, and a two-unit build does not meet them. They stand open until they are changed to 210
-and 53,550, the figures against which the two-unit build is judged.
+divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2,550 slots, so a
+single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
+(runs r14 and r16). Release 2.0 is expected to measure 35,700 and 140, the figures that the
+slot-level model gives for three units with no idle slot. The goals bound these means, as in
+release 1.x. In release 2.0 the compression goal is the tighter one, because 255 x 140 = 35,700
+lies below the root goal of 36,000.
 
 Arithmetic
 ----------
@@ -293,11 +325,12 @@ Pipeline and scheduler
 Slots and channels
 ~~~~~~~~~~~~~~~~~~
 
-The core runs a fixed cadence of slots of ``SLOT_CYCLES`` cycles, 21 with two power units. There
-are 15 channels (``ROUND_SLOTS``). The slot counter n counts slots from the end of the last core
-reset, and channel c = n mod 15 owns the lane in slot n. A channel holds at most one state, and each
-of its rounds takes exactly 15 slots (315 cycles). A compression therefore occupies its channel for
-150 slots (3,150 cycles), and the fifteen channels together finish one compression every 10 slots.
+The core runs a fixed cadence of slots of ``SLOT_CYCLES`` cycles, 14 in release 2.0 and 21 in
+release 1.x. There are 15 channels (``ROUND_SLOTS``). The slot counter n counts slots from the end
+of the last core reset, and channel c = n mod 15 owns the lane in slot n. A channel holds at most
+one state, and each of its rounds takes exactly 15 slots (210 cycles in release 2.0, 315 in release
+1.x). A compression therefore occupies its channel for 150 slots (2,100 cycles, or 3,150), and the
+fifteen channels together finish one compression every 10 slots.
 States live in 32 state slots s of the state banks, which is more than the 15 channels need, so
 finished nodes can wait there.
 
@@ -328,7 +361,8 @@ V + 3         power start with x_0 and x_1 of the continuing or the new state, d
               bank 0 and to the level buffer in the last round
 V + 4, V + 5  initial state of the new state written to both banks at its slot s', then its
               half-sums and TUSER at 32 + s'
-V + 6         oldest unsent node read from both banks, if the node port has room
+V + 7         oldest unsent node read from both banks, if the node port has room (V + 6 in release
+              1.x)
 ============= =====================================================================================
 
 The mixing layer takes at most two inputs per slot (the round mix and the initial M of an admitted
@@ -337,105 +371,118 @@ state), so neither the initial M nor the digest costs a slot.
 Memory access schedule
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives every access of the two-unit build by its cycle and by its phase, the cycle within a
-slot (0 to 20). An access at V + 1 or later falls in slot n + 1. Each access is a single cycle, and
-no two accesses to one memory share a phase.
+The table gives every access by its cycle and by its phase, the cycle within a slot (0 to 13 in
+release 2.0, 0 to 20 in release 1.x). In release 2.0 an access at V - 2 or later falls in slot
+n + 1. In release 1.x an access at V + 1 or later does. Each access is a single cycle, and no two
+accesses to one memory share a phase.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 13 20 30 24
+   :widths: 13 12 11 15 27 22
 
    * - cycle
-     - phase
+     - phase, release 2.0
+     - phase, release 1.x
      - memory
      - access
      - condition
    * - Ls - 1
+     - 13 of slot n - 1
      - 20 of slot n - 1
      - both state banks
      - read at s, the state for the lane
      - the channel holds a state
-   * - Ls to Ls + 13
+   * - Ls + 7 to Ls + 20 (Ls to Ls + 13 in 1.x)
+     - 7 to 13, then 0 to 6
      - 0 to 13
      - constants memory
      - read of c_r words 2 to 15 (address 16r + w) into the staging register, for use at V + 1
      - the state is not in its last round
    * - V - 2
+     - 5
      - 19
      - level-buffer pair of level l - 1
      - read of the first child at (n' mod 2) x 128 + 2k
      - a level l node k of subtree n' is admitted, l = 2 to 8
    * - V - 1
+     - 6
      - 20
      - the same pair
      - read of the second child at (n' mod 2) x 128 + 2k + 1
      - the same
    * - V + 1
+     - 8
      - 1
      - both state banks
      - read at 32 + s, half-sums from bank 0 and TUSER from bank 1
      - last round
    * - V + 2
+     - 9
      - 2
      - both state banks
      - write of x at s
      - not the last round
    * - V + 3
+     - 10
      - 3
      - state bank 0
      - write of the digest at 32 + s
      - last round
    * - V + 3
+     - 10
      - 3
      - level-buffer pair of level l
      - write of the digest at (n' mod 2) x 128 + k
      - last round of a level l node, l = 1 to 7
    * - V + 4
+     - 11
      - 4
      - both state banks
      - write of the new state's initial state at s'
      - an item is admitted
    * - V + 5
+     - 12
      - 5
      - both state banks
      - write at 32 + s', half-sums to bank 0 and the node's TUSER to bank 1
      - an item is admitted
-   * - V + 6
+   * - V + 7 (V + 6 in 1.x)
+     - 0 of slot n + 2
      - 6
      - both state banks
-     - read at 32 + r of the digest (bank 0) and TUSER (bank 1) of the oldest finished node not
-       yet read
+     - read at 32 + r of the digest (bank 0) and TUSER (bank 1) of the oldest finished node not yet
+       read
      - such a node waits and the node port has room
 
 Per slot, bank 0 sees at most six accesses and bank 1 five. The level buffers see at most two reads
-and one write, and the constants memory 14 reads, which leaves phases 14 to 20 free. The register
+and one write, and the constants memory 14 reads. In release 2.0 these take every phase of the
+constants memory, and in release 1.x they leave phases 14 to 20 free. The register
 file reaches the constants memory only in a cycle that the engine leaves free, and only while RUN,
 BUSY and CORE_RESET are 0. At engine start the preload makes 20 reads of its own while no state is
 in flight.
 
 The node's TUSER lives in bits 15 to 0 of bank 1 at 32 + s. It is written with the half-sums when
 the state is admitted, read at V + 1 of the last round to count the finished node in its subtree and
-level, and read again with the digest to form ``m_node_tuser`` and ``m_node_tlast``. One node is read
-per slot at most. The node's beat reaches the node stream register one cycle after its read data,
-and ``m_node_tvalid`` rises at V + 8 at the earliest.
-
-With three units the same offsets apply and the phase is the offset modulo 14. V + 6 then falls on
-the lane read of the next slot, so the node read moves to V + 7. The constants window of a state
-runs from Ls + 7 to Ls + 20 and uses every cycle of the port.
+level, and read again with the digest to form ``m_node_tuser`` and ``m_node_tlast``. One node is
+read per slot at most. The state store places it at V + 6, or one cycle later where a lane read
+falls at V + 6, as it does in release 2.0. The node's beat reaches the node stream register one
+cycle after its read data, and ``m_node_tvalid`` rises at V + 9 at the earliest in release 2.0 and
+at V + 8 in release 1.x.
 
 Power threads
 ~~~~~~~~~~~~~
 
 Each power unit interleaves four threads on the four cycles of its product-to-use loop (product
-three cycles after its operands, used in the fourth). A power start in slot m goes to thread
-k = m mod (4 x ``POWER_UNITS``), which is thread k / ``POWER_UNITS`` (integer division) of unit
-k mod ``POWER_UNITS``. With two units there are 8 threads, and a start in slot m goes to thread
-m mod 8. The power start of the state whose lane slot is n falls at V + 3, in slot n + 1. A thread
-is thus restarted every 168 cycles (``POWER_CHAIN_CYCLES``). Its 40 products take at most 163
-cycles, within the 42 issues that 168 cycles allow, and its results hold until its next chain
-completes. The state's next lane start, which reads the results, comes 291 cycles after its power
-start with two units (186 with three). By then the chain has completed, and the thread's next
-chain, started 168 cycles after this one, cannot complete before 328 cycles.
+three cycles after its operands, used in the fourth). A power start in slot m goes to thread k = m
+mod (4 x ``POWER_UNITS``), which is thread k / ``POWER_UNITS`` (integer division) of unit k mod
+``POWER_UNITS``. Release 2.0 has 12 threads, so a start in slot m goes to thread (m mod 12) / 3 of
+unit m mod 3. Release 1.x has 8, and a start goes to thread (m mod 8) / 2 of unit m mod 2. The power
+start of the state whose lane slot is n falls at V + 3, in slot n + 1. A thread is thus restarted
+every 168 cycles (``POWER_CHAIN_CYCLES``). Its 40 products take at most 163 cycles, within the 42
+issues that 168 cycles allow, and its results hold until its next chain completes. The state's next
+lane start, which reads the results, comes 186 cycles after its power start in release 2.0 and 291
+cycles after it in release 1.x. By then the chain has completed, and the thread's next chain,
+started 168 cycles after this one, cannot complete before 328 cycles.
 
 Admission and priority
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,9 +496,9 @@ provided the engine is active and a state slot is free. Ready items are taken in
 
 The admission is committed at V + 1 only if ACTIVE is still 1 in cycle V and the item's subtree has
 not been aborted meanwhile. Otherwise it is cancelled, no state slot is taken, and the leaves of a
-leaf pair stay where they wait. With this order the slot-level model in ``model/`` shows no idle slot in
-steady state, for two and for three units, and the RTL implements the same rules. Any idle slot in
-steady state is a fault.
+leaf pair stay where they wait. With this order the slot-level model in ``model/`` shows no idle
+slot in steady state, for three and for two units, and the RTL implements the same rules. Any
+idle slot in steady state is a fault.
 
 Slot release
 ~~~~~~~~~~~~
@@ -466,8 +513,10 @@ empties as the states in flight finish. No node is lost, however long the stall.
 
 The number of occupied slots is the allocation pointer minus the release pointer, six bits wide,
 so it reads 0 to 32. The register file reads it as SLOTS and forces it to 0 while the core is in
-reset, since the pointers clear one cycle after ``core_reset_q`` rises. SLOTS was added in release
-1.1. Release 1.0 has the same pointers but no register for their difference.
+reset, since the pointers clear one cycle after ``core_reset_q`` rises. At most one state is
+admitted per slot, so SLOTS rises by at most one in each slot, 14 cycles in release 2.0 and 21 in
+release 1.x. Releases 2.0 and 1.1 have SLOTS. Release 1.0 has the same pointers but no register for
+their difference.
 
 Start, stop and drain
 ~~~~~~~~~~~~~~~~~~~~~
@@ -477,9 +526,10 @@ and 1 of c_0 to c_8 into registers (20 reads of the constants memory) and then s
 preload starts only when no state is in flight, because the round-constant reads of such states use
 the same port. Finished nodes that wait for the node port do not delay it. With no state in flight,
 ACTIVE follows RUN by 23 ``clk`` cycles. After a stop, or after ``s_axil_aresetn`` in mid-traffic,
-RUN written back to 1 waits for the states still in their rounds, at most one compression (3,150
-cycles with two units). In the lite-reset bench run with seeds 1 to 10, ACTIVE returned 23 to 2,227
-cycles after RUN was written back, depending on what was still in flight.
+RUN written back to 1 waits for the states still in their rounds, at most one compression (2,100
+cycles in release 2.0, 3,150 in release 1.x). In the lite-reset bench run of release 1.x with seeds
+1 to 10, ACTIVE returned 23 to 2,227 cycles after RUN was written back, depending on what was still
+in flight.
 
 Work is admitted only while ACTIVE is 1. When RUN falls, ACTIVE falls, admission ends, and the
 states already admitted drain to ``m_node``. ``s_leaf_tready`` follows ACTIVE one cycle later, so one
@@ -500,7 +550,9 @@ fakeram_256x128 4     level buffers ``u_level_buffer_low0``,             2 reads
                       ``u_level_buffer_high1``
 fakeram7_64x256 2     state banks ``u_state_bank0`` (words 0 to 7) and   6 on bank 0 and 5
                       ``u_state_bank1`` (words 8 to 15)                  on bank 1 at most
-fakeram7_256x32 1     constants memory ``u_const_memory``                14 reads
+fakeram7_256x32 1     constants memory ``u_const_memory``                14 reads, in 14
+                                                                         cycles in 2.0 and
+                                                                         21 in 1.x
 =============== ===== ================================================== ==================
 
 Read data appears in the cycle after a read and is registered by its user in that cycle. The kit's
@@ -545,14 +597,14 @@ address    content
 146 to 255 unused, read and written freely
 ========== =========================================
 
-While the engine runs, the constants memory is read in 14 cycles of every slot whose state is not
-in its last round. That is all of its port with three units and 14 of 21 cycles with two. In each slot it loads words 2 to 15 of the round
-constant that the lane's current state needs into a 14-word staging register, as the memory access
-schedule gives. Words 0 and 1 of every round constant, α and β are held in registers from the
-preload, ten pairs indexed by round, with α and β at index 9. The four-bit round index selects among
-the ten pairs and gives zero above index 9, which no round reaches. The mixing layer adds all
-sixteen words in one stage. AXI4-Lite reaches this memory only
-while the engine is stopped, as the register map states.
+While the engine runs, the constants memory is read in 14 cycles of every slot whose state is not in
+its last round. In release 2.0 that is every cycle of its port, 14 reads in 14 cycles, and in
+release 1.x 14 reads in 21 cycles. For each such state it loads words 2 to 15 of the state's round
+constant into a 14-word staging register, as the memory access schedule gives. Words 0 and 1 of
+every round constant, α and β are held in registers from the preload, ten pairs indexed by round,
+with α and β at index 9. The four-bit round index selects among the ten pairs and gives zero above
+index 9, which no round reaches. The mixing layer adds all sixteen words in one stage. AXI4-Lite
+reaches this memory only while the engine is stopped, as the register map states.
 
 Clocks
 ------
@@ -577,12 +629,13 @@ the acknowledge. The core serves a constants access only in a cycle in which the
 use the port, and it answers an ERROR clear at once. RUN, the status bits, the error flags and the
 counters pass between the domains as plain levels.
 
-Every register group sits behind an ``mtb_clock_gate`` whose enable is the group's own enable OR
-the reset of its domain, so a synchronous reset reaches every register, and whose test enable is
+Every register group sits behind an ``mtb_clock_gate`` whose enable is the group's own enable OR the
+reset of its domain, so a synchronous reset reaches every register, and whose test enable is
 ``scan_en``. The groups are each power unit (enable when any thread is busy), the lane, the mixing
 layer, the loader, the leaf stream, the node stream, the register file, and in the constants store
-the preload registers and the staging register, ten gates with two power units. Control logic
-(scheduler, walker, tables) stays on the free clock. SRAM clock pins hang on the register tree.
+the preload registers and the staging register, eleven gates in release 2.0 and ten in release 1.x.
+Control logic (scheduler, walker, tables) stays on the free clock. SRAM clock pins hang on the
+register tree.
 
 ========================================= =================================================
 target                                    value
@@ -618,19 +671,21 @@ Both resets are active low and synchronous to their clocks.
      - ``clk``
      - walker, scheduler, slot tables, pipeline control, streams, error flags, ROOTS and NODES,
        core side of the register handshake
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles in release 2.0 and in release 1.x
    * - ``s_axil_aresetn``
      - ``lite_reset_q``
      - ``clk_lite``
      - register file (RUN, pending responses, BVALID and RVALID)
-     - 4 ``clk`` cycles (two ``clk_lite`` edges)
+     - 4 ``clk`` cycles (two ``clk_lite`` edges) in release 2.0 and in release 1.x
 
 The ``rst_n`` length covers the edge that sets ``core_reset_q``, the clock gates' latched enables,
-the clearing edge of the gated registers, and two ``clk_lite`` edges at which the register file
-sees CORE_RESET. The ``s_axil_aresetn`` length covers the edge that sets ``lite_reset_q`` and the
-edge at which the gated register file clears. At power-on both resets are asserted together for at
-least these lengths while ``clk`` runs and ``clk_lite_phase`` toggles. The divider is correct from
-the first ``clk`` edge and needs no reset.
+the clearing edge of the gated registers, and two ``clk_lite`` edges at which the register file sees
+CORE_RESET. The ``s_axil_aresetn`` length covers the edge that sets ``lite_reset_q`` and the edge at
+which the gated register file clears. Neither length depends on the slot, because the slot phase,
+the channel ring, the thread selects and the slot pointers clear at a single edge like every other
+register, so the lengths are the same in both releases. At power-on both resets are asserted
+together for at least these lengths while ``clk`` runs and ``clk_lite_phase`` toggles. The divider
+is correct from the first ``clk`` edge and needs no reset.
 
 ``rst_n`` alone drops all work in flight and empties both stream buffers. A node offered on
 ``m_node`` when ``core_reset_q`` rises is withdrawn and never sent. The register file keeps its
@@ -664,9 +719,11 @@ shift    1             free         ``clk`` 10 ns on every  shift and capture
 
 In ``shift`` only ``test_mode`` is set by case analysis. ``scan_en`` is left free, so both the
 shift paths and the capture paths are timed at 100 MHz. The 16 scan chains are balanced within 5%.
-With two power units they hold 9,194 scan flops, 574 or 575 each. The RTL ties ``scan_out`` low
-until the chains are stitched by location after the first global placement. ``test_mode`` changes only while both resets are asserted. After
-any use of scan the constants must be reloaded before RUN is set.
+Every register is a scan flop. Release 2.0 has 10,385 registers at its first synthesis (run r18),
+so its chains hold 649 or 650 flops each. Release 1.x has 9,194, 574 or 575 a chain. The
+RTL ties ``scan_out`` low until the chains are stitched by location after the first global
+placement. ``test_mode`` changes only while both resets are asserted. After any use of scan the
+constants must be reloaded before RUN is set.
 
 Error behaviour
 ---------------
@@ -696,38 +753,52 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle 1.3 times as wide as it is high. It was computed from the synthesized
-standard-cell area at 48% of the core area that the macros leave free, and fixed at RTL freeze
-(commit 24d133a) as a die-area goal in the limits. The figures below, from that two-unit synthesis
-at the slow corner (57,167 cells, seven of them macros, before the scan flops are swapped in), are
-the frozen outline, which the floorplan now sets directly. The die is 185.058 x 142.83 um, or
-26,431.8 um^2. A later RTL change needs a reason from a report, a review or a failing test, and
-keeps the outline. The one change since, the constants select of DR-18, synthesizes to 8,046.2
-um^2 of cells, a starting utilization of 48.33% in the fixed outline.
+The outline is a rectangle 1.3 times as wide as it is high. It is computed from the synthesized
+standard-cell area at 48% of the core area that the macros leave free. The floorplan script
+derives it from the level's netlist in whole rows (0.27 um) and sites (0.054 um), each count
+rounded up, and adds a core margin of 1.08 um on every side. The outline is then fixed in the
+flow's settings and written into the level's sign-off configuration as a die-area goal, and later
+netlists keep it. A later RTL change needs a reason from a report, a review or a failing test.
 
-=============================================== ============================================
-item                                            value
-=============================================== ============================================
-level buffers (4 x 16.72 x 84 um)               5,617.9 um^2
-state banks (2 x 33.25 x 46.8 um)               3,112.2 um^2
-constants memory (8.36 x 42 um)                 351.1 um^2
-macros                                          9,081.2 um^2
-standard cells, synthesized                     7,989.3 um^2
-cells at 48% of the free area (7,989.3 / 0.48)  16,644.4 um^2
-core, 521 rows of 3,387 sites                   25,728.3 um^2, 182.90 x 140.67 um
-die, with a 1.08 um (four-row) core margin      185.06 x 142.83 um
-=============================================== ============================================
+Release 2.0's outline comes from its first synthesis at the slow corner (run r18): 62,825 cells
+including the seven SRAMs, 10,385 registers, and 8,853.8 um^2 of standard cells as the floorplan
+reads them, before the scan flops are swapped in. Cells and macros need 27,526.7 um^2 of core,
+which at 1.3:1 is 145.51 um high. That gives 539 rows (145.530 um), and 1.3 times their height,
+189.19 um, gives 3,504 sites (189.216 um). The die is 6.9% larger than release 1.x's.
+
+Release 1.x's outline was fixed at RTL freeze (commit 24d133a) from a two-unit synthesis at the
+slow corner (57,167 cells, seven of them macros, before the scan flops are swapped in), and the
+floorplan now sets it directly. The die is 185.058 x 142.83 um, or 26,431.8 um^2. The one change
+since, the constants select of DR-18, synthesizes to 8,046.2 um^2 of cells, a starting utilization
+of 48.33% in the fixed outline.
+
+============================================ ========================= =========================
+item                                         release 2.0               release 1.x
+============================================ ========================= =========================
+level buffers (4 x 16.72 x 84 um)            5,617.9 um^2              5,617.9 um^2
+state banks (2 x 33.25 x 46.8 um)            3,112.2 um^2              3,112.2 um^2
+constants memory (8.36 x 42 um)              351.1 um^2                351.1 um^2
+macros                                       9,081.2 um^2              9,081.2 um^2
+standard cells, synthesized                  8,853.8 um^2              7,989.3 um^2
+cells at 48% of the free area (cells / 0.48) 18,445.4 um^2             16,644.4 um^2
+core, rows of sites                          539 rows of 3,504 sites,  521 rows of 3,387 sites,
+                                             189.216 x 145.530 um,     182.90 x 140.67 um,
+                                             27,536.6 um^2             25,728.3 um^2
+die, with a 1.08 um (four-row) core margin   191.376 x 147.690 um,     185.06 x 142.83 um,
+                                             28,264.3 um^2             26,431.8 um^2
+starting utilization                         47.97%                    48.33% (netlist of DR-18)
+============================================ ========================= =========================
 
 Macro columns
 ~~~~~~~~~~~~~
 
 The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 1.08 um
 above the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
-(84 um) over a state bank (46.8 um) needs 130.8 um, which leaves 9.9 um at the present height, 1.08
-um of it below the bank and 8.8 um between the bank and the pair. The
-column fits whenever the outline comes from 6,317 um^2 of cells or more (1.3 x 130.8^2 = 22,241
-um^2 of core). Below that, the state banks move to the south edge of the central region, beneath
-their word halves, and the bands sit above them.
+(84 um) over a state bank (46.8 um) needs 130.8 um. Release 2.0's core height leaves 14.7 um, 1.08
+um of it below the bank and 13.6 um between the bank and the pair. Release 1.x's leaves 9.9 um,
+with 8.8 um between the bank and the pair. The column fits whenever the outline comes from 6,317
+um^2 of cells or more (1.3 x 130.8^2 = 22,241 um^2 of core). Below that, the state banks move to
+the south edge of the central region, beneath their word halves, and the bands sit above them.
 
 The macros' pins lie on M4 along one vertical edge, and every macro faces its pins toward the
 core. Their obstructions cover M1 to M4 only, so signals cross them on M5 to M7. The two macros of
@@ -745,48 +816,61 @@ out of it. Wires that cross a macro have only M6 horizontally, so during global 
 between the columns and the core edges are held to 30% density, which leaves them mostly to the port
 logic, and the datapath stays in the central region.
 
-=============================================== ============================================
-item                                            value (x from the die's west edge)
-=============================================== ============================================
-west strip                                      7.99 um
-west column (low0, channel, high0)              9.07 to 45.50 um, 36.43 um wide
-channel in each pair                            2.99 um
-state bank 0                                    12.20 to 45.45 um, y 2.16 to 48.96 um
-level-buffer pairs                              y 57.74 to 141.74 um
-central region between the columns              45.50 to 139.54 um, 94.03 um wide
-central region inside the halos                 46.50 to 138.54 um, 92.03 um wide
-state bank 1                                    139.54 to 172.79 um
-east column (high1, channel, low1)              139.54 to 175.97 um, 36.43 um wide
-east strip                                      8.01 um
-constants memory                                98.50 to 106.86 um, y 99.74 to 141.74 um
-=============================================== ============================================
+The positions below follow from these rules and each release's outline, with x measured from the
+die's west edge. In release 2.0's larger outline the west column's x positions and both state
+banks' heights are those of release 1.x. The level-buffer pairs rise with the north edge, and the
+east column and the constants memory move east.
+
+================================== ===================== ====================
+item                               release 2.0           release 1.x
+================================== ===================== ====================
+west strip                         7.99 um               7.99 um
+west column (low0, channel, high0) 9.07 to 45.50 um,     9.07 to 45.50 um,
+                                   36.43 um wide         36.43 um wide
+channel in each pair               2.99 um               2.99 um
+state bank 0                       12.20 to 45.45 um,    12.20 to 45.45 um,
+                                   y 2.16 to 48.96 um    y 2.16 to 48.96 um
+level-buffer pairs                 y 62.59 to 146.59 um  y 57.74 to 141.74 um
+central region between the columns 45.50 to 145.85 um,   45.50 to 139.54 um,
+                                   100.35 um wide        94.03 um wide
+central region inside the halos    46.50 to 144.85 um,   46.50 to 138.54 um,
+                                   98.35 um wide         92.03 um wide
+state bank 1                       145.85 to 179.10 um   139.54 to 172.79 um
+east column (high1, channel, low1) 145.85 to 182.28 um,  139.54 to 175.97 um,
+                                   36.43 um wide         36.43 um wide
+east strip                         8.01 um               8.01 um
+constants memory                   101.68 to 110.04 um,  98.50 to 106.86 um,
+                                   y 104.59 to 146.59 um y 99.74 to 141.74 um
+================================== ===================== ====================
 
 Central region and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The central region holds the sliced datapath in 31 horizontal bands of ten rows (2.7 um) each,
-bit 0 at the south, so bits 0 to 30 span 83.7 um from the south core edge (y 1.08 to 84.78 um).
-Band b holds bit b of every sliced register. The registers stand in columns of equal width, from
-west to east words 0 to 7, the power units' multipliers, the lane's multipliers and words 8 to 15.
-Each multiplier is a column that crosses all bands. The slice-placement script places these
-registers from their names after every synthesis or ECO, and a check holds each one inside its band
-in the routed database.
+bit 0 at the south, so bits 0 to 30 span 83.7 um from the south core edge (y 1.08 to 84.78 um) in
+both releases. Band b holds bit b of every sliced register. The registers stand in columns of
+equal width, from west to east words 0 to 7, the power units' multipliers, the lane's multipliers
+and words 8 to 15. That is 22 columns in release 2.0, with three power-unit multipliers, and 21 in
+release 1.x. Each multiplier is a column that crosses all bands. The slice-placement script places
+these registers from their names after every synthesis or ECO, and a check holds each one inside
+its band in the routed database.
 
-================================================ ============== =================
-sliced register                                  two units      three units
-================================================ ============== =================
-lane ``state_q`` (16 x 31)                       496            496
-mixing layer ``stage_q`` (16 x 31)               496            496
-mixing layer ``out_q`` (16 x 31)                 496            496
-``operand_a_q`` and ``operand_b_q`` (2 x 31)     310 (5 x 62)   372 (6 x 62)
-all sliced registers                             1,798          1,860
-columns                                          21, 4.38 um    22
-================================================ ============== =================
+============================================ ============ ============
+sliced register                              release 2.0  release 1.x
+============================================ ============ ============
+lane ``state_q`` (16 x 31)                   496          496
+mixing layer ``stage_q`` (16 x 31)           496          496
+mixing layer ``out_q`` (16 x 31)             496          496
+``operand_a_q`` and ``operand_b_q`` (2 x 31) 372 (6 x 62) 310 (5 x 62)
+all sliced registers                         1,860        1,798
+columns                                      22, 4.47 um  21, 4.38 um
+============================================ ============ ============
 
 The constants memory sits at the north edge of the central region, 6 um east of the clock pin. Its
-bottom edge, less the halo, bounds the central region at y 98.74 um. The remaining 57 um at the
-north, above the bands, holds the constants memory, the constant registers, the register file, the
-walker, the scheduler and the clock and reset logic, beneath the north pins.
+bottom edge, less the halo, bounds the central region at y 103.59 um in release 2.0 and at y 98.74
+um in release 1.x. The remaining 62 um (57 um in release 1.x) at the north, above the bands, holds
+the constants memory, the constant registers, the register file, the walker, the scheduler and the
+clock and reset logic, beneath the north pins.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
