@@ -1,11 +1,13 @@
 Seosan-MTB design review
 ========================
 
-The plan was reviewed against the requirements before design work began, and a second review
-worked further cases through the revised plan. DR-17 was found when the specification was brought
-up to date with the RTL, which already holds its fix. DR-18 to DR-21 came from reading the routed
-layout, its records and the mutant results. Each finding below was shown with a failing
-case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
+The plan was reviewed against the requirements before design work began, and a second review worked
+further cases through the revised plan. DR-17 was found when the specification was brought up to
+date with the RTL, which already holds its fix. DR-18 to DR-21 came from reading the routed layout,
+its records and the mutant results. DR-22 to DR-26 came from a review of the derivative with three
+power units (release 2.0) against the requirements and the released design, which recomputed its
+slot schedule and the testbench's scaling by the unit count. Each finding below was shown with a
+failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
 .. list-table::
@@ -179,3 +181,55 @@ column names the bench run, model or flow check that covers it.
      - Die and core are set from the frozen figures in the floorplan settings, and the floorplan
        check compares them.
      - floorplan check (outline) and its broken case with a wider core
+   * - DR-22
+     - With ``POWER_UNITS`` set by a define in release 2.0's design description, synthesis, the
+       equivalence proof, the four-state check and the scan check still read the default of 2. The
+       first floorplan then takes release 1.0's outline from a two-unit netlist, the band and slice
+       scripts accept any unit count, the proof compares two units with two, and CI passes while
+       only the bench runs three units. Setting the default in ``rtl/`` instead changes the frozen
+       RTL of release 1.0 and its ECO.
+     - serious
+     - ``rtl/`` stays byte-identical. Release 2.0 is built from a copy of the tree with
+       ``eco/slots.patch`` and a patch of its own that sets the default to 3, and every step reads
+       that copy. The band and floorplan checks are told the level's unit count and fail on
+       another, and the outline is taken only from a netlist that passes them.
+     - the derivative's synthesis log, in which the synthesis script in ``tools/`` prints "power
+       units 3, 3 expected for seosan_mtb_three_units" (r18) and stops on any other count,
+       ``make test-unit-count``, in which the band and floorplan checks, told three units, must
+       fail on release 1.x's two-unit placement on their item power_units, and the equivalence
+       proof of the derivative's netlist against the patched copy
+       (``make three-units-equivalence``)
+   * - DR-23
+     - ``rtl/`` is release 1.0, which maps nothing at 0x018, so a derivative built from it answers
+       a SLOTS read with SLVERR and a driver written for release 1.1 fails.
+     - serious
+     - Release 2.0 is release 1.1 with three units, built on the tree with ``eco/slots.patch``,
+       and runs release 1.1's testbench. ID stays 0x4D544231, so the top, not software, knows which
+       release a slice is.
+     - registers run on the derivative with ``+power_units=3`` (SLOTS reads, SLVERR at 0x01C)
+   * - DR-24
+     - The sign-off command bars a netlist at 1.5 times the setting ``cells``, so 130,000 bars at
+       195,000 synthesized cells, not at 130,000 as the plan said.
+     - minor
+     - The bar is stated as the command computes it (1.5 x 130,000 = 195,000). The setting stays
+       at about twice the derivative's own estimate, as for release 1.0.
+     - the sign-off command's size check on the derivative's netlist (62,825 cells at r18, against
+       the bar of 195,000)
+   * - DR-25
+     - The three-unit synthesis of r01 had 10,390 registers, so 16 balanced chains hold 649 or 650
+       flops, not about 640 as the plan estimated.
+     - minor
+     - The chain budget is 649 to 650 flops. The derivative's first synthesis has 10,385 registers
+       (r18), which gives the same.
+     - scan check on the derivative (16 chains of 649 or 650 flops)
+   * - DR-26
+     - In the stalls run no leaf may be taken in the last 2,500 cycles of a node-port stall of
+       three compressions and 2,500 cycles. With three units three compressions take 6,300 cycles
+       instead of 9,450, and the third leaf beat after the last admission can arrive about 170
+       cycles before that window opens (2,280 with two units). A few idle channel slots or one leaf
+       pause across the readmissions put it inside, and a correct design fails with "leaves taken
+       with all state slots full".
+     - minor
+     - None in the testbench, which is locked with release 1.1. If the run fails on the
+       derivative, it is listed in ``tb/pending`` with this cause and the run's lines.
+     - the derivative's bench run of ``stalls +seed=2`` with ``+power_units=3``
