@@ -33,3 +33,16 @@ report_cell_usage > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 write_netlist $out_dir/$design.v
 write_register_record $out_dir/registers.tsv
+
+# power units that reached the netlist, against the level's count
+set units {}
+set record [open $out_dir/registers.tsv]
+while {[gets $record line] >= 0} {
+  if {[regexp {^g_power\[(\d+)\]\.} $line -> unit]} { dict set units $unit 1 }
+}
+close $record
+puts "power units [dict size $units], $power_units expected for $level"
+if {[dict size $units] != $power_units} {
+  puts stderr "error: the netlist holds [dict size $units] power units, level $level has $power_units"
+  exit 1
+}
