@@ -1,10 +1,16 @@
 DESIGN := seosan_mtb
-BUILD := build/$(DESIGN)
+
+# the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative, whose RTL is
+# a patched copy of the tree in its build folder (three_units.mk)
+LEVEL := $(DESIGN)
+export LEVEL
+BUILD := build/$(LEVEL)
 export BUILD_DIR := $(BUILD)
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-RTL := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(if $(filter $(DESIGN),$(LEVEL)),$(RTL_FILES),$(addprefix $(BUILD)/tree/,$(RTL_FILES)))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 FLOW := flow/settings.tcl flow/common.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -43,7 +49,7 @@ synth: $(NETLIST)
 $(NETLIST): $(NETLIST).inputs
 	mkdir -p $(@D) $(LOGS)
 	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
-	grep -E "^(cells|registers|area|worst slack) " $(LOGS)/synth.log
+	grep -E "^(cells|registers|area|worst slack|power units) " $(LOGS)/synth.log
 $(eval $(call stamp,$(NETLIST),$(RTL) constraints/func.sdc constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk))
 
 # floorplan, power grid and scan flops
@@ -173,5 +179,9 @@ clean:
 # hand-off views and the full sign-off, after the stage targets they depend on
 include release.mk
 
-# ECO 1 on the routed database of release 1.0
+# ECO 1 on the routed database of release 1.0, and the derivative with three power units, each started from the
+# top level
+ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
+include three_units.mk
+endif

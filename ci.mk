@@ -24,4 +24,4 @@ ci-flow:
 	$(MAKE) --no-print-directory flow-ci
 
 ci-early: $(BUILD)/5_global_place.def
-	signoff run signoff/seosan_mtb.toml --early $(BUILD)/5_global_place.def -j 8 --out $(CI_OUT)/ci-early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/5_global_place.def -j 8 --out $(CI_OUT)/$(if $(filter $(DESIGN),$(LEVEL)),ci-early,ci-early-$(LEVEL))

@@ -68,13 +68,13 @@ own-checks:
 # every level from a clean checkout to GDS, then the sign-off command, the project's own checks and the worst
 # paths of the sign-off timing; SIGNOFF_OPTIONS=--record renews runs/signoff.csv from the run
 SIGNOFF_OPTIONS :=
-SIGNOFF_OUT := build/signoff/seosan_mtb
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 
 # further targets that a later include adds, such as the checks of an ECO's database
 SIGNOFF_CHECKS :=
 
 signoff: views
-	signoff run signoff/seosan_mtb.toml -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT); status=$$?; \
+	signoff run signoff/$(LEVEL).toml -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
 	for target in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \

@@ -24,6 +24,18 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_master getWidth]]
 set row_height [microns [$site_master getHeight]]
+
+# A level without a fixed outline takes the synthesized cells at the starting utilization of the core that the
+# macros leave free, at the aspect ratio, in whole rows and sites rounded up.
+if {$core_width eq ""} {
+  set free_area [expr {$cell_area / $utilization}]
+  set row_count [expr {int(ceil(sqrt(($free_area + $macro_area) / $aspect_ratio) / $row_height - 1e-6))}]
+  set core_height [expr {$row_count * $row_height}]
+  set site_count [expr {int(ceil($aspect_ratio * $core_height / $site_width - 1e-6))}]
+  set core_width [expr {$site_count * $site_width}]
+  puts [format "outline derived: cells %.1f um2 at %.0f%% need %.1f um2 free, core %d rows of %d sites" \
+    $cell_area [expr {100 * $utilization}] $free_area $row_count $site_count]
+}
 set row_count [expr {round($core_height / $row_height)}]
 set site_count [expr {round($core_width / $site_width)}]
 if {abs($row_count * $row_height - $core_height) > 1e-3 || abs($site_count * $site_width - $core_width) > 1e-3} {

@@ -1,5 +1,8 @@
 set design seosan_mtb
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+
+# level: release 1.x with two power units, or the derivative with three, chosen by make
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set thread_count 8
 
 # kit views
@@ -38,12 +41,18 @@ set dont_use_cells {
 }
 
 # floorplan
-# The outline was fixed at RTL freeze, where the synthesized cells filled 48% of the core that the macros
-# leave free at 1.3:1 (3,387 sites by 521 rows). Later netlists keep it, and the utilization check reports
-# their own starting figure against the target.
+# Each level's outline was fixed at its RTL freeze, where the synthesized cells filled 48% of the core that
+# the macros leave free at 1.3:1 (release 1.x: 3,387 sites by 521 rows, release 2.0: 3,504 by 539). Later
+# netlists keep it, and the utilization check reports their own starting figure against the target. A level
+# without a fixed outline gets one derived from its netlist at the floorplan.
+set levels {
+  seosan_mtb             {power_units 2 core {182.898 140.67}}
+  seosan_mtb_three_units {power_units 3 core {189.216 145.53}}
+}
+if {![dict exists $levels $level]} { error "unknown level $level" }
+set power_units [dict get $levels $level power_units]
+lassign [dict get $levels $level core] core_width core_height
 set site asap7sc7p5t
-set core_width 182.898
-set core_height 140.67
 set aspect_ratio 1.3
 set utilization 0.48
 set core_margin 1.08

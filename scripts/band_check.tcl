@@ -28,10 +28,10 @@ if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne "" && [catc
 
 # sliced registers by name
 set registers {}
-set power_units {}
+set units_found {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^g_power\\?\[(\d+)\\?\]\.} $name -> unit]} { dict set power_units $unit 1 }
+  if {[regexp {^g_power\\?\[(\d+)\\?\]\.} $name -> unit]} { dict set units_found $unit 1 }
   if {[regexp {^(u_quad_lane\.state_q|u_mix_layer\.stage_q|u_mix_layer\.out_q)\\?\[(\d+)\\?\]} $name -> register index]} {
     dict lappend registers $register [list [expr {$index % $slice_bits}] $inst]
   } elseif {[regexp {^(.*)\.(operand_[ab]_q)\\?\[(\d+)\\?\]} $name -> multiplier register bit]} {
@@ -47,11 +47,13 @@ foreach key [dict keys $registers] {
 set multipliers [lsort $multipliers]
 set lane_multipliers [lsearch -all -inline $multipliers u_quad_lane.*]
 set power_multipliers [lsearch -all -inline $multipliers g_power*]
-set expected_count [expr {3 + [dict size $power_units]}]
-set counted [expr {[llength $lane_multipliers] == 3 && [llength $power_multipliers] == [dict size $power_units]}]
+verdict power_units [expr {[dict size $units_found] == $power_units}] \
+  "[dict size $units_found] in the netlist, $power_units expected for $level"
+set expected_count [expr {3 + $power_units}]
+set counted [expr {[llength $lane_multipliers] == 3 && [llength $power_multipliers] == $power_units}]
 verdict multipliers [expr {$counted && [llength $multipliers] == $expected_count}] \
   "[llength $multipliers] with sliced operands ([llength $lane_multipliers] in the lane, [llength $power_multipliers] in\
-  [dict size $power_units] power units), $expected_count expected"
+  [dict size $units_found] power units), $expected_count expected"
 foreach register {u_quad_lane.state_q u_mix_layer.stage_q u_mix_layer.out_q} {
   set count [expr {[dict exists $registers $register] ? [llength [dict get $registers $register]] : 0}]
   verdict $register [expr {$count == $slice_words * $slice_bits}] "$count bits, [expr {$slice_words * $slice_bits}] expected"

@@ -42,6 +42,14 @@ set fixed_height $core_height
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
+# power units of the level, counted by their instances
+set units_found {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_power\\?\[(\d+)\\?\]\.} [$inst getName] -> unit]} { dict set units_found $unit 1 }
+}
+verdict power_units [expr {[dict size $units_found] == $power_units}] \
+  "[dict size $units_found] in the netlist, $power_units expected for $level"
+
 # outline: 1.3 to 1, and the synthesized cells at 48% of the core that the macros leave free
 set synthesized 0.0
 set channel [open $::env(FLOORPLAN_DEF)]
@@ -66,8 +74,12 @@ foreach inst [$block getInsts] {
   }
 }
 set free [expr {$core_width * $core_height - $macro_area}]
-verdict outline [expr {[near $core_width $fixed_width 0.001] && [near $core_height $fixed_height 0.001]}] \
-  [format "core %.3f x %.3f um, fixed at %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
+if {$fixed_width eq ""} {
+  verdict outline 0 [format "core %.3f x %.3f um, no outline fixed for %s" $core_width $core_height $level]
+} else {
+  verdict outline [expr {[near $core_width $fixed_width 0.001] && [near $core_height $fixed_height 0.001]}] \
+    [format "core %.3f x %.3f um, fixed at %.3f x %.3f um" $core_width $core_height $fixed_width $fixed_height]
+}
 verdict aspect [near [expr {$core_width / $core_height}] $aspect_ratio 0.01] [format "core %.2f x %.2f um" $core_width $core_height]
 verdict utilization [near [expr {$synthesized / $free}] $utilization 0.005] \
   [format "synthesized cells %.1f um2 over %.1f um2 free, %.1f%%" $synthesized $free [expr {100 * $synthesized / $free}]]

@@ -5,7 +5,7 @@ include tools/checks.mk
   utilization-check test-utilization-check band-check test-band-check
 .DELETE_ON_ERROR:
 
-CHECKS := build/checks
+CHECKS := build/checks$(if $(filter $(DESIGN),$(LEVEL)),,/$(LEVEL))
 
 # The checks judge the flow's own layout unless OWN_LAYOUT names another folder with a final database, such as
 # an ECO's. Their logs and reports then go beside that database and under CHECKS.
