@@ -153,9 +153,10 @@ test-check-floorplan: $(call layout_input,$(BUILD)/$(CHECKED).odb) scripts/check
 picture: $(REPORTS)/placed.png
 
 # the routed layout for the documents, coarse enough to stay small
-layout-picture: doc/layout.png
+LAYOUT_PICTURE := doc/$(if $(filter $(DESIGN),$(LEVEL)),layout,layout_$(LEVEL:$(DESIGN)_%=%)).png
+layout-picture: $(LAYOUT_PICTURE)
 
-doc/layout.png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+$(LAYOUT_PICTURE): $(FINAL)/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(RUN_PICTURE) flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
