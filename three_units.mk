@@ -53,3 +53,6 @@ ci-three-units: $(UNITS_BUILD)/design.json
 	$(UNITS_MAKE) flow-ci
 	$(MAKE) --no-print-directory test-unit-count
 	$(UNITS_MAKE) ci-early
+
+# the derivative's views, sign-off, own checks and worst paths, which make signoff runs after release 1.1's
+SIGNOFF_CHECKS += three-units-signoff
