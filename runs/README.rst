@@ -5,31 +5,34 @@ Each row is a run that decided something. Slacks are at the SS corner in the fun
 unless the row says otherwise, hold at the FF corner. Area is the standard-cell area without
 macros. The records beside this table give the paths, causes and fixes.
 
-====== =========================== ============ ============ ========== ========== ========== ========== =============
-run    stage reached               setup WNS    setup TNS    hold WNS   overflow   DRC        cells      area (um^2)
-====== =========================== ============ ============ ========== ========== ========== ========== =============
-r01    synthesis, three units      -142 ps      n/a          n/a        n/a        n/a        64,320    17,873
-r01    synthesis, two units        -156 ps      n/a          n/a        n/a        n/a        58,146    16,898
-r02    detailed placement, three   +31.8 ps     0            -11.4 ps   n/a        n/a        71,319     n/a
-r03    clock tree and repair, two  +4.4 ps      0            +3.2 ps    n/a        n/a        n/a        n/a
-r03    global route, two units     n/a          n/a          n/a        2 edges    n/a        n/a        n/a
-r03    routed, sign-off timing     +27.6 ps     0            +7.9 ps    n/a        0          69,192     9,697
-r04    global route                n/a          n/a          n/a        5 edges    n/a        n/a        n/a
-r05    global route                n/a          n/a          n/a        5 edges    n/a        n/a        n/a
-r06    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r07    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r08    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r09    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r10    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r11    global route                n/a          n/a          n/a        1 edge     n/a        n/a        n/a
-r12    routed, ECO, sign-off       +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
-r13    routed, resynthesized       +11.2 ps     0            +5.1 ps    0          0          n/a        n/a
-r14    whole sign-off, clean clone +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
-r15    release sign-off, clean     +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
-r16    ECO 1 on routed 1.0         +22.1 ps     0            +3.7 ps    0          0          66,922     9,475
-r17    whole sign-off 1.0, clean   +22.1 ps     0            +3.7 ps    0          0          66,885     9,471
-r17    whole sign-off 1.1, clean   +22.1 ps     0            +3.7 ps    0          0          66,922     9,475
-====== =========================== ============ ============ ========== ========== ========== ========== =============
+=== =========================== ========= ========= ======== ======== === ====== ===========
+run stage reached               setup WNS setup TNS hold WNS overflow DRC cells  area (um^2)
+=== =========================== ========= ========= ======== ======== === ====== ===========
+r01 synthesis, three units      -142 ps   n/a       n/a      n/a      n/a 64,320 17,873
+r01 synthesis, two units        -156 ps   n/a       n/a      n/a      n/a 58,146 16,898
+r02 detailed placement, three   +31.8 ps  0         -11.4 ps n/a      n/a 71,319 n/a
+r03 clock tree and repair, two  +4.4 ps   0         +3.2 ps  n/a      n/a n/a    n/a
+r03 global route, two units     n/a       n/a       n/a      2 edges  n/a n/a    n/a
+r03 routed, sign-off timing     +27.6 ps  0         +7.9 ps  n/a      0   69,192 9,697
+r04 global route                n/a       n/a       n/a      5 edges  n/a n/a    n/a
+r05 global route                n/a       n/a       n/a      5 edges  n/a n/a    n/a
+r06 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r07 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r08 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r09 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r10 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r11 global route                n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r12 routed, ECO, sign-off       +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r13 routed, resynthesized       +11.2 ps  0         +5.1 ps  0        0   n/a    n/a
+r14 whole sign-off, clean clone +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r15 release sign-off, clean     +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r16 ECO 1 on routed 1.0         +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r17 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r17 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r18 synthesis, three units, 2.0 -140 ps   n/a       n/a      n/a      n/a 62,825 17,736
+r18 routed, repaired, 2.0       +17.4 ps  0         +5.1 ps  0 edges  0   n/a    n/a
+r19 sign-off, three units, 2.0  +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+=== =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
 repairs (r04_global_route.rst). r12 and r14 are the same commit's flow and give the same figures;
@@ -37,23 +40,27 @@ r12 was judged by a whole sign-off run on a copy of its layout (SIGNOFF FAIL on 
 only, both then mended), and r14 is the whole run from a clean clone. The r13 slacks are the layout
 tool's, on extracted wires; sign-off was not run on r13. Synthesis slack is the synthesis tool's estimate before layout repair, and synthesis area counts the macros too. The r02 and r03 slacks up to
 global route are the layout tool's, with ideal clocks before the tree. The routed row is the
-sign-off command's, on extracted parasitics (r03, second timing run).
+sign-off command's, on extracted parasitics (r03, second timing run). The r18 rows are release
+2.0's, the routed one with the layout tool's slacks after the repair stage on the routed design,
+and r19 is the sign-off command's on the same database.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), and those of ``seosan_mtb_eco1`` in r16
-(commit c0507bb). The command writes it and its record check compares later runs with it. The r16
+(commit c0507bb), and those of ``seosan_mtb_three_units`` in r19 (commit 971b15a). The command writes it and its record check compares later runs with it. The r16
 row is the sign-off command's, on the ECO database.
 
-========================== ============================================================
-record                     run
-========================== ============================================================
-r01_first_synthesis.rst    first synthesis, three and two power units
-r02_first_placement.rst    first placement at the target clock
-r03_routing.rst            clock tree, routing and the first full sign-off run
-r04_global_route.rst       r04 to r12, global route without overflow, ECO stage
-r13_slices.rst             slice placement on a resynthesized netlist
-r14_signoff.rst            whole sign-off run from a clean checkout, worst paths, clocks
-r15_release.rst            release run of the release commit from a clean checkout
-r16_eco1.rst               ECO 1 (register SLOTS) on the routed release 1.0, its sign-off
-r17_release.rst            release run of both releases from a fresh clone
-========================== ============================================================
+=========================== ============================================================
+record                      run
+=========================== ============================================================
+r01_first_synthesis.rst     first synthesis, three and two power units
+r02_first_placement.rst     first placement at the target clock
+r03_routing.rst             clock tree, routing and the first full sign-off run
+r04_global_route.rst        r04 to r12, global route without overflow, ECO stage
+r13_slices.rst              slice placement on a resynthesized netlist
+r14_signoff.rst             whole sign-off run from a clean checkout, worst paths, clocks
+r15_release.rst             release run of the release commit from a clean checkout
+r16_eco1.rst                ECO 1 (register SLOTS) on the routed release 1.0, its sign-off
+r17_release.rst             release run of both releases from a fresh clone
+r18_three_units.rst         release 2.0: first synthesis, outline and layout with three units
+r19_three_units_signoff.rst release 2.0: sign-off of the derivative's database
+=========================== ============================================================

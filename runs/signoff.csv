@@ -27,3 +27,17 @@ seosan_mtb_eco1,setup_slack_ns,0.022056
 seosan_mtb_eco1,synth_cells,57586
 seosan_mtb_eco1,timed_endpoints,48817
 seosan_mtb_eco1,wire_length_um,619996
+seosan_mtb_three_units,bench_compression_cycles,140
+seosan_mtb_three_units,bench_root_cycles,35700
+seosan_mtb_three_units,cell_area_um2,10447.4
+seosan_mtb_three_units,core_area_um2,27536.6
+seosan_mtb_three_units,die_area_um2,28264.3
+seosan_mtb_three_units,excepted_endpoints,0
+seosan_mtb_three_units,exceptions,3
+seosan_mtb_three_units,hold_slack_ns,0.002342
+seosan_mtb_three_units,period_ns,0.889
+seosan_mtb_three_units,power_mw,64.1384
+seosan_mtb_three_units,setup_slack_ns,0.022113
+seosan_mtb_three_units,synth_cells,62818
+seosan_mtb_three_units,timed_endpoints,54775
+seosan_mtb_three_units,wire_length_um,668143
