@@ -6,7 +6,115 @@ engines. Leaf digests enter on the west edge and nodes leave on the east edge, a
 AXI4-Lite, resets and scan come in on the north edge. The ports and their protocols are given in
 *Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below are
 those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout,
-unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed.
+unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
+and the section Release 2.0 gives the derivative with three power units.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 with three power units instead of two, laid out again in an outline of
+its own from the same scripts. It takes a state-round slot of 14 cycles instead of 21 and sustains
+one compression every 140 cycles and one subtree root every 35,700 cycles, 1.5 times the
+throughput of a release 1.x slice at the same clock (the workload run of the testbench measured
+exactly these means). The ports, protocols, register map and port budgets are those of release
+1.1. ID reads 0x4D544231 in both, so software cannot tell the slices apart by their registers,
+and the top must know which release it places. The figures in this section come from run r19, the
+sign-off run of the derivative's database (``runs/r19_three_units_signoff.rst``). The views are
+built by ``make three-units-views`` under ``build/seosan_mtb_three_units/views``, with the same
+names as release 1.x's, and read back by ``make three-units-views-check``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 191.376 x 147.69 um (28,264.3 um^2), 6.318 um wider and 4.86 um higher than release
+1.x's 185.058 x 142.83 um, with the same 1.08 um core margin. Every pin keeps its edge, its layer
+and its order along the edge, and the supplies are again 18 VDD and 18 VSS straps on M7, now over
+the wider core. The positions move as follows, measured between the two LEF abstracts.
+
+================================================ ========= ==============================================
+pins                                             edge      position in 2.0 against 1.x
+================================================ ========= ==============================================
+``s_leaf_tdata``                                 west      unchanged, y 1.26 to 87.31 um
+``s_leaf_tvalid``, ``tlast``, ``tready``         west      4.85 um higher, y 109.60 to 111.61 um
+``m_node_tdata``                                 east      x at the new edge, y unchanged
+``m_node_tuser``, ``tvalid``, ``tlast``,         east      x at the new edge, 4.80 to 4.86 um higher,
+``tready``                                                 y 109.60 to 118.57 um
+``clk``                                          north     at the centre, x 95.70 um (3.14 um east)
+``rst_n``, ``clk_lite_phase``, AXI4-Lite         north     0 to 3.12 um east, x 46.72 to 94.48 um
+``scan_en``, ``test_mode``, ``scan_in``,         north     3.22 to 6.27 um east, x 112.52 to 144.40 um
+``scan_out``
+================================================ ========= ==============================================
+
+The stream data pins stay put because the 31 bit bands keep their height and their place above
+the south core edge. A top that abuts a release 2.0 slice with the leaf-hash block therefore keeps
+the leaf wiring, and only the control pins of both streams and the north pins move.
+
+Clocks
+~~~~~~
+
+``clk`` reaches 10,308 sinks in ``func`` (10,301 registers and the seven SRAMs) and 10,391 in
+``shift``, against 9,117 and 9,200 in release 1.x. ``make clock-check`` on the extracted routed
+layout, one mode and corner a session, gave these insertion delays.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     241.6    253.1    260.8    19.2    38.8     222.0
+``clk``      func   TT     180.8    188.0    196.6    15.8    28.4     168.2
+``clk``      func   FF     144.2    151.2    160.4    16.2    22.2     138.2
+``clk_lite`` func   SS     283.0    284.5    287.7    4.6
+``clk_lite`` func   TT     198.8    200.2    203.0    4.2
+``clk_lite`` func   FF     149.2    151.0    153.3    4.0
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps, and in ``shift`` those of ``clk`` equal ``func``'s. The mean arrival of
+``clk`` is 5.2 ps later at SS than in release 1.x, and that of ``clk_lite`` 20.8 ps later, so a top
+that carries both releases balances each to its own figures. The divider register captures
+``clk_lite_phase`` 214.3 ps before the mean arrival at SS, 159.6 ps at TT and 129.0 ps at FF. The
+sign-off run measured a port skew of 10.1 ps.
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty model is new, since every register was placed again. The table gives the worst figure
+of each group at the smallest slew and load, release 1.1's and release 2.0's, in ps. For inputs the
+worst is the largest setup or hold, for outputs the latest and the earliest clock-to-output.
+
+================================= ============ ================ ================
+ports                             figure       SS, 1.1 / 2.0    FF, 1.1 / 2.0
+================================= ============ ================ ================
+``s_leaf_tdata``                  setup        211.1 / 208.3    87.5 / 80.6
+``s_leaf_tdata``                  hold         166.8 / 171.1    111.0 / 119.8
+``s_leaf_tvalid``, ``tlast``      setup        177.7 / 204.5    99.0 / 106.6
+``s_leaf_tready``                 output max   567.0 / 496.1    329.2 / 286.9
+``m_node_tready``                 setup        151.9 / 134.3    84.0 / 71.2
+``m_node_tdata``, ``tuser``,      output max   506.3 / 510.8    272.0 / 274.4
+``tlast``
+``m_node_tdata``, ``tuser``,      output min   334.1 / 334.5    191.9 / 192.5
+``tlast``
+``m_node_tvalid``                 output max   496.9 / 505.5    293.5 / 296.5
+AXI4-Lite inputs                  setup        424.1 / 297.6    185.7 / 146.4
+AXI4-Lite inputs                  hold         173.9 / 191.5    100.8 / 110.9
+AXI4-Lite outputs                 output max   480.7 / 480.2    247.6 / 247.9
+AXI4-Lite outputs                 output min   360.1 / 396.3    189.2 / 206.4
+``scan_in``                       setup        -37.6 / 33.7     -30.7 / 16.1
+``scan_in``                       hold         162.9 / 182.6    104.6 / 116.5
+``scan_out``                      output max   439.0 / 460.3    242.4 / 257.7
+================================= ============ ================ ================
+
+Every figure stays within its port budget, and the sign-off run met every budget at both
+corners. The views check found the model optimistic against its routed netlist by at most 0.3 ps
+at SS and 0.1 ps at FF, and pessimistic by up to 23.9 ps on leaf-stream hold at SS, as in release
+1.x. The remarks of the section Timing model against the routed netlist hold unchanged.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+On the workload at SS the block takes 64.1 mW, of which 38.4 mW in the seven SRAMs at the
+specification's figures, against 58.1 mW for release 1.x. The datapath runs 1.5 times as often,
+but the SRAMs are charged at fixed figures. The static IR drop with the sources at the top's feed
+points is 0.91% (5.7 mV), an estimate on typical-only SRAM views. Power times the root interval
+gives 2.04 uJ a root against 2.76 uJ for release 1.1, 0.74 times as much.
 
 Release 1.1
 -----------
@@ -49,31 +157,31 @@ in ps. A positive change of a setup, hold or latest output figure asks more of t
 positive change of an earliest output eases its hold. Every figure not in the table moved by less
 than 2 ps.
 
-==================================== ============ ========= =========
-ports                                figure       SS        FF
-==================================== ============ ========= =========
-``s_axil_araddr[11:2]``              setup        +98.0     +41.6
-``s_axil_araddr[11:2]``              hold         -7.1      -3.6
-``s_axil_arvalid``                   setup        +86.9     +40.2
-``s_axil_arvalid``                   hold         -2.1      -1.2
-``s_axil_awaddr[11:2]``              setup        +40.1     +21.2
-``s_axil_awaddr[11:2]``              hold         +39.9     +15.0
-``s_axil_awvalid``, ``s_axil_wvalid`` setup       +33.9     +17.7
-``s_axil_awvalid``, ``s_axil_wvalid`` hold        -3.5      -2.2
-``s_axil_wdata``, ``s_axil_wstrb``   setup        +29.3     +15.1
-``s_axil_arready``, ``awready``,     output max   +20.6     +9.5
-``wready``, ``bvalid``
-``s_axil_arready``, ``awready``,     output min   +13.7     +6.0
-``wready``
-``s_axil_rvalid``                    output max   +12.7     +7.6
-``s_axil_rvalid``                    output min   +14.0     +3.3
-``s_axil_rdata``                     output max   +10.9     +4.5
-``s_axil_rdata``                     output min   +8.6      +4.1
-``s_leaf_tready``                    output max   +11.9     +6.0
-``m_node_tvalid``                    output max   +10.4     +5.3
-``scan_out``                         output max   +25.1     +12.0
-``scan_out``                         output min   +18.7     +10.9
-==================================== ============ ========= =========
+===================================== ============ ========= =========
+ports                                 figure       SS        FF
+===================================== ============ ========= =========
+``s_axil_araddr[11:2]``               setup        +98.0     +41.6
+``s_axil_araddr[11:2]``               hold         -7.1      -3.6
+``s_axil_arvalid``                    setup        +86.9     +40.2
+``s_axil_arvalid``                    hold         -2.1      -1.2
+``s_axil_awaddr[11:2]``               setup        +40.1     +21.2
+``s_axil_awaddr[11:2]``               hold         +39.9     +15.0
+``s_axil_awvalid``, ``s_axil_wvalid`` setup        +33.9     +17.7
+``s_axil_awvalid``, ``s_axil_wvalid`` hold         -3.5      -2.2
+``s_axil_wdata``, ``s_axil_wstrb``    setup        +29.3     +15.1
+``s_axil_arready``, ``awready``,      output max   +20.6     +9.5
+``wready``, ``bvalid`` 
+``s_axil_arready``, ``awready``,      output min   +13.7     +6.0
+``wready`` 
+``s_axil_rvalid``                     output max   +12.7     +7.6
+``s_axil_rvalid``                     output min   +14.0     +3.3
+``s_axil_rdata``                      output max   +10.9     +4.5
+``s_axil_rdata``                      output min   +8.6      +4.1
+``s_leaf_tready``                     output max   +11.9     +6.0
+``m_node_tvalid``                     output max   +10.4     +5.3
+``scan_out``                          output max   +25.1     +12.0
+``scan_out``                          output min   +18.7     +10.9
+===================================== ============ ========= =========
 
 The read address now passes through the decode of SLOTS into the read-data registers, and the
 write address and the write data reach the new gate in front of the write response's error flag.
@@ -114,8 +222,8 @@ ports                                 edge   layers   position
 ``s_leaf_tready``
 ``m_node_tdata`` (256)                east   M4, M6   y 1.26 to 87.31 um, bit-major, words alternate
                                                       M4 and M6
-``m_node_tuser`` (16), ``m_node_      east   M4, M6   y 104.75 to 113.72 um
-tvalid``, ``m_node_tlast``,
+``m_node_tuser`` (16),                east   M4, M6   y 104.75 to 113.72 um
+``m_node_tvalid``, ``m_node_tlast``,
 ``m_node_tready``
 ``rst_n``, ``clk_lite_phase``,        north  M5, M7   x 46.72 to 47.48 um
 ``s_axil_aresetn``
@@ -182,22 +290,22 @@ drivers, loads and 5% derates, with zero port delays against ``clk`` at its pin 
 uncertainty. The table gives one bit of each group and the largest difference of each kind. A
 positive difference means the model is pessimistic.
 
-==================== ====== ============ ========= ========= =======
-port                 corner figure       Liberty   routed    diff
-==================== ====== ============ ========= ========= =======
-``m_node_tdata[0]``  SS     output max   520.6     520.3     0.3
-``m_node_tdata[0]``  SS     output min   438.2     438.1     0.1
-``s_axil_rdata[0]``  SS     output max   462.6     462.4     0.2
-``s_axil_wdata[0]``  SS     setup        190.6     189.5     1.0
-``s_leaf_tdata[0]``  SS     setup        158.8     158.5     0.3
-``s_leaf_tdata[0]``  SS     hold         149.3     149.3     0.0
-``s_leaf_tdata[13]`` SS     hold         171.6     146.9     24.7
-``s_axil_araddr[2]`` SS     setup        309.6     286.4     23.2
-``m_node_tdata[0]``  FF     output max   281.6     281.3     0.3
-``s_leaf_tdata[0]``  FF     setup        57.6      57.6      0.0
-``s_leaf_tdata[230]`` FF    hold         107.8     98.4      9.3
-``s_axil_araddr[3]`` FF     setup        110.8     99.4      11.3
-==================== ====== ============ ========= ========= =======
+====================== ====== ============ ========= ========= =======
+port                   corner figure       Liberty   routed    diff
+====================== ====== ============ ========= ========= =======
+``m_node_tdata[0]``    SS     output max   520.6     520.3     0.3
+``m_node_tdata[0]``    SS     output min   438.2     438.1     0.1
+``s_axil_rdata[0]``    SS     output max   462.6     462.4     0.2
+``s_axil_wdata[0]``    SS     setup        190.6     189.5     1.0
+``s_leaf_tdata[0]``    SS     setup        158.8     158.5     0.3
+``s_leaf_tdata[0]``    SS     hold         149.3     149.3     0.0
+``s_leaf_tdata[13]``   SS     hold         171.6     146.9     24.7
+``s_axil_araddr[2]``   SS     setup        309.6     286.4     23.2
+``m_node_tdata[0]``    FF     output max   281.6     281.3     0.3
+``s_leaf_tdata[0]``    FF     setup        57.6      57.6      0.0
+``s_leaf_tdata[230]``  FF     hold         107.8     98.4      9.3
+``s_axil_araddr[3]``   FF     setup        110.8     99.4      11.3
+====================== ====== ============ ========= ========= =======
 
 All 1,322 port figures appear in both at each corner. The model is optimistic by at most 0.6 ps at
 SS and 0.2 ps at FF (``s_axil_aresetn`` hold). Three differences matter to the top:

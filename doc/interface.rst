@@ -10,9 +10,10 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
-Release 2.0 has the ports, pins, port timing and register map of release 1.1 unchanged, SLOTS at
-0x018 included, and ID reads the same 0x4D544231. Software therefore cannot tell the releases
-apart by their registers, and the top, which knows which slice it carries, must. Release 2.0 runs
+Release 2.0 has the ports, port timing and register map of release 1.1 unchanged, SLOTS at 0x018
+included. Its pins keep their edges, layers and order in a larger outline, and ID reads the same
+0x4D544231. Software therefore cannot tell the releases apart by their registers, and the top,
+which knows which slice it carries, must. Release 2.0 runs
 three power units where release 1.x runs two, so its slot is 14 cycles instead of 21. It sustains
 one compression every 140 cycles and one root every 35,700 cycles, against 210 and 53,550 in
 release 1.x. The slot also sets the longest wait for ACTIVE after a stop and the fastest rise of
