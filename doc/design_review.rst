@@ -206,22 +206,23 @@ column names the bench run, model or flow check that covers it.
      - Release 2.0 is release 1.1 with three units, built on the tree with ``eco/slots.patch``,
        and runs release 1.1's testbench. ID stays 0x4D544231, so the top, not software, knows which
        release a slice is.
-     - registers run on the derivative with ``+power_units=3`` (SLOTS reads, SLVERR at 0x01C)
+     - registers run on the derivative with ``+power_units=3`` (SLOTS reads, SLVERR at 0x01C),
+       passed in r19
    * - DR-24
      - The sign-off command bars a netlist at 1.5 times the setting ``cells``, so 130,000 bars at
        195,000 synthesized cells, not at 130,000 as the plan said.
      - minor
      - The bar is stated as the command computes it (1.5 x 130,000 = 195,000). The setting stays
        at about twice the derivative's own estimate, as for release 1.0.
-     - the sign-off command's size check on the derivative's netlist (62,825 cells at r18, against
-       the bar of 195,000)
+     - the sign-off command's size check on the derivative's netlist (62,818 standard cells and
+       7 SRAMs at r18, against the bar of 195,000), passed in r19
    * - DR-25
      - The three-unit synthesis of r01 had 10,390 registers, so 16 balanced chains hold 649 or 650
        flops, not about 640 as the plan estimated.
      - minor
      - The chain budget is 649 to 650 flops. The derivative's first synthesis has 10,385 registers
        (r18), which gives the same.
-     - scan check on the derivative (16 chains of 649 or 650 flops)
+     - scan check on the derivative (16 chains of 649 or 650 flops), passed in r19
    * - DR-26
      - In the stalls run no leaf may be taken in the last 2,500 cycles of a node-port stall of
        three compressions and 2,500 cycles. With three units three compressions take 6,300 cycles
@@ -232,4 +233,5 @@ column names the bench run, model or flow check that covers it.
      - minor
      - None in the testbench, which is locked with release 1.1. If the run fails on the
        derivative, it is listed in ``tb/pending`` with this cause and the run's lines.
-     - the derivative's bench run of ``stalls +seed=2`` with ``+power_units=3``
+     - the derivative's bench run of ``stalls +seed=2`` with ``+power_units=3``, which passed in
+       r19 on the RTL and both netlists, so ``tb/pending`` lists nothing

@@ -58,7 +58,10 @@ Layout
 ------
 
 The placement picture shows 22 register columns across the 31 bands, the three power units'
-multipliers beside words 0 to 7. The flow reached GDS in 3 minutes 41 seconds on 8 threads with
+multipliers beside words 0 to 7. The congestion map of OpenROAD's global route on the clock-repaired
+design (``r18_congestion.png``, drawn by ``scripts/congestion_picture.tcl`` with gcells under 90% of
+their adjusted capacity left out) shows only scattered gcells in the bands, the macro columns'
+crossing layers and the constants memory, as in release 1.0, so no setting was changed. The flow reached GDS in 3 minutes 41 seconds on 8 threads with
 no change to any script or setting. Slacks are the layout tool's in ps, with 5% OCV and the
 specification's uncertainties.
 
