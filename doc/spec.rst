@@ -108,7 +108,7 @@ The workload run streams at least six subtrees and reports the mean interval bet
 roots over at least four intervals after the second root (``FIGURE root_cycles N``) and that mean
 divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2,550 slots, so a
 single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
-(runs r14 and r16). Release 2.0 is expected to measure 35,700 and 140, the figures that the
+(runs r14 and r16). Release 2.0 measures exactly 35,700 and 140 (run r19), the figures that the
 slot-level model gives for three units with no idle slot. The goals bound these means, as in
 release 1.x. In release 2.0 the compression goal is the tighter one, because 255 x 140 = 35,700
 lies below the root goal of 36,000.
