@@ -1,6 +1,77 @@
 Seosan-MTB releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 with three power units instead of two. A state-round slot takes 14
+cycles, so the block sustains one compression every 140 cycles and one subtree root every 35,700,
+1.5 times the throughput of release 1.x at the same clock. Function, ports, pin edges, layers and
+order, port budgets and register map are those of release 1.1, and ID is unchanged. It is laid
+out in its own outline by the same flow, and is built by ``make`` and signed off by ``make
+signoff`` from commit c609e42 together with releases 1.0 and 1.1, which stay as they were.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               ``eco/slots.patch`` and then ``three_units/power_units.patch``,
+                                applied by make to a copy of the tree under
+                                ``build/seosan_mtb_three_units/tree``; the testbench runs with
+                                ``+power_units=3``
+flow                            the scripts of release 1.0, with ``LEVEL=seosan_mtb_three_units``;
+                                the outline in ``flow/settings.tcl``
+sign-off configuration          ``signoff/seosan_mtb_three_units.toml`` with the locked
+                                three-unit limits and the die-area goal
+make targets                    ``three_units.mk``: ``three-units-tree``, ``test-unit-count`` and
+                                ``three-units-NAME`` for every target NAME of the flow
+run records                     ``runs/r18_three_units.rst``, ``runs/r19_three_units_signoff.rst``,
+                                ``runs/r20_release.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r20, the whole ``make signoff`` of commit c609e42 from a fresh clone with an empty build
+folder and ``signoff run ... --release`` for all three configurations, ended with SIGNOFF PASS for
+``seosan_mtb_three_units``: 29 checks passed, lock, goals and record among them, and 5 had
+nothing to judge, each with its reason. All eight of the project's own checks passed on its
+database. In the same run releases 1.0 and 1.1 were rebuilt and passed again with their recorded
+figures (``runs/r20_release.rst``). The derivative's first sign-off run r19, on a build of commit
+971b15a, recorded the figures that r20 matched, and its final layout was byte-identical.
+
+================================ ==================================
+figure                           r20, release 2.0
+================================ ==================================
+setup slack, func, SS            +22.1 ps
+hold slack, FF                   +2.3 ps
+``clk`` insertion, skew, SS      260.8 ps, 19.2 ps
+``clk_lite`` insertion, skew, SS 287.7 ps, 4.6 ps
+compression, root                140 and 35,700 cycles
+static IR drop                   0.91%, an estimate
+power on the workload, SS        64.1 mW, an estimate
+die                              191.376 x 147.69 um
+================================ ==================================
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make three-units-views`` builds the same set of views as release 1.0 from the derivative's
+database, under ``build/seosan_mtb_three_units/views``, and ``make three-units-views-check`` reads
+them back. *Seosan-MTB integration*, section Release 2.0, gives the outline and pin positions
+against release 1.x, the insertion delays per corner and the timing model.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The limitations of release 1.0 below hold for 2.0 too, with the divider's lead at 214 ps and
+  two mutant survivors instead of three, since release 2.0 catches the inverted clock of state
+  bank 1.
+* Software cannot tell release 2.0 from release 1.x by its registers.
+* Hold at FF is +2.3 ps at the leaf-stream inputs, the smallest margin of the three releases.
+
 Release 1.1
 -----------
 

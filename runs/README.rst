@@ -32,6 +32,9 @@ r17 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922
 r18 synthesis, three units, 2.0 -140 ps   n/a       n/a      n/a      n/a 62,825 17,736
 r18 routed, repaired, 2.0       +17.4 ps  0         +5.1 ps  0 edges  0   n/a    n/a
 r19 sign-off, three units, 2.0  +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r20 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r20 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r20 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -63,4 +66,5 @@ r16_eco1.rst                ECO 1 (register SLOTS) on the routed release 1.0, it
 r17_release.rst             release run of both releases from a fresh clone
 r18_three_units.rst         release 2.0: first synthesis, outline and layout with three units
 r19_three_units_signoff.rst release 2.0: sign-off of the derivative's database
+r20_release.rst             release run of releases 1.0, 1.1 and 2.0 from a fresh clone
 =========================== ============================================================
