@@ -19,7 +19,8 @@ throughput of a release 1.x slice at the same clock (the workload run of the tes
 exactly these means). The ports, protocols, register map and port budgets are those of release
 1.1. ID reads 0x4D544231 in both, so software cannot tell the slices apart by their registers,
 and the top must know which release it places. The figures in this section come from run r19, the
-sign-off run of the derivative's database (``runs/r19_three_units_signoff.rst``). The views are
+sign-off run of the derivative's database (``runs/r19_three_units_signoff.rst``), and the release
+run r20 gave the same. The views are
 built by ``make three-units-views`` under ``build/seosan_mtb_three_units/views``, with the same
 names as release 1.x's, and read back by ``make three-units-views-check``.
 
