@@ -177,8 +177,8 @@ sign-off of the placed design, the lock, design, bench and mutant checks of rele
 the patched copy of the tree, and for release 2.0 the lock, design and bench checks, the flow
 through global placement with the floorplan and scan check and its broken cases, the proof of its
 placed netlist, the band and floorplan checks told three units on release 1.0's two-unit placement
-(`make test-unit-count`, which must fail on both) and its early sign-off. It took 12 minutes on
-commit ec5c364 in a clean clone with an empty home folder. `make` builds the layout through the GDS from the committed files,
+(`make test-unit-count`, which must fail on both) and its early sign-off. It took 14 minutes on
+commit a1cff6d in a clean clone with an empty home folder. `make` builds the layout through the GDS from the committed files,
 with the floorplan and clock checks and the equivalence proof. `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical
 and fast corners, SPEF, SDC of both modes and both netlists) under `build/seosan_mtb/views`, and
 `make signoff` builds everything from a clean checkout, runs the sign-off command and then the
