@@ -41,5 +41,5 @@ compression and root         210, 53,550 cycles   210, 53,550 cycles   140, 35,7
 timed endpoints              48,817               48,817               54,775
 ============================ ==================== ==================== ====================
 
-Not part of this run: continuous integration, which ran on commits ec5c364 and a1cff6d in 12 and 14 minutes with the
-release 2.0 step (6 steps passed).
+Not part of this run: continuous integration, which ran on commits ec5c364 and a1cff6d in 12 and
+14 minutes with the release 2.0 step (6 steps passed each time).
