@@ -86,3 +86,8 @@ max = 140
 [[goal]]
 figure = "bench_root_cycles"
 max = 36000
+
+# outline fixed at the first floorplan of the three-unit netlist, 48% starting utilization, 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 28265
