@@ -7,9 +7,10 @@ Release 2.0
 Release 2.0 is release 1.1 with three power units instead of two. A state-round slot takes 14
 cycles, so the block sustains one compression every 140 cycles and one subtree root every 35,700,
 1.5 times the throughput of release 1.x at the same clock. Function, ports, pin edges, layers and
-order, port budgets and register map are those of release 1.1, and ID is unchanged. It is laid
-out in its own outline by the same flow, and is built by ``make`` and signed off by ``make
-signoff`` from commit c609e42 together with releases 1.0 and 1.1, which stay as they were.
+order, port budgets and register map are those of release 1.1, and ID reads 0x4D544231 as
+before. It is laid out in its own outline by the same flow, and is built by ``make`` and signed
+off by ``make signoff`` from commit c609e42 together with releases 1.0 and 1.1, which stay as
+they were.
 
 Contents
 ~~~~~~~~
@@ -22,7 +23,8 @@ RTL and testbench               ``eco/slots.patch`` and then ``three_units/power
                                 ``build/seosan_mtb_three_units/tree``; the testbench runs with
                                 ``+power_units=3``
 flow                            the scripts of release 1.0, with ``LEVEL=seosan_mtb_three_units``;
-                                the outline in ``flow/settings.tcl``
+                                the outline, derived from the first synthesis at 48% starting
+                                utilization and 1.3:1 and then fixed, in ``flow/settings.tcl``
 sign-off configuration          ``signoff/seosan_mtb_three_units.toml`` with the locked
                                 three-unit limits and the die-area goal
 make targets                    ``three_units.mk``: ``three-units-tree``, ``test-unit-count`` and
@@ -40,7 +42,9 @@ folder and ``signoff run ... --release`` for all three configurations, ended wit
 nothing to judge, each with its reason. All eight of the project's own checks passed on its
 database. In the same run releases 1.0 and 1.1 were rebuilt and passed again with their recorded
 figures (``runs/r20_release.rst``). The derivative's first sign-off run r19, on a build of commit
-971b15a, recorded the figures that r20 matched, and its final layout was byte-identical.
+971b15a, recorded the figures that r20 matched, and its final layout was byte-identical. The
+commits after c609e42 change only documents, run records and sign-off files, and the locked limits
+of release 2.0 now carry its die-area goal.
 
 ================================ ==================================
 figure                           r20, release 2.0
@@ -69,16 +73,18 @@ Known limitations
 * The limitations of release 1.0 below hold for 2.0 too, with the divider's lead at 214 ps and
   two mutant survivors instead of three, since release 2.0 catches the inverted clock of state
   bank 1.
-* Software cannot tell release 2.0 from release 1.x by its registers.
+* Software cannot tell release 2.0 from release 1.x by its registers, so the top, not software,
+  must know which slice it carries.
 * Hold at FF is +2.3 ps at the leaf-stream inputs, the smallest margin of the three releases.
 
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the read-only register SLOTS, which gives the number of occupied
-state slots (*Seosan-MTB interface*, section Register map). It was made as an ECO on the final
-routed database of release 1.0, as ``make`` rebuilds it, and is built by ``make signoff`` from
-commit 3558783 together with release 1.0, which stays as it was.
+Release 1.1 is release 1.0 with the read-only register SLOTS at offset 0x018, which gives the
+number of occupied state slots (*Seosan-MTB interface*, section Register map). It was made as an
+ECO on the final routed database of release 1.0, as ``make`` rebuilds it. ``make eco1`` builds
+it, and ``make signoff`` builds and signs it off from commit 3558783 together with release 1.0,
+which is still built and signed off unchanged.
 
 Contents
 ~~~~~~~~
@@ -89,7 +95,8 @@ item                            content
 RTL and testbench change        ``eco/slots.patch``, applied by make to a copy of the tree under
                                 ``build/seosan_mtb_eco1/tree``
 logic of the change             ``eco/slots_logic.sv``, synthesized on its own to 37 cells
-ECO stage                       ``eco/slots.tcl``, on release 1.0's final routed database
+ECO stage                       ``eco/slots.tcl``, which adds those 37 cells to release 1.0's
+                                final routed database with every other cell locked
 sign-off configuration          ``signoff/seosan_mtb_eco1.toml`` with the locked limits of 1.0,
                                 a ``[frozen]`` table and the ECO's own goals
 make targets                    ``eco.mk``: ``eco1``, ``eco1-gds``, ``eco1-views``,
@@ -105,14 +112,13 @@ register and the response flags of release 1.0 take the new values. Every cell a
 change did not touch is where release 1.0 put it, and ports, pins, pin order, outline, clock tree
 and placement are frozen against release 1.0 by the sign-off command.
 
-================================ =============================================
-figure                           release 1.1
-================================ =============================================
-cells added, removed             37, 0 (at most 150 added)
-cells resized, moved             0, 0 (none may move)
-nets routed again                93 by the sign-off count, 89 by the stage
-fill cells                       143 removed and 28 added around the new cells
-================================ =============================================
+.. figure:: layout_eco1.png
+   :alt: north part of the release 1.1 layout with the 37 cells and the nets of the ECO highlighted
+
+   The ECO's cells and nets in the north part of the layout, with the other cells and wires
+   hidden. The decode of the new register lies beside the AXI4-Lite pins (west) and the slot count
+   beside the state store's pointers (east), with the wires between them passing the constants
+   memory. Boxes mark the read-data and response registers that take the new values.
 
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
@@ -124,17 +130,77 @@ nothing to judge, each with its reason. All nine of the project's own checks pas
 database, and the equivalence checker proved its netlist equal to the patched RTL. In the same run
 release 1.0 was rebuilt and passed again with r14's figures (``runs/r17_release.rst``). The
 ECO's first sign-off run r16, on a build of commit c0507bb, recorded the figures that r17 matched.
+The commits that followed 3558783, up to the work on release 2.0, changed documents and run records
+only, and run r20 of commit c609e42 gave the same figures for both releases.
 
-================================ ==================================
-figure                           r17, release 1.1
-================================ ==================================
-setup slack, func, SS            +22.1 ps
-hold slack, FF                   +3.7 ps
-``clk`` insertion, skew, SS      257.0 ps, 21.5 ps
-``clk_lite`` insertion, skew, SS 264.9 ps, 2.2 ps
-static IR drop                   0.73%, an estimate
-die                              185.058 x 142.83 um, as in 1.0
-================================ ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 28 22
+
+   * - target
+     - specification
+     - release 1.1, r17
+     - release 1.0, r17
+   * - cells added
+     - at most 150
+     - 37
+     -
+   * - cells moved
+     - none
+     - 0, and none removed or resized
+     -
+   * - nets routed again
+     - recorded
+     - 93 by the sign-off count, 89 by the ECO stage
+     -
+   * - fill cells
+     -
+     - 143 removed and 28 added around the new cells
+     -
+   * - frozen against 1.0
+     - ports, pins, pin order, outline, clock tree, placement
+     - 0 changes
+     -
+   * - clock
+     - 889 ps, both modes met
+     - setup +22.1 ps at SS, hold +3.7 ps at FF
+     - setup +22.1 ps, hold +3.7 ps
+   * - ``clk`` insertion and skew at SS
+     - at most 350 ps, within 80 ps
+     - 257.0 ps, 21.5 ps
+     - 257.0 ps, 21.5 ps
+   * - ``clk_lite`` insertion and skew at SS
+     - at most 420 ps, within 80 ps
+     - 264.9 ps, 2.2 ps
+     - 264.6 ps, 2.2 ps
+   * - routing
+     - no violation
+     - 0 router and DRC violations
+     - 0
+   * - static IR drop
+     - within 3% per rail
+     - 0.73%, an estimate
+     - 0.73%
+   * - compression and root interval
+     - 210 and 53,550 cycles
+     - 210 and 53,550
+     - 210 and 53,550
+   * - mutants caught
+     - the sign-off command's bars, 26 of 30 and 14 of 20
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+   * - power
+     -
+     - 58.1 mW on the workload at SS, an estimate
+     - 58.1 mW
+   * - pins and abstract
+     - unchanged
+     - LEF equal to 1.0's in outline, 686 pins and obstructions
+     -
+   * - die
+     - release 1.0's
+     - 185.058 x 142.83 um, as in 1.0
+     -
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -156,7 +222,8 @@ Known limitations
 * The testbench reads SLOTS between node transfers spaced for settled values, so a release of a
   slot one cycle early or late would not be seen. It also takes a SLOTS read and a STATUS read
   launched alike to sample the same cycle (*Seosan-MTB interface* allows any cycle between
-  acceptance and response).
+  acceptance and response). The testbench notes in the patched copy (``tb/README.rst``) give
+  these runs.
 
 Release 1.0
 -----------
@@ -164,53 +231,145 @@ Release 1.0
 Release 1.0 is the block ``seosan_mtb`` with two power units, hardened flat on ASAP7 at 889 ps,
 as built by ``make signoff`` from commit 3765da4.
 
+.. figure:: layout.png
+   :alt: placement of the routed layout, routing hidden, with the seven SRAM macros, the 31 bit
+         bands and the ports marked
+
+   Placement of the routed layout of r14 with routing, power and the other standard cells hidden.
+   The level-buffer pairs (north) and state banks (south) stand in the west and east macro
+   columns, with the cell-free channel between them hatched, and the constants memory at the
+   north. The 31 bit bands lie between them (bit 0 at the south), with their sliced registers in
+   two colours for odd and even bits. Port markers are on the west (leaf stream), east (nodes) and
+   north (clock, AXI4-Lite and scan) edges.
+
 Contents
 ~~~~~~~~
 
 =============================== =================================================================
 item                            content
 =============================== =================================================================
-RTL                             ``rtl/``, frozen at commit 24d133a with the constants select of
-                                DR-18 and the SRAM wrappers' test-mode assertion since
-testbench and model             ``tb/``, ``model/``, ``tests/``
-constraints                     ``constraints/func.sdc``, ``constraints/shift.sdc``
-flow                            ``flow/``, from floorplan to the ECO stage, fill and GDS, with the
-                                settings by stage
+RTL                             ``rtl/``, SystemVerilog, one module per file, frozen at commit
+                                24d133a with the constants select of DR-18 and the SRAM
+                                wrappers' test-mode assertion since
+simulation models               ``sim/``, the SRAM macros and the kit cells that the wrappers
+                                instantiate
+testbench                       ``tb/``, the self-checking top-level testbench with twelve runs
+model                           ``model/``, the Python reference model, constants generator,
+                                case generator and slot-level scheduler model
+tests                           ``tests/``, known-answer cases, unit benches and the inputs that
+                                the project's checks must reject
+constraints                     ``constraints/func.sdc``, ``constraints/shift.sdc``, one per mode
+flow                            ``flow/``, the layout scripts and settings by stage, from
+                                floorplan through power grid, scan, slice placement, clock tree,
+                                global and detailed routing, the repair stage on the routed
+                                design, fill and GDS
 slice-placement script          ``flow/slices.tcl``
+own checks                      ``scripts/``, the project's checks beside sign-off, each with the
+                                bad inputs it must reject
 sign-off configuration          ``signoff/``, with the specification's limits and no open item
-run records                     ``runs/``
+documents                       ``doc/``, the specification, interface, design review,
+                                integration notes and these release notes
+run records                     ``runs/``, the run table and one record per run
 =============================== =================================================================
 
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
 
-Run r14, the whole ``make signoff`` of commit 6cd2875 from a clean checkout, ended with SIGNOFF
-PASS: 27 checks passed and 7 had nothing to judge, each with its reason. All eight of the project's
-own checks passed. The commits after it up to the release change documents and run records only.
-The release run r15 repeated the whole run with the sign-off command's release bars on commit
-3765da4, from a fresh clone with an empty build folder: SIGNOFF PASS with 29 checks passed, lock and
-record among them, all eight own checks passed, and every figure equal to r14's.
+Run r14, the whole ``make signoff`` of commit 6cd2875 from a clean checkout with an empty build
+folder, ended with SIGNOFF PASS: 27 checks passed and 7 had nothing to judge, each with its
+reason. All eight of the project's own checks passed. The lock check had no locked limits beside
+the checkout and judged nothing. The commits after it up to the release change documents and run
+records only. The release run r15 repeated the whole run with the sign-off command's release bars
+on commit 3765da4, from a fresh clone with an empty build folder: SIGNOFF PASS with 29 checks
+passed, lock and record among them, all eight own checks passed, and every figure equal to r14's
+(``runs/r14_signoff.rst``, ``runs/r15_release.rst``).
 
-================================ ==================================
-figure                           r14
-================================ ==================================
-setup slack, func, SS            +22.1 ps
-hold slack, FF                   +3.7 ps
-``clk`` insertion, skew, SS      257.0 ps, 21.5 ps
-``clk_lite`` insertion, skew, SS 264.6 ps, 2.2 ps
-static IR drop                   0.73%, an estimate
-SLVT share                       14.76%
-starting utilization             48.33%
-die                              185.058 x 142.83 um
-================================ ==================================
+Every figure below comes from r14. Slacks are at SS in the functional mode and hold at the worst
+corner, with 5% OCV and the specification's uncertainties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 34 20
+
+   * - target
+     - specification
+     - measured in r14
+     - source
+   * - clock
+     - 889 ps (1.125 GHz), both modes met
+     - setup +22.1 ps at SS, hold +3.7 ps at FF
+     - sign-off slack
+   * - ``clk`` insertion delay and skew at SS
+     - at most 350 ps, within 80 ps
+     - 257.0 ps, 21.5 ps over the 9,117 registers and SRAMs
+     - ``make clock-check``
+   * - ``clk`` with the ``clk_lite`` divider
+     -
+     - divider at 39.3 ps, spread 217.7 ps with it
+     - ``make clock-check``
+   * - ``clk_lite`` insertion delay and skew at SS
+     - at most 420 ps, within 80 ps
+     - 264.6 ps, 2.2 ps over its 83 registers
+     - ``make clock-check``
+   * - starting utilization
+     - 48%
+     - 48.33% at the floorplan of the fixed outline, 56.89% routed
+     - ``make utilization-check``
+   * - SLVT share
+     - at most 28% of cells
+     - 14.76%
+     - ``make slvt-check``
+   * - static IR drop
+     - within 3% per rail
+     - 0.73% (4.6 mV), an estimate on typical-only SRAM views
+     - sign-off ir
+   * - sliced registers in their bands
+     - all, in the routed database
+     - all 1,798 (1,812 band-check items passed)
+     - ``make band-check``
+   * - scan chains
+     - 16, balanced within 5%
+     - 16 of 574 to 575 flops, each shifts
+     - ``make scan-check``
+   * - routing
+     - M1 to M7, no violation
+     - 0 router and DRC violations, global route without overflow
+     - sign-off routing and drc
+   * - compression interval
+     - at most 210 cycles (two power units)
+     - 210 cycles
+     - bench workload
+   * - root interval
+     - at most 53,550 cycles (two power units)
+     - 53,550 cycles
+     - bench workload
+   * - cells
+     - about 50,000
+     - 58,216 standard cells synthesized (58,223 instances with the seven SRAM macros, as the
+       synthesis log counts them), 66,885 routed with tree and repair buffers
+     - synthesis, sign-off ``synth_cells`` and placement
+   * - outline
+     - 1.3:1, fixed at RTL freeze
+     - die 185.058 x 142.83 um (26,431.8 um^2), core 182.898 x 140.67 um
+     - sign-off goals
+   * - power
+     -
+     - 58.1 mW on the workload at SS, an estimate
+     - sign-off power
+
+The skew targets are judged over the sinks of each clock's balanced tree. The register that
+divides ``clk`` into ``clk_lite`` is clocked from the root net beside the clock pin on purpose and
+captures ``clk_lite_phase`` about 209 ps before the mean arrival. *Seosan-MTB integration*,
+section Clocks, gives the top its figures at SS, TT and FF.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
 ``make views`` builds the GDS, the LEF abstract, both netlists, Liberty and SPEF at SS, TT and FF and
-the SDC of both modes from the final routed database, and ``make views-check`` reads each back and
-compares the timing model with the routed netlist. *Seosan-MTB integration* lists the views, the
-pin map, the insertion delay per corner and what the top must allow for.
+the SDC of both modes from the final routed database, under ``build/seosan_mtb/views``, and ``make
+views-check`` reads each back and compares the timing model with the routed netlist. *Seosan-MTB
+integration* lists the views, the pin map, the insertion delay per corner and what the top must
+allow for.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
