@@ -1,7 +1,8 @@
 DESIGN := seosan_mtb
 
-# the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative, whose RTL is
-# a patched copy of the tree in its build folder (three_units.mk)
+# the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative and
+# LEVEL=seosan_mtb_low_power for its low-power release, whose RTL is a patched copy of the tree in its build
+# folder (three_units.mk, low_power.mk)
 LEVEL := $(DESIGN)
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -180,9 +181,10 @@ clean:
 # hand-off views and the full sign-off, after the stage targets they depend on
 include release.mk
 
-# ECO 1 on the routed database of release 1.0, and the derivative with three power units, each started from the
-# top level
+# ECO 1 on the routed database of release 1.0, the derivative with three power units and its low-power release,
+# each started from the top level
 ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
 include three_units.mk
+include low_power.mk
 endif
