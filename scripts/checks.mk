@@ -130,3 +130,47 @@ band-check: scripts/band_check.tcl
 
 test-band-check: scripts/band_check.tcl
 	$(call run_cases,band_check,$(BAND_CHECK))
+
+# power of the workload by unit, clock gate and hold buffer, from the level's sign-off folder and routed netlist,
+# with the load duty of the register groups from the workload run of its RTL and testbench with a monitor bound in
+.PHONY: power-breakdown test-power-breakdown
+BREAKDOWN_SIGNOFF = $(SIGNOFF_OUT)
+BREAKDOWN_NETLIST = $(OWN_FINAL)/$(DESIGN).v
+BREAKDOWN_REPORT = $(OWN_REPORTS)/power_breakdown.txt
+LOAD_DUTY = $(CHECKS)/load_duty
+LOAD_DUTY_TESTBENCH = $(addprefix $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/tree/), \
+  tb/mtb_tb_reference.sv tb/seosan_mtb_tb.sv)
+WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
+
+# the low-power slice's goal, 10% below release 2.0's 64.1 mW
+BREAKDOWN_GOAL := 57.69
+BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
+  --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL)
+
+$(LOAD_DUTY)/simulation.log: scripts/load_duty_monitor.sv $(RTL_SOURCES) $(LOAD_DUTY_TESTBENCH) \
+  $(WORKLOAD_DESCRIPTION)
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard sim/*.sv)) $(LOAD_DUTY_TESTBENCH) $< > $(@D)/files.f
+	workload=$$(grep -o '+test=workload[^"]*' $(WORKLOAD_DESCRIPTION)) || \
+	  { echo "no workload run in $(WORKLOAD_DESCRIPTION)"; exit 1; }; \
+	  $(call SIMULATE,$(@D)/files.f,seosan_mtb_tb,1) $$workload > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	grep -q "^BENCH PASS" $@.new || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+power-breakdown: $(LOAD_DUTY)/simulation.log scripts/power_breakdown.py
+	mkdir -p $(OWN_REPORTS)
+	$(call BREAKDOWN,$(BREAKDOWN_SIGNOFF)) > $(BREAKDOWN_REPORT).new && mv $(BREAKDOWN_REPORT).new $(BREAKDOWN_REPORT)
+	sed -n '/^measures/,$$p' $(BREAKDOWN_REPORT)
+	echo "full report: $(BREAKDOWN_REPORT)"
+
+# A copy of the sign-off folder whose power table is cut off in mid-line must stop the breakdown on that table.
+test-power-breakdown: $(LOAD_DUTY)/simulation.log scripts/power_breakdown.py
+	rm -rf $(LOAD_DUTY)/cut
+	mkdir -p $(LOAD_DUTY)/cut/power $(LOAD_DUTY)/cut/activity
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF)/report.json) $(LOAD_DUTY)/cut/
+	ln -s $(abspath $(wildcard $(BREAKDOWN_SIGNOFF)/power/macro*.lib)) $(LOAD_DUTY)/cut/power/
+	ln -s $(abspath $(BREAKDOWN_SIGNOFF)/activity/activity.tcl) $(LOAD_DUTY)/cut/activity/
+	head -c 1000000 $(BREAKDOWN_SIGNOFF)/power/instances.tsv > $(LOAD_DUTY)/cut/power/instances.tsv
+	if $(call BREAKDOWN,$(LOAD_DUTY)/cut) > $(LOAD_DUTY)/cut.log 2>&1; then \
+	  echo "not detected: a power table cut off in mid-line"; exit 1; fi
+	grep "^error: .*instances.tsv" $(LOAD_DUTY)/cut.log
