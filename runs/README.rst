@@ -35,6 +35,7 @@ r19 sign-off, three units, 2.0  +22.1 ps  0         +2.3 ps  0        0   72,399
 r20 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
 r20 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
 r20 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r21 power analysis, 2.0 (r20)   n/a       n/a       n/a      n/a      n/a n/a    n/a
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -45,7 +46,8 @@ tool's, on extracted wires; sign-off was not run on r13. Synthesis slack is the 
 global route are the layout tool's, with ideal clocks before the tree. The routed row is the
 sign-off command's, on extracted parasitics (r03, second timing run). The r18 rows are release
 2.0's, the routed one with the layout tool's slacks after the repair stage on the routed design,
-and r19 is the sign-off command's on the same database.
+and r19 is the sign-off command's on the same database. r21 built nothing and analysed the power of
+release 2.0's sign-off database from r20, so its row gives no figures of its own.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), and those of ``seosan_mtb_eco1`` in r16
@@ -67,4 +69,5 @@ r17_release.rst             release run of both releases from a fresh clone
 r18_three_units.rst         release 2.0: first synthesis, outline and layout with three units
 r19_three_units_signoff.rst release 2.0: sign-off of the derivative's database
 r20_release.rst             release run of releases 1.0, 1.1 and 2.0 from a fresh clone
+r21_power_breakdown.rst     release 2.0: power by unit, gate duty, load duty, hold buffers
 =========================== ============================================================
