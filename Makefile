@@ -13,7 +13,7 @@ REPORTS := $(BUILD)/reports
 RTL_FILES := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL := $(if $(filter $(DESIGN),$(LEVEL)),$(RTL_FILES),$(addprefix $(BUILD)/tree/,$(RTL_FILES)))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
-FLOW := flow/settings.tcl flow/common.tcl $(SDC)
+FLOW := flow/settings.tcl flow/common.tcl flow/checks.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 all: place check-floorplan picture equivalence gds clock-check

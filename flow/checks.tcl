@@ -59,6 +59,7 @@ proc report_overflow {report} {
 
 # the router's own check of the routed design must find no violation
 proc check_route_violations {report} {
+  file delete $report
   check_routed $report
   set count [report_entries $report]
   if {$count} { error "$count routing violations remain, see $report" }

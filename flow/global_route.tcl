@@ -12,7 +12,9 @@ foreach {layer adjustment} $route_adjustments {
 
 # The router's rounds against overflow go on to their limit, since it otherwise ends them once two rounds gain
 # little. Detailed routing starts only from a route without overflow.
+# The router writes the report only where congestion is left, so an earlier run's report goes first.
 set report $build_dir/reports/9_congestion.rpt
+file delete $report
 global_route -verbose -congestion_iterations $route_congestion_rounds -congestion_report_file $report
 report_overflow $report
 if {[report_entries $report]} { error "global route ends with overflow" }
