@@ -28,6 +28,37 @@ foreach inst [list $divider $divider_inverter $mux $select] {
 }
 set_dont_touch [list [$mux getName] [$select getName] [$divider_inverter getName]]
 
+# Each gate of a fine-grained level moves to the centre of its clock pins, the gates that drive only flops and
+# macros first, so that the gates above them see their final places. Placement alone leaves a gate beside its
+# enable logic, up to 60 um from a word whose column spans 80 um.
+if {$fine_gates} {
+  set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+  set inner {}
+  set outer {}
+  foreach gate $gates {
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[lsearch -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] ICG*] >= 0} {
+      lappend outer [list $gate $loads]
+    } else {
+      lappend inner [list $gate $loads]
+    }
+  }
+  foreach entry [concat $inner $outer] {
+    lassign $entry gate loads
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $loads]
+    $gate setLocation [expr {$x / $count - [[$gate getMaster] getWidth] / 2}] [expr {$y / $count - $row_height / 2}]
+    $gate setPlacementStatus PLACED
+  }
+  puts "clock gates centred: [llength $inner] on flops and macros, [llength $outer] above other gates"
+}
+
 # the divider also sits on a scan chain: a buffer of its own before the next scan input leaves hold repair a net to pad
 set divider_output [[$divider findITerm QN] getNet]
 set scan_loads [lmap iterm [$divider_output getITerms] {

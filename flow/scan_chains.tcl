@@ -5,7 +5,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set chain_count [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
@@ -38,12 +38,49 @@ proc drop_dangling {net} {
   }
 }
 
+# With fine-grained gates each half strip is ordered by nearest neighbour, where a hop onto another gate's flops
+# costs as much as extra wire and a step against the half's direction counts double, so that most hops launch
+# and capture on one branch of the tree and the chain still runs down and back up.
+proc nearest_order {entries direction gate_cost} {
+  set index [expr {$direction eq "decreasing" ? [lsort -integer -decreasing -index 2 -indices $entries] : [lsort -integer -increasing -index 2 -indices $entries]}]
+  set current [lindex $entries [lindex $index 0]]
+  set left [lreplace $entries [lindex $index 0] [lindex $index 0]]
+  set result [list $current]
+  set sign [expr {$direction eq "decreasing" ? 1 : -1}]
+  while {[llength $left]} {
+    lassign $current inst x y clock
+    set best 0
+    set best_cost Inf
+    set position 0
+    foreach entry $left {
+      lassign $entry - next_x next_y next_clock
+      set cost [expr {abs($next_x - $x) + abs($next_y - $y) + max(0, $sign * ($next_y - $y))}]
+      if {$next_clock ne $clock} { set cost [expr {$cost + $gate_cost}] }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $position
+      }
+      incr position
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend result $current
+  }
+  return $result
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
   set half [expr {[llength $strip] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  if {$fine_gates} {
+    set gate_cost [expr {round($scan_gate_cost * [$block getDbUnitsPerMicron])}]
+    set down [nearest_order [lrange $strip 0 [expr {$half - 1}]] decreasing $gate_cost]
+    set up [nearest_order [lrange $strip $half end] increasing $gate_cost]
+  } else {
+    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  }
 
   set previous [port_net "scan_in\[$chain\]"]
   foreach entry [concat $down $up] {

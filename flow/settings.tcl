@@ -1,6 +1,6 @@
 set design seosan_mtb
 
-# level: release 1.x with two power units, or the derivative with three, chosen by make
+# level: release 1.x with two power units, or the derivative with three and its low-power release, chosen by make
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $design}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set thread_count 8
@@ -42,16 +42,25 @@ set dont_use_cells {
 
 # floorplan
 # Each level's outline was fixed at its RTL freeze, where the synthesized cells filled 48% of the core that
-# the macros leave free at 1.3:1 (release 1.x: 3,387 sites by 521 rows, release 2.0: 3,504 by 539). Later
+# the macros leave free at 1.3:1 (release 1.x: 3,387 sites by 521 rows, release 2.0: 3,504 by 539, release 2.1:
+# 3,452 by 531). Later
 # netlists keep it, and the utilization check reports their own starting figure against the target. A level
 # without a fixed outline gets one derived from its netlist at the floorplan.
 set levels {
   seosan_mtb             {power_units 2 core {182.898 140.67}}
   seosan_mtb_three_units {power_units 3 core {189.216 145.53}}
+  seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
 set power_units [dict get $levels $level power_units]
 lassign [dict get $levels $level core] core_width core_height
+
+# Release 2.1 gates single words of its registers. Its scan chains then keep most hops under one gate, and
+# each gate stands at the centre of its flops before the clock tree is built. A scan hop onto another gate's
+# flops counts as 10 um of extra wire.
+set fine_gates [expr {[dict exists $levels $level fine_gates] && [dict get $levels $level fine_gates]}]
+set scan_gate_cost 10.0
+
 set site asap7sc7p5t
 set aspect_ratio 1.3
 set utilization 0.48
