@@ -77,13 +77,18 @@ $(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(BUILD)/9_glob
 eco: $(BUILD)/11_eco.odb
 $(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 
+# leakage recovery on the routed design, for the levels whose entry in the settings' level table asks for it
+RECOVERED_LEVELS := seosan_mtb_low_power
+ROUTED := $(BUILD)/$(if $(filter $(LEVEL),$(RECOVERED_LEVELS)),12_leakage_recovery,11_eco).odb
+$(eval $(call layout_stage,12_leakage_recovery,flow/leakage_recovery.tcl,$(BUILD)/11_eco.odb))
+
 FINAL := $(BUILD)/final
 final: $(FINAL)/$(DESIGN).def
 
 $(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).inputs
 	mkdir -p $(@D)
 	$(RUN_LAYOUT) flow/finish.tcl > $(LOGS)/12_finish.log 2>&1 || { tail -40 $(LOGS)/12_finish.log; exit 1; }
-$(eval $(call stamp,$(FINAL)/$(DESIGN),$(BUILD)/11_eco.odb flow/finish.tcl $(FLOW) $(LAYOUT_HOOKS)))
+$(eval $(call stamp,$(FINAL)/$(DESIGN),$(ROUTED) flow/finish.tcl $(FLOW) $(LAYOUT_HOOKS)))
 
 gds: $(FINAL)/$(DESIGN).gds
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/checks.tcl
 set ::clock_tree_built 1
-open_scenes 11_eco
+open_scenes $routed_stage
 
 # every gap in the rows filled, supplies joined
 filler_placement $fill_cells

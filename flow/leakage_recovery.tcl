@@ -1,17 +1,6 @@
 source flow/common.tcl
 source flow/checks.tcl
 
-# settings, to move into flow/settings.tcl
-# leakage recovery
-# A step to the next slower flavour slows a cell by about a quarter at SS and slows its output slew too, so a
-# cell takes the step only where its slack covers 0.35 of its delay. Setup is kept at the smaller of its slack
-# before the stage and the margin (ps).
-set leakage_steps {{_ASAP7_75t_SL _ASAP7_75t_L} {_ASAP7_75t_L _ASAP7_75t_R}}
-set leakage_setup_margin 25
-set leakage_delay_growth 0.35
-set leakage_batch 250
-set leakage_passes 2
-
 set ::clock_tree_built 1
 open_scenes 11_eco
 

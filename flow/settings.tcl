@@ -49,7 +49,7 @@ set dont_use_cells {
 set levels {
   seosan_mtb             {power_units 2 core {182.898 140.67}}
   seosan_mtb_three_units {power_units 3 core {189.216 145.53}}
-  seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1}
+  seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
 set power_units [dict get $levels $level power_units]
@@ -113,3 +113,15 @@ set route_top_layer M7
 set route_congestion_rounds 50
 # fillers of each threshold, since the rows keep the implant of the cells beside each gap
 set fill_cells [concat {*}[lmap vt $thresholds { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# leakage recovery on the routed design, in release 2.1
+# A step to the next slower flavour slows a cell by about a quarter at SS and slows its output slew too, so a
+# cell takes the step only where its slack covers 0.35 of its delay. Setup is kept at the smaller of its slack
+# before the stage and the margin (ps).
+set leakage_recovery [expr {[dict exists $levels $level leakage_recovery] && [dict get $levels $level leakage_recovery]}]
+set routed_stage [expr {$leakage_recovery ? "12_leakage_recovery" : "11_eco"}]
+set leakage_steps {{_ASAP7_75t_SL _ASAP7_75t_L} {_ASAP7_75t_L _ASAP7_75t_R}}
+set leakage_setup_margin 25
+set leakage_delay_growth 0.35
+set leakage_batch 250
+set leakage_passes 2
