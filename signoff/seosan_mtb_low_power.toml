@@ -45,7 +45,7 @@ reason = "scan chains are stitched by location after the first global placement"
 name = ["u_clock_reset.lite_divider_q*"]
 reason = "clk_lite is the divider output, so the divider is clocked from the root net beside the clock pin and clk_lite reaches its registers with clk; its capture of clk_lite_phase lies about 214 ps before the mean clock arrival at SS, which the top must allow for"
 
-# feed points of the top's M9 grid, standing on the block's M7 straps every 10.8 um, for the derivative's outline
+# feed points of the top's M9 grid, standing on the block's M7 straps every 10.8 um, for release 2.1's outline
 # written by scripts/power_sources.tcl from the power grid
 [power]
 sources.VDD = [["M7", 3.252, 6.471], ["M7", 3.252, 17.271], ["M7", 3.252, 28.071], ["M7", 3.252, 38.871], ["M7", 3.252, 49.671], ["M7", 3.252, 60.471], ["M7", 3.252, 71.271], ["M7", 3.252, 82.071], ["M7", 3.252, 92.871], ["M7", 3.252, 103.671], ["M7", 3.252, 114.471], ["M7", 3.252, 125.271], ["M7", 3.252, 136.071], ["M7", 14.052, 6.471], ["M7", 14.052, 17.271], ["M7", 14.052, 28.071], ["M7", 14.052, 38.871], ["M7", 14.052, 49.671], ["M7", 14.052, 60.471], ["M7", 14.052, 71.271], ["M7", 14.052, 82.071], ["M7", 14.052, 92.871], ["M7", 14.052, 103.671], ["M7", 14.052, 114.471], ["M7", 14.052, 125.271], ["M7", 14.052, 136.071], ["M7", 24.852, 6.471], ["M7", 24.852, 17.271], ["M7", 24.852, 28.071], ["M7", 24.852, 38.871], ["M7", 24.852, 49.671], ["M7", 24.852, 60.471], ["M7", 24.852, 71.271], ["M7", 24.852, 82.071], ["M7", 24.852, 92.871], ["M7", 24.852, 103.671], ["M7", 24.852, 114.471], ["M7", 24.852, 125.271], ["M7", 24.852, 136.071], ["M7", 35.652, 6.471], ["M7", 35.652, 17.271], ["M7", 35.652, 28.071], ["M7", 35.652, 38.871], ["M7", 35.652, 49.671], ["M7", 35.652, 60.471], ["M7", 35.652, 71.271], ["M7", 35.652, 82.071], ["M7", 35.652, 92.871], ["M7", 35.652, 103.671], ["M7", 35.652, 114.471], ["M7", 35.652, 125.271], ["M7", 35.652, 136.071], ["M7", 46.452, 6.471], ["M7", 46.452, 17.271], ["M7", 46.452, 28.071], ["M7", 46.452, 38.871], ["M7", 46.452, 49.671], ["M7", 46.452, 60.471], ["M7", 46.452, 71.271], ["M7", 46.452, 82.071], ["M7", 46.452, 92.871], ["M7", 46.452, 103.671], ["M7", 46.452, 114.471], ["M7", 46.452, 125.271], ["M7", 46.452, 136.071], ["M7", 57.252, 6.471], ["M7", 57.252, 17.271], ["M7", 57.252, 28.071], ["M7", 57.252, 38.871], ["M7", 57.252, 49.671], ["M7", 57.252, 60.471], ["M7", 57.252, 71.271], ["M7", 57.252, 82.071], ["M7", 57.252, 92.871], ["M7", 57.252, 103.671], ["M7", 57.252, 114.471], ["M7", 57.252, 125.271], ["M7", 57.252, 136.071], ["M7", 68.052, 6.471], ["M7", 68.052, 17.271], ["M7", 68.052, 28.071], ["M7", 68.052, 38.871], ["M7", 68.052, 49.671], ["M7", 68.052, 60.471], ["M7", 68.052, 71.271], ["M7", 68.052, 82.071], ["M7", 68.052, 92.871], ["M7", 68.052, 103.671], ["M7", 68.052, 114.471], ["M7", 68.052, 125.271], ["M7", 68.052, 136.071], ["M7", 78.852, 6.471], ["M7", 78.852, 17.271], ["M7", 78.852, 28.071], ["M7", 78.852, 38.871], ["M7", 78.852, 49.671], ["M7", 78.852, 60.471], ["M7", 78.852, 71.271], ["M7", 78.852, 82.071], ["M7", 78.852, 92.871], ["M7", 78.852, 103.671], ["M7", 78.852, 114.471], ["M7", 78.852, 125.271], ["M7", 78.852, 136.071], ["M7", 89.652, 6.471], ["M7", 89.652, 17.271], ["M7", 89.652, 28.071], ["M7", 89.652, 38.871], ["M7", 89.652, 49.671], ["M7", 89.652, 60.471], ["M7", 89.652, 71.271], ["M7", 89.652, 82.071], ["M7", 89.652, 92.871], ["M7", 89.652, 103.671], ["M7", 89.652, 114.471], ["M7", 89.652, 125.271], ["M7", 89.652, 136.071], ["M7", 100.452, 6.471], ["M7", 100.452, 17.271], ["M7", 100.452, 28.071], ["M7", 100.452, 38.871], ["M7", 100.452, 49.671], ["M7", 100.452, 60.471], ["M7", 100.452, 71.271], ["M7", 100.452, 82.071], ["M7", 100.452, 92.871], ["M7", 100.452, 103.671], ["M7", 100.452, 114.471], ["M7", 100.452, 125.271], ["M7", 100.452, 136.071], ["M7", 111.252, 6.471], ["M7", 111.252, 17.271], ["M7", 111.252, 28.071], ["M7", 111.252, 38.871], ["M7", 111.252, 49.671], ["M7", 111.252, 60.471], ["M7", 111.252, 71.271], ["M7", 111.252, 82.071], ["M7", 111.252, 92.871], ["M7", 111.252, 103.671], ["M7", 111.252, 114.471], ["M7", 111.252, 125.271], ["M7", 111.252, 136.071], ["M7", 122.052, 6.471], ["M7", 122.052, 17.271], ["M7", 122.052, 28.071], ["M7", 122.052, 38.871], ["M7", 122.052, 49.671], ["M7", 122.052, 60.471], ["M7", 122.052, 71.271], ["M7", 122.052, 82.071], ["M7", 122.052, 92.871], ["M7", 122.052, 103.671], ["M7", 122.052, 114.471], ["M7", 122.052, 125.271], ["M7", 122.052, 136.071], ["M7", 132.852, 6.471], ["M7", 132.852, 17.271], ["M7", 132.852, 28.071], ["M7", 132.852, 38.871], ["M7", 132.852, 49.671], ["M7", 132.852, 60.471], ["M7", 132.852, 71.271], ["M7", 132.852, 82.071], ["M7", 132.852, 92.871], ["M7", 132.852, 103.671], ["M7", 132.852, 114.471], ["M7", 132.852, 125.271], ["M7", 132.852, 136.071], ["M7", 143.652, 6.471], ["M7", 143.652, 17.271], ["M7", 143.652, 28.071], ["M7", 143.652, 38.871], ["M7", 143.652, 49.671], ["M7", 143.652, 60.471], ["M7", 143.652, 71.271], ["M7", 143.652, 82.071], ["M7", 143.652, 92.871], ["M7", 143.652, 103.671], ["M7", 143.652, 114.471], ["M7", 143.652, 125.271], ["M7", 143.652, 136.071], ["M7", 154.452, 6.471], ["M7", 154.452, 17.271], ["M7", 154.452, 28.071], ["M7", 154.452, 38.871], ["M7", 154.452, 49.671], ["M7", 154.452, 60.471], ["M7", 154.452, 71.271], ["M7", 154.452, 82.071], ["M7", 154.452, 92.871], ["M7", 154.452, 103.671], ["M7", 154.452, 114.471], ["M7", 154.452, 125.271], ["M7", 154.452, 136.071], ["M7", 165.252, 6.471], ["M7", 165.252, 17.271], ["M7", 165.252, 28.071], ["M7", 165.252, 38.871], ["M7", 165.252, 49.671], ["M7", 165.252, 60.471], ["M7", 165.252, 71.271], ["M7", 165.252, 82.071], ["M7", 165.252, 92.871], ["M7", 165.252, 103.671], ["M7", 165.252, 114.471], ["M7", 165.252, 125.271], ["M7", 165.252, 136.071], ["M7", 176.052, 6.471], ["M7", 176.052, 17.271], ["M7", 176.052, 28.071], ["M7", 176.052, 38.871], ["M7", 176.052, 49.671], ["M7", 176.052, 60.471], ["M7", 176.052, 71.271], ["M7", 176.052, 82.071], ["M7", 176.052, 92.871], ["M7", 176.052, 103.671], ["M7", 176.052, 114.471], ["M7", 176.052, 125.271], ["M7", 176.052, 136.071], ["M7", 186.852, 6.471], ["M7", 186.852, 17.271], ["M7", 186.852, 28.071], ["M7", 186.852, 38.871], ["M7", 186.852, 49.671], ["M7", 186.852, 60.471], ["M7", 186.852, 71.271], ["M7", 186.852, 82.071], ["M7", 186.852, 92.871], ["M7", 186.852, 103.671], ["M7", 186.852, 114.471], ["M7", 186.852, 125.271], ["M7", 186.852, 136.071]]
@@ -61,6 +61,12 @@ reason = "node words are 31-bit field elements zero-extended to 32-bit lanes, an
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit words, so the byte address bits are ignored, and the block gives every protection type the same access"
+
+# outline fixed at the first floorplan of release 2.1's netlist, 48% starting utilization and 1.3:1 (die 188.568 x
+# 145.53 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27443
 
 # power on the workload at SS, 10% below release 2.0's 64.1 mW (run r20)
 [[goal]]
