@@ -6,8 +6,10 @@ further cases through the revised plan. DR-17 was found when the specification w
 date with the RTL, which already holds its fix. DR-18 to DR-21 came from reading the routed layout,
 its records and the mutant results. DR-22 to DR-26 came from a review of the derivative with three
 power units (release 2.0) against the requirements and the released design, which recomputed its
-slot schedule and the testbench's scaling by the unit count. Each finding below was shown with a
-failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
+slot schedule and the testbench's scaling by the unit count. DR-27 to DR-33 came from a review of
+the power recovery of release 2.0 (release 2.1) against the requirements and the whole plan, which
+recomputed its power split, the saving per gated flop, the chain balance and the size bar. Each
+finding below was shown with a failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
 .. list-table::
@@ -235,3 +237,99 @@ column names the bench run, model or flow check that covers it.
        derivative, it is listed in ``tb/pending`` with this cause and the run's lines.
      - the derivative's bench run of ``stalls +seed=2`` with ``+power_units=3``, which passed in
        r19 on the RTL and both netlists, so ``tb/pending`` lists nothing
+   * - DR-27
+     - The plan chose the register groups to gate as if every unit's gate were open in nearly every
+       cycle. The workload moves a leaf and a node about once in 140 cycles and the mixing layer
+       works about one cycle in 14, so the gates of the streams and the mixing layer are closed
+       most of the time already, and gating the stream registers again would count about 1.7 mW
+       twice. The thread registers of the power units, which hold behind a gate that is nearly
+       always open, were missing, and the lane and staging words alone give about 1.4 mW of the
+       6.41 mW needed.
+     - serious
+     - The duty of every gate of release 2.0 and the load duty of every register group behind the
+       busy gates were measured on the workload first, and a group gets a gate of its own only
+       where its unit's gate is open while the group holds. The power units and the lane were open
+       in 95.68% to 97.24% of cycles, and the mixing layer, loader, streams, register file and
+       preload in 21.11% or less, so release 2.1 gates the 72 thread words, the 32 lane words and
+       the 16 constants words, and no stream or mixing-layer group. The same run found 21.18 mW on
+       the SRAMs' clock pins, so each SRAM's clock is gated by its enable as well.
+     - breakdown run r21 (duty of the eleven gates, load duty of each group, estimate of each
+       measure)
+   * - DR-28
+     - 10% below 64.1 mW is 57.69 mW, so a goal of at most 57.7 mW passes a run that saves only
+       9.98%.
+     - minor
+     - The goal is ``power_mw`` at most 57.69 in release 2.1's own sign-off configuration, with its
+       reason.
+     - the level's sign-off goals (``power_mw`` at most 57.69), measured in r23, the sign-off run of
+       release 2.1 (r23: TBD)
+   * - DR-29
+     - With the gate of lane state word 15 held open, the word still holds its value in the cycle
+       in which the mixing layer samples it, and it is written again before the next sample, so
+       the function is unchanged and the mutant survives every run. A gate enable without its reset
+       term on a word that is written before it is read survives the same way.
+     - minor
+     - No stuck enable is taken to change the function. The testbench is locked, so these mutants
+       are listed here as equivalent, with their reasons:
+
+       * the SRAM gate's enable stuck at 1 in any of the three wrappers. The macro's ``ce_in``
+         still carries the access enable, a macro acts only on an edge with ``ce_in`` asserted,
+         and its model changes read data only on a read, so the extra edges cost power only.
+       * the reset term taken out of any word gate of the power units, the lane or the constants
+         store. These words have no reset value, and each is loaded before it is read after every
+         reset, so nothing reads what the edges during reset load.
+       * the enable of the gate of lane state word 15 alone, or of constants staging word 15 alone,
+         stuck at 1. Each is the last word of its group to load, it is read in the next cycle at the
+         edge at which the open gate would load it again, and it loads again before its next read.
+
+       The mutant check changes a source line, and the line of each kind of word gate sets every
+       gate of its loop. Stuck at 1 there, it lets words be overwritten before they are read, so the
+       result changes.
+     - the level's mutant check in r23 (r23: TBD)
+   * - DR-30
+     - A scan hop from word w to word w + 1 of one band launches through one gate's branch and
+       captures through another's, with OCV on both, where release 2.0 had +2.3 ps of hold at FF.
+       The lane words alone have up to 465 such hops. Taking out a hold multiplexer shortens the
+       257 leaf-input paths, whose minimum input delay is zero, and hold repair puts a buffer back.
+     - minor
+     - Scan order and gate placement are chosen together. The chains are ordered by nearest
+       neighbour with 10 um added to a hop onto another gate's flops, and each gate is centred on
+       its clock pins before the clock tree is built. The streams get no new gate (DR-27), so the
+       leaf-input paths keep their multiplexers. Hold buffers are counted before and after, with
+       the leaf-port buffers apart.
+     - hold slack at FF in ``func`` (r23: TBD) and ``shift`` (r23: TBD) and the hold-buffer count by
+       cause (r23: TBD) in r23. Release 2.0 had 2,164 hold buffers, 1,528 of them on scan hops and
+       394 on leaf ports (r21). Release 2.1's routed layout in r22 had 1,085, and its chains 1,138
+       hops across gates.
+   * - DR-31
+     - About 2,700 hold multiplexers go and about a hundred gates come, some 1.5 points of release
+       2.0's core, so in release 2.0's outline the netlist would start near 46.5% and fail the
+       utilization check, while no logic may be added to reach a size.
+     - minor
+     - The outline is derived again at 48% and 1.3:1 from release 2.1's own netlist (8,419.4 um^2
+       of cells, which would start at 45.6% in release 2.0's outline) and fixed at its first
+       floorplan that passed the band and floorplan checks: core 186.408 x 143.37 um, die 188.568
+       x 145.53 um. Pin sides, layers and order and the macro arrangement are kept, and the top
+       takes the new pin positions from the integration notes.
+     - utilization and floorplan checks of the level, 47.7% at the first floorplan (r22), and in
+       r23 (r23: TBD)
+   * - DR-32
+     - The plan's clocking section put a gate on each power thread, while release 2.0 has one gate
+       per unit, eleven in all, so a gate count or a saving taken from the plan would be wrong.
+     - minor
+     - The count and the enables are taken from release 2.0's netlist (eleven gates), and the
+       specification names the gates as built, 138 in release 2.1, 72 of them on the thread words.
+     - breakdown run r21 (the eleven gates of release 2.0 with their registers and duty)
+   * - DR-33
+     - The node output register and the slot release load on ``m_node_tready``, which arrives 400 ps
+       into the 889 ps cycle. A gate clocks earlier than its flops, so its branch delay comes off
+       the 489 ps that are left.
+     - minor
+     - Each gate enable is traced back through logic to ports and registers in the routed netlist
+       of r22, and the specification names every enable that depends on a port: the node stream
+       (``m_node_tready``), the leaf stream (``s_leaf_tvalid``) and the register file (AXI4-Lite
+       valids), none of them a new gate. The SRAM gates see only ``test_mode``, a constant in each
+       mode, and the slot release is on the free clock. Each such enable is timed against its
+       port's budget with the gate's earlier clock.
+     - clock-gating setup and hold checks in both modes of the level's sign-off timing in r23
+       (slack r23: TBD)

@@ -5,9 +5,10 @@ Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digest
 subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
 p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
 its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz with seven SRAM
-macros. It was planned at about 50,000 standard cells. Release 2.0 runs three power units and
-synthesizes to 62,825 cells, seven of them macros (run r18). Releases 1.0 and 1.1 run two and
-synthesize to about 57,000.
+macros. It was planned at about 50,000 standard cells. Release 2.1 is release 2.0 with its power
+recovered by fine-grained clock gates, and synthesizes to 58,565 cells (run r22). Release 2.0 runs
+three power units and synthesizes to 62,825 cells, seven of them macros (run r18). Releases 1.0 and
+1.1 run two and synthesize to about 57,000.
 
 Design
 ------
@@ -49,13 +50,15 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Releases
 --------
 
-Three releases are built from one source tree. They have the same ports, function and floorplan
-structure, and differ in the number of power units and in the register SLOTS.
+Four releases are built from one source tree. They have the same ports, function and floorplan
+structure, and differ in the number of power units, in the register SLOTS and in their clock gates.
 
 ======= ========================== ===== ===================== ==================================
 release level                      power register map          built from
                                    units
 ======= ========================== ===== ===================== ==================================
+2.1     ``seosan_mtb_low_power``   3     1.1's, SLOTS at 0x018 release 2.0's tree and then
+                                                               ``low_power/clock_gates.patch``
 2.0     ``seosan_mtb_three_units`` 3     1.1's, SLOTS at 0x018 ``rtl/`` with ``eco/slots.patch``
                                                                and then
                                                                ``three_units/power_units.patch``
@@ -70,9 +73,19 @@ Make applies the two patches, in the order given, to a copy of the tree under
 ``build/seosan_mtb_three_units/tree`` (``make three-units-tree``), and every step that builds or
 checks release 2.0 reads that copy. Its testbench is release 1.1's, run with ``+power_units=3``.
 
-ID reads 0x4D544231 in every release, so software cannot tell release 2.0 from release 1.x by its
-registers. The top knows which slice it carries. Where the releases differ, this specification
-gives release 2.0 first and then release 1.x.
+Release 2.1 has release 2.0's ports, stream protocols, register map and throughput. Make applies
+``low_power/clock_gates.patch`` after release 2.0's two patches, to a copy under
+``build/seosan_mtb_low_power/tree`` (``make low-power-tree``), and every step that builds or checks
+release 2.1 reads that copy. The patch adds 127 clock gates: one on the clock of each SRAM, and one
+on each thread word of the power units, each capture and state word of the lane, and each staging
+and first word of the constants store. Each gate on a register word replaces the word's hold
+multiplexer. Release 2.1 runs the same testbench as release 2.0, and its outline is derived again
+from its own netlist.
+
+ID reads 0x4D544231 in every release, so software cannot tell release 2.1 or 2.0 from release 1.x
+by its registers. The top knows which slice it carries. Where the releases differ, this
+specification gives release 2.1 first, then release 2.0 and then release 1.x. Where release 2.1 is
+not named, it is as release 2.0.
 
 Throughput
 ----------
@@ -84,33 +97,36 @@ lasts 168 / (4 x ``POWER_UNITS``) cycles (``SLOT_CYCLES``). The lane needs 14 cy
 which is the whole slot with three units. A compression takes ten rounds of 15 slots in its
 channel, and the 15 channels together finish one compression every 10 slots.
 
-Release 2.0 sets ``POWER_UNITS`` to 3 and release 1.x to 2. The first full synthesis at the slow
-corner gave 64,320 cells with three power units and 58,146 with two, against about 50,000 planned
-(run r01). Two units came nearer, so release 1.x was built with two. Release 2.0 builds the
+Releases 2.1 and 2.0 set ``POWER_UNITS`` to 3 and release 1.x to 2. The first full synthesis at
+the slow corner gave 64,320 cells with three power units and 58,146 with two, against about 50,000
+planned (run r01). Two units came nearer, so release 1.x was built with two. Release 2.0 builds the
 planned three units on release 1.1 for 1.5 times the throughput at the same clock. Its first
-synthesis gave 62,825 cells and 10,385 registers (run r18).
+synthesis gave 62,825 cells and 10,385 registers (run r18). Release 2.1 keeps the same schedule.
+Its first synthesis gave 58,565 cells, 4,260 fewer than release 2.0's, and the same 10,385
+registers (run r22).
 
-==================================== ============= =============
-figure                               release 2.0   release 1.x
-==================================== ============= =============
-power units                          3             2
-slot (one state-round)               14 cycles     21 cycles
-lane cycles per slot                 14 of 14      14 of 21
-power threads                        12            8
-compression                          140 cycles    210 cycles
-subtree root (255 compressions)      35,700 cycles 53,550 cycles
-sign-off goal, compression           140 cycles    210 cycles
-sign-off goal, root                  36,000 cycles 53,550 cycles
-cells at the level's first synthesis 62,825 (r18)  58,146 (r01)
-==================================== ============= =============
+==================================== ================ ============= =============
+figure                               release 2.1      release 2.0   release 1.x
+==================================== ================ ============= =============
+power units                          3                3             2
+slot (one state-round)               14 cycles        14 cycles     21 cycles
+lane cycles per slot                 14 of 14         14 of 14      14 of 21
+power threads                        12               12            8
+compression                          140 cycles       140 cycles    210 cycles
+subtree root (255 compressions)      35,700 cycles    35,700 cycles 53,550 cycles
+sign-off goal, compression           140 cycles       140 cycles    210 cycles
+sign-off goal, root                  36,000 cycles    36,000 cycles 53,550 cycles
+cells at the level's first synthesis 58,565 (r22)     62,825 (r18)  58,146 (r01)
+==================================== ================ ============= =============
 
 The workload run streams at least six subtrees and reports the mean interval between consecutive
 roots over at least four intervals after the second root (``FIGURE root_cycles N``) and that mean
 divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2,550 slots, so a
 single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
 (runs r14 and r16). Release 2.0 measures exactly 35,700 and 140 (run r19), the figures that the
-slot-level model gives for three units with no idle slot. The goals bound these means, as in
-release 1.x. In release 2.0 the compression goal is the tighter one, because 255 x 140 = 35,700
+slot-level model gives for three units with no idle slot. Release 2.1 measures (r23: TBD) and
+(r23: TBD) in r23, the sign-off run of release 2.1. The goals bound these means, as in release
+1.x. In releases 2.1 and 2.0 the compression goal is the tighter one, because 255 x 140 = 35,700
 lies below the root goal of 36,000.
 
 Arithmetic
@@ -634,8 +650,10 @@ reset of its domain, so a synchronous reset reaches every register, and whose te
 ``scan_en``. The groups are each power unit (enable when any thread is busy), the lane, the mixing
 layer, the loader, the leaf stream, the node stream, the register file, and in the constants store
 the preload registers and the staging register, eleven gates in release 2.0 and ten in release 1.x.
-Control logic (scheduler, walker, tables) stays on the free clock. SRAM clock pins hang on the
-register tree.
+Control logic (scheduler, walker, tables) stays on the free clock. Release 2.1 keeps these eleven
+gates and adds 127 (see Clock gates below). In releases 2.0 and 1.x the SRAM clock pins hang on the
+register tree. In release 2.1 each SRAM has a gate of its own, whose enable is the macro's enable
+(``ce`` AND NOT ``test_mode``) without a reset term, because the macro has no reset.
 
 ========================================= =================================================
 target                                    value
@@ -650,7 +668,190 @@ SLVT share                                28% of cells or less (LVT unrestricted
 
 The top balances all sixteen slices and the NTT engines to the insertion figures, which are handed
 over per corner. Registers and clock cells use LVT, SLVT serves only the paths that need it, and RVT
-may recover leakage.
+may recover leakage. In release 2.1 a leakage recovery stage after routing moves combinational
+cells with setup slack from SLVT to LVT and from LVT to RVT on the same footprint, and leaves the
+registers, the clock gates and the clock network as they are. Its SLVT share is held below release
+2.0's 14.82% (run r19), and measures (r23: TBD) in r23, the sign-off run of release 2.1.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 2.1 has 138 clock gates. A gate on a register word sits behind its unit's gate and takes
+that gate's clock, so the word is clocked only while both enables are asserted. Its enable is the
+word's load condition OR the unit's reset, and takes the place of the word's hold multiplexer. Every
+gate is placed at the centre of the clock pins that it drives before the clock tree is built.
+
+The table gives every gate of release 2.1 by group. The flops column counts the registers clocked
+directly by each gate. The duty is the share of time for which the gate's enable is asserted in the
+workload run, taken from the static probability of its ``ENA`` pin in the activity of the partial
+sign-off run of r22 on release 2.1's routed layout. A nested gate's duty is a share of all cycles,
+not of its parent's open cycles. The first nine rows are the eleven gates of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 17 30 16
+
+   * - group
+     - gates
+     - flops of each gate
+     - enable, each OR the reset of its domain except the SRAMs'
+     - duty
+   * - power units 0, 1 and 2
+     - 3
+     - 328, and 24 word gates
+     - a thread busy or started
+     - 97.24%, 96.37%, 96.38%
+   * - quadratic lane
+     - 1
+     - 934, and 32 word gates
+     - start, a word in flight or ``state_valid``
+     - 95.68%
+   * - constants staging window
+     - 1
+     - 16 word gates
+     - a window read or capture
+     - 85.79%
+   * - mixing layer
+     - 1
+     - 1,246
+     - an input or stage valid
+     - 21.11%
+   * - loader
+     - 1
+     - 753
+     - a leaf staged, a fill, a commit or a fold
+     - 2.38%
+   * - node stream
+     - 1
+     - 534
+     - a push, a pop, a sent beat or a change of ready
+     - 2.04%
+   * - leaf stream
+     - 1
+     - 518
+     - a push, a pop, a non-canonical flag or a change of ready
+     - 1.03%
+   * - register file (``clk_lite``)
+     - 1
+     - 82
+     - an AXI4-Lite valid, a pending response or the core handshake
+     - 0.47%
+   * - constants preload
+     - 1
+     - 620
+     - a preload capture
+     - 0.01%
+   * - level-buffer pair 0 (``low0``, ``high0``)
+     - 2
+     - one macro
+     - ``ce`` AND NOT ``test_mode``
+     - 0.91%
+   * - level-buffer pair 1 (``low1``, ``high1``)
+     - 2
+     - one macro
+     - ``ce`` AND NOT ``test_mode``
+     - 0.45%
+   * - state banks 0 and 1
+     - 2
+     - one macro
+     - ``ce`` AND NOT ``test_mode``
+     - 16.32%, 15.64%
+   * - constants memory
+     - 1
+     - one macro
+     - ``ce`` AND NOT ``test_mode``
+     - 85.76%
+   * - thread accumulator, each of 4 threads x 3 units
+     - 12
+     - 31
+     - its write by a chain step
+     - 20.38% to 20.44%
+   * - thread ``x0`` and ``x1``, each of 4 threads x 3 units
+     - 24
+     - 31
+     - start of the thread or its write by a chain step
+     - 1.13% to 1.14%
+   * - thread ``power_low``, each of 4 threads x 3 units
+     - 12
+     - 31
+     - its write by a chain step
+     - 1.13% to 1.14%
+   * - thread ``power_cc``, each of 4 threads x 3 units
+     - 12
+     - 31
+     - its write by a chain step
+     - 0.57%
+   * - thread results y0 and y1, each of 4 threads x 3 units
+     - 12
+     - 62
+     - the last chain step
+     - 0.57%
+   * - lane capture words (``y0_q``, ``y1_q``, ``x_q`` words 2 to 15)
+     - 16
+     - 31
+     - lane start
+     - 6.80%
+   * - lane state words 0 to 15
+     - 16
+     - 31
+     - ``write_word`` of the word (of word 2 for words 0 and 1)
+     - 6.80%
+   * - constants staging words 2 to 15
+     - 14
+     - 31
+     - capture of the word
+     - 6.12%
+   * - constants first words 0 and 1
+     - 2
+     - 31
+     - last read of the window
+     - 6.12%
+
+The gates clock 9,763 of the 10,385 registers and all seven macros. The other 622 registers, in
+the state store, the tree walker, the constants store and the clock and reset logic, are on the free
+clock. In ``shift`` the test enable ``scan_en`` opens every gate, nested ones included, so every
+gated flop shifts. The SRAM gates open too, but the wrappers hold ``ce_in`` low while ``test_mode``
+is 1, so no macro is written.
+
+Enables from ports
+~~~~~~~~~~~~~~~~~~
+
+A gate sits upstream of its flops, so its clock arrives earlier than theirs by its branch delay,
+and an enable path to the gate has that much less of the period. Most enables come from registers.
+Tracing each ``ENA`` pin back through combinational cells to ports and registers, in the routed
+netlist of that run, finds the ports below. None of the 127 gates that
+release 2.1 adds has a port in its enable, except ``test_mode`` at the SRAM gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - gate
+     - ports in the enable
+     - input delay of the port
+     - clock-gating setup slack at SS
+   * - node stream
+     - ``m_node_tready``
+     - 400 ps of 889 ps
+     - (r23: TBD)
+   * - leaf stream
+     - ``s_leaf_tvalid``
+     - 355 ps of 889 ps
+     - (r23: TBD)
+   * - register file
+     - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
+     - 980 ps of 1,778 ps (``clk_lite``)
+     - (r23: TBD)
+   * - the seven SRAM gates
+     - ``test_mode``
+     - none, a constant in each mode
+     - not timed
+
+Each of the first three enables is timed against its port's input delay with the gate's own,
+earlier clock, in the clock-gating checks of the sign-off timing. Their slacks come from r23, the
+sign-off run of release 2.1. ``test_mode`` is set by case analysis in both modes, so the SRAM gates'
+enables have no timed path from it. The slot release also depends on ``m_node_tready``, but the
+state store is on the free clock, so no gate stands in that path.
 
 Resets
 ------
@@ -671,19 +872,21 @@ Both resets are active low and synchronous to their clocks.
      - ``clk``
      - walker, scheduler, slot tables, pipeline control, streams, error flags, ROOTS and NODES,
        core side of the register handshake
-     - 4 ``clk`` cycles in release 2.0 and in release 1.x
+     - 4 ``clk`` cycles in every release
    * - ``s_axil_aresetn``
      - ``lite_reset_q``
      - ``clk_lite``
      - register file (RUN, pending responses, BVALID and RVALID)
-     - 4 ``clk`` cycles (two ``clk_lite`` edges) in release 2.0 and in release 1.x
+     - 4 ``clk`` cycles (two ``clk_lite`` edges) in every release
 
 The ``rst_n`` length covers the edge that sets ``core_reset_q``, the clock gates' latched enables,
 the clearing edge of the gated registers, and two ``clk_lite`` edges at which the register file sees
 CORE_RESET. The ``s_axil_aresetn`` length covers the edge that sets ``lite_reset_q`` and the edge at
 which the gated register file clears. Neither length depends on the slot, because the slot phase,
 the channel ring, the thread selects and the slot pointers clear at a single edge like every other
-register, so the lengths are the same in both releases. At power-on both resets are asserted
+register, so the lengths are the same in every release. In release 2.1 a gate behind a unit gate
+has the same reset term in its enable as the unit gate, so both open at the same edge and the
+nesting adds no cycle. At power-on both resets are asserted
 together for at least these lengths while ``clk`` runs and ``clk_lite_phase`` toggles. The divider
 is correct from the first ``clk`` edge and needs no reset.
 
@@ -719,11 +922,14 @@ shift    1             free         ``clk`` 10 ns on every  shift and capture
 
 In ``shift`` only ``test_mode`` is set by case analysis. ``scan_en`` is left free, so both the
 shift paths and the capture paths are timed at 100 MHz. The 16 scan chains are balanced within 5%.
-Every register is a scan flop. Release 2.0 has 10,385 registers at its first synthesis (run r18),
-so its chains hold 649 or 650 flops each. Release 1.x has 9,194, 574 or 575 a chain. The
-RTL ties ``scan_out`` low until the chains are stitched by location after the first global
-placement. ``test_mode`` changes only while both resets are asserted. After any use of scan the
-constants must be reloaded before RUN is set.
+Every register is a scan flop. Releases 2.1 and 2.0 have 10,385 registers at their first
+synthesis (runs r22 and r18), so their chains hold 649 or 650 flops each. Release 1.x has
+9,194, 574 or 575 a chain. The RTL ties ``scan_out`` low until the chains are stitched by location
+after the first global placement. In release 2.1 the flops of each chain are ordered by nearest
+neighbour, and a hop onto a flop behind another gate counts 10 um more than its length, so that
+most hops launch and capture under one gate and need no hold buffer. ``test_mode`` changes only
+while both resets are asserted. After any use of scan the constants must be reloaded before RUN is
+set.
 
 Error behaviour
 ---------------
@@ -760,6 +966,13 @@ rounded up, and adds a core margin of 1.08 um on every side. The outline is then
 flow's settings and written into the level's sign-off configuration as a die-area goal, and later
 netlists keep it. A later RTL change needs a reason from a report, a review or a failing test.
 
+Release 2.1's outline comes from its own netlist, because its gates replace hold multiplexers and
+its 8,419.4 um^2 of standard cells would start at 45.6% in release 2.0's outline. The floorplan
+read that area from the synthesized netlist at the level's first floorplan (run r22). Cells and
+macros need 26,621.5 um^2 of core, which at 1.3:1 is 143.10 um high. That gives 531 rows (143.370
+um), and 1.3 times their height, 186.38 um, gives 3,452 sites (186.408 um). The die is 2.9% smaller
+than release 2.0's, and the top takes the new pin positions from *Seosan-MTB integration*.
+
 Release 2.0's outline comes from its first synthesis at the slow corner (run r18): 62,825 cells
 including the seven SRAMs, 10,385 registers, and 8,853.8 um^2 of standard cells as the floorplan
 reads them, before the scan flops are swapped in. Cells and macros need 27,526.7 um^2 of core,
@@ -772,30 +985,31 @@ floorplan now sets it directly. The die is 185.058 x 142.83 um, or 26,431.8 um^2
 since, the constants select of DR-18, synthesizes to 8,046.2 um^2 of cells, a starting utilization
 of 48.33% in the fixed outline.
 
-============================================ ========================= =========================
-item                                         release 2.0               release 1.x
-============================================ ========================= =========================
-level buffers (4 x 16.72 x 84 um)            5,617.9 um^2              5,617.9 um^2
-state banks (2 x 33.25 x 46.8 um)            3,112.2 um^2              3,112.2 um^2
-constants memory (8.36 x 42 um)              351.1 um^2                351.1 um^2
-macros                                       9,081.2 um^2              9,081.2 um^2
-standard cells, synthesized                  8,853.8 um^2              7,989.3 um^2
-cells at 48% of the free area (cells / 0.48) 18,445.4 um^2             16,644.4 um^2
-core, rows of sites                          539 rows of 3,504 sites,  521 rows of 3,387 sites,
-                                             189.216 x 145.530 um,     182.90 x 140.67 um,
-                                             27,536.6 um^2             25,728.3 um^2
-die, with a 1.08 um (four-row) core margin   191.376 x 147.690 um,     185.06 x 142.83 um,
-                                             28,264.3 um^2             26,431.8 um^2
-starting utilization                         47.97%                    48.33% (netlist of DR-18)
-============================================ ========================= =========================
+============================================ ========================= ========================= =========================
+item                                         release 2.1               release 2.0               release 1.x
+============================================ ========================= ========================= =========================
+level buffers (4 x 16.72 x 84 um)            5,617.9 um^2              5,617.9 um^2              5,617.9 um^2
+state banks (2 x 33.25 x 46.8 um)            3,112.2 um^2              3,112.2 um^2              3,112.2 um^2
+constants memory (8.36 x 42 um)              351.1 um^2                351.1 um^2                351.1 um^2
+macros                                       9,081.2 um^2              9,081.2 um^2              9,081.2 um^2
+standard cells, synthesized                  8,419.4 um^2              8,853.8 um^2              7,989.3 um^2
+cells at 48% of the free area (cells / 0.48) 17,540.3 um^2             18,445.4 um^2             16,644.4 um^2
+core, rows of sites                          531 rows of 3,452 sites,  539 rows of 3,504 sites,  521 rows of 3,387 sites,
+                                             186.408 x 143.370 um,     189.216 x 145.530 um,     182.90 x 140.67 um,
+                                             26,725.3 um^2             27,536.6 um^2             25,728.3 um^2
+die, with a 1.08 um (four-row) core margin   188.568 x 145.530 um,     191.376 x 147.690 um,     185.06 x 142.83 um,
+                                             27,442.3 um^2             28,264.3 um^2             26,431.8 um^2
+starting utilization                         47.72%                    47.97%                    48.33% (netlist of DR-18)
+============================================ ========================= ========================= =========================
 
 Macro columns
 ~~~~~~~~~~~~~
 
 The west column holds level-buffer pair 0 flush with the north core edge and state bank 0 1.08 um
 above the south edge. The east column holds pair 1 and state bank 1 the same way. A level buffer
-(84 um) over a state bank (46.8 um) needs 130.8 um. Release 2.0's core height leaves 14.7 um, 1.08
-um of it below the bank and 13.6 um between the bank and the pair. Release 1.x's leaves 9.9 um,
+(84 um) over a state bank (46.8 um) needs 130.8 um. Release 2.1's core height leaves 12.6 um, 1.08
+um of it below the bank and 11.5 um between the bank and the pair. Release 2.0's leaves 14.7 um,
+with 13.6 um between the bank and the pair. Release 1.x's leaves 9.9 um,
 with 8.8 um between the bank and the pair. The column fits whenever the outline comes from 6,317
 um^2 of cells or more (1.3 x 130.8^2 = 22,241 um^2 of core). Below that, the state banks move to
 the south edge of the central region, beneath their word halves, and the bands sit above them.
@@ -817,58 +1031,60 @@ between the columns and the core edges are held to 30% density, which leaves the
 logic, and the datapath stays in the central region.
 
 The positions below follow from these rules and each release's outline, with x measured from the
-die's west edge. In release 2.0's larger outline the west column's x positions and both state
-banks' heights are those of release 1.x. The level-buffer pairs rise with the north edge, and the
-east column and the constants memory move east.
+die's west edge. In the larger outlines of releases 2.1 and 2.0 the west column's x positions and
+both state banks' heights are those of release 1.x. The level-buffer pairs rise with the north edge,
+and the east column and the constants memory move east. Release 2.1's positions are those of its
+first floorplan (run r22).
 
-================================== ===================== ====================
-item                               release 2.0           release 1.x
-================================== ===================== ====================
-west strip                         7.99 um               7.99 um
-west column (low0, channel, high0) 9.07 to 45.50 um,     9.07 to 45.50 um,
-                                   36.43 um wide         36.43 um wide
-channel in each pair               2.99 um               2.99 um
-state bank 0                       12.20 to 45.45 um,    12.20 to 45.45 um,
-                                   y 2.16 to 48.96 um    y 2.16 to 48.96 um
-level-buffer pairs                 y 62.59 to 146.59 um  y 57.74 to 141.74 um
-central region between the columns 45.50 to 145.85 um,   45.50 to 139.54 um,
-                                   100.35 um wide        94.03 um wide
-central region inside the halos    46.50 to 144.85 um,   46.50 to 138.54 um,
-                                   98.35 um wide         92.03 um wide
-state bank 1                       145.85 to 179.10 um   139.54 to 172.79 um
-east column (high1, channel, low1) 145.85 to 182.28 um,  139.54 to 175.97 um,
-                                   36.43 um wide         36.43 um wide
-east strip                         8.01 um               8.01 um
-constants memory                   101.68 to 110.04 um,  98.50 to 106.86 um,
-                                   y 104.59 to 146.59 um y 99.74 to 141.74 um
-================================== ===================== ====================
+================================== ===================== ===================== ====================
+item                               release 2.1           release 2.0           release 1.x
+================================== ===================== ===================== ====================
+west strip                         7.99 um               7.99 um               7.99 um
+west column (low0, channel, high0) 9.07 to 45.50 um,     9.07 to 45.50 um,     9.07 to 45.50 um,
+                                   36.43 um wide         36.43 um wide         36.43 um wide
+channel in each pair               2.99 um               2.99 um               2.99 um
+state bank 0                       12.20 to 45.45 um,    12.20 to 45.45 um,    12.20 to 45.45 um,
+                                   y 2.16 to 48.96 um    y 2.16 to 48.96 um    y 2.16 to 48.96 um
+level-buffer pairs                 y 60.43 to 144.43 um  y 62.59 to 146.59 um  y 57.74 to 141.74 um
+central region between the columns 45.50 to 143.05 um,   45.50 to 145.85 um,   45.50 to 139.54 um,
+                                   97.54 um wide         100.35 um wide        94.03 um wide
+central region inside the halos    46.50 to 142.05 um,   46.50 to 144.85 um,   46.50 to 138.54 um,
+                                   95.54 um wide         98.35 um wide         92.03 um wide
+state bank 1                       143.05 to 176.30 um   145.85 to 179.10 um   139.54 to 172.79 um
+east column (high1, channel, low1) 143.05 to 179.48 um,  145.85 to 182.28 um,  139.54 to 175.97 um,
+                                   36.43 um wide         36.43 um wide         36.43 um wide
+east strip                         8.01 um               8.01 um               8.01 um
+constants memory                   100.28 to 108.64 um,  101.68 to 110.04 um,  98.50 to 106.86 um,
+                                   y 102.43 to 144.43 um y 104.59 to 146.59 um y 99.74 to 141.74 um
+================================== ===================== ===================== ====================
 
 Central region and bands
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The central region holds the sliced datapath in 31 horizontal bands of ten rows (2.7 um) each,
 bit 0 at the south, so bits 0 to 30 span 83.7 um from the south core edge (y 1.08 to 84.78 um) in
-both releases. Band b holds bit b of every sliced register. The registers stand in columns of
+every release. Band b holds bit b of every sliced register. The registers stand in columns of
 equal width, from west to east words 0 to 7, the power units' multipliers, the lane's multipliers
-and words 8 to 15. That is 22 columns in release 2.0, with three power-unit multipliers, and 21 in
-release 1.x. Each multiplier is a column that crosses all bands. The slice-placement script places
-these registers from their names after every synthesis or ECO, and a check holds each one inside
-its band in the routed database.
+and words 8 to 15. That is 22 columns in releases 2.1 and 2.0, with three power-unit multipliers,
+and 21 in release 1.x. Each multiplier is a column that crosses all bands. The slice-placement
+script places these registers from their names after every synthesis or ECO, and a check holds each
+one inside its band in the routed database.
 
-============================================ ============ ============
-sliced register                              release 2.0  release 1.x
-============================================ ============ ============
-lane ``state_q`` (16 x 31)                   496          496
-mixing layer ``stage_q`` (16 x 31)           496          496
-mixing layer ``out_q`` (16 x 31)             496          496
-``operand_a_q`` and ``operand_b_q`` (2 x 31) 372 (6 x 62) 310 (5 x 62)
-all sliced registers                         1,860        1,798
-columns                                      22, 4.47 um  21, 4.38 um
-============================================ ============ ============
+============================================ ============ ============ ============
+sliced register                              release 2.1  release 2.0  release 1.x
+============================================ ============ ============ ============
+lane ``state_q`` (16 x 31)                   496          496          496
+mixing layer ``stage_q`` (16 x 31)           496          496          496
+mixing layer ``out_q`` (16 x 31)             496          496          496
+``operand_a_q`` and ``operand_b_q`` (2 x 31) 372 (6 x 62) 372 (6 x 62) 310 (5 x 62)
+all sliced registers                         1,860        1,860        1,798
+columns                                      22, 4.34 um  22, 4.47 um  21, 4.38 um
+============================================ ============ ============ ============
 
 The constants memory sits at the north edge of the central region, 6 um east of the clock pin. Its
-bottom edge, less the halo, bounds the central region at y 103.59 um in release 2.0 and at y 98.74
-um in release 1.x. The remaining 62 um (57 um in release 1.x) at the north, above the bands, holds
+bottom edge, less the halo, bounds the central region at y 101.43 um in release 2.1, at y 103.59 um
+in release 2.0 and at y 98.74 um in release 1.x. The remaining 60 um (62 um in release 2.0 and 57 um
+in release 1.x) at the north, above the bands, holds
 the constants memory, the constant registers, the register file, the walker, the scheduler and the
 clock and reset logic, beneath the north pins.
 
@@ -926,3 +1142,32 @@ all seven macros   16.0 mW      25.4 mA
 The standard cells' power comes from the workload run's activity. Each macro draws its current
 through the M5 macro grid into its M4 supply pins. IR figures that rest on the typical-only SRAM
 views are estimates.
+
+Power
+-----
+
+Power is the sign-off command's figure at SS on the activity of the workload run. It adds the fixed
+SRAM power of the IR budget above to what the SRAMs' Liberty views charge. Release 2.1 must draw at
+most 57.69 mW, 10% below release 2.0's 64.1 mW (run r20), and the goal stands in its sign-off
+configuration. Releases 2.0 and 1.x have no power goal.
+
+The breakdown of release 2.0's sign-off database (run r21) chose the measures of release 2.1. Its
+64.14 mW split into 38.41 mW in the seven SRAMs and 25.73 mW in the standard cells, clock tree and
+wires. The SRAMs' Liberty views charge every clock edge, enabled or not, which came to 21.18 mW,
+while the macros were enabled in 0.45% to 85.76% of cycles. The gates of the power units and the
+lane were open in 95.68% to 97.24% of cycles, and their thread, capture and state words held in
+76.0% to 96.7% of all cycles. The mixing layer, loader, streams, register file and preload were
+open in 21.11% of cycles or less, so they get no new gate. From these duties r21 estimated 17.53
+mW of saving from the SRAM gates and 40.34 mW for release 2.1 with every measure.
+
+============================================ ============== ==============
+figure at SS on the workload                 release 2.1    release 2.0
+============================================ ============== ==============
+power                                        (r23: TBD)     64.14 mW (r21)
+SRAMs, Liberty views and fixed power         (r23: TBD)     38.41 mW (r21)
+standard cells, clock tree and wires         (r23: TBD)     25.73 mW (r21)
+============================================ ============== ==============
+
+The release 2.1 figures come from r23, the sign-off run of release 2.1. Before that, the partial
+sign-off run of r22 measured 42.63 mW on release 2.1's routed layout before leakage recovery. The
+SRAM figures rest on the abstract, typical-only Liberty views of the macros and are estimates.
