@@ -149,11 +149,11 @@ set setup_floor [expr {min($setup_before, $leakage_setup_margin)}]
 puts [format "setup %.1f ps before, kept at %.1f ps or more" $setup_before $setup_floor]
 
 # One pass of a step visits the candidates from the largest slack down, in batches that are timed together.
-# Cells of equal slack are taken to share one worst path and split its room above the floor. Where a batch
-# takes the worst slack under the floor, its cells on the paths under it go back, else those beside them, else
-# the whole batch.
+# Cells of equal slack are taken to share one worst path and split its room above the margin. A swapped cell
+# whose slack falls under the margin goes back. Where a batch takes the worst slack under the floor, its cells
+# on the paths under it go back, else those beside them, else the whole batch.
 proc recover_leakage {from to} {
-  global leakage_batch leakage_delay_growth setup_floor swap_report
+  global leakage_batch leakage_delay_growth leakage_setup_margin setup_floor swap_report
   set ranked {}
   foreach inst [swap_candidates $from] {
     lappend ranked [list $inst [cell_slack $inst]]
@@ -163,14 +163,14 @@ proc recover_leakage {from to} {
   set undone 0
   for {set first 0} {$first < [llength $ranked]} {incr first $leakage_batch} {
     set chunk [lrange $ranked $first [expr {$first + $leakage_batch - 1}]]
-    if {[lindex $chunk 0 1] < $setup_floor} break
+    if {[lindex $chunk 0 1] < $leakage_setup_margin} break
     set batch [dict create]
     set room [dict create]
     foreach entry $chunk {
       set inst [lindex $entry 0]
       set slack [cell_slack $inst]
       set increase [expr {$leakage_delay_growth * [cell_delay $inst]}]
-      if {![dict exists $room $slack]} { dict set room $slack [expr {$slack - $setup_floor}] }
+      if {![dict exists $room $slack]} { dict set room $slack [expr {$slack - $leakage_setup_margin}] }
       if {$increase <= [dict get $room $slack]} {
         dict set room $slack [expr {[dict get $room $slack] - $increase}]
         dict set batch $inst [$inst getMaster]
@@ -179,13 +179,17 @@ proc recover_leakage {from to} {
     dict for {inst master} $batch {
       swap_master $inst [slower_master $master $from $to]
     }
-    while {[worst_slack max] < $setup_floor} {
-      if {![dict size $batch]} { error "setup slack under the floor with the batch taken back" }
-      set late [dict filter $batch script {inst master} { expr {[cell_slack $inst] < $setup_floor} }]
-      if {![dict size $late]} {
-        set late [dict filter $batch script {inst master} { expr {[near_slack $inst] < $setup_floor} }]
+    while {1} {
+      set late [dict filter $batch script {inst master} { expr {[cell_slack $inst] < $leakage_setup_margin} }]
+      if {[worst_slack max] < $setup_floor} {
+        if {![dict size $batch]} { error "setup slack under the floor with the batch taken back" }
+        if {![dict size $late]} {
+          set late [dict filter $batch script {inst master} { expr {[near_slack $inst] < $setup_floor} }]
+        }
+        if {![dict size $late]} { set late $batch }
+      } elseif {![dict size $late]} {
+        break
       }
-      if {![dict size $late]} { set late $batch }
       dict for {inst master} $late {
         swap_master $inst $master
         dict unset batch $inst
