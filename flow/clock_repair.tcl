@@ -8,7 +8,7 @@ open_scenes 7_clock_tree
 # Setup, then hold at both corners in both modes. Only ends that miss the margin are padded, since every hold
 # buffer lands in the crowded datapath.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_hold_misses $hold_margin
 detailed_placement
 optimize_mirroring

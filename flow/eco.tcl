@@ -25,7 +25,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_design
 repair_hold_misses $hold_margin
 detailed_placement

@@ -49,7 +49,7 @@ set dont_use_cells {
 set levels {
   seosan_mtb             {power_units 2 core {182.898 140.67}}
   seosan_mtb_three_units {power_units 3 core {189.216 145.53}}
-  seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1}
+  seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1 setup_margin 20}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
 set power_units [dict get $levels $level power_units]
@@ -103,6 +103,12 @@ set clock_wire_layer M5
 set clock_max_skew 50
 set hold_margin 5
 
+# Release 2.1's setup repairs aim 20 ps above the requirement (ps). Its gated branches leave more skew between
+# units, sign-off read its routed layouts 7 to 9 ps better than the flow, and the leakage stage needs room, so
+# a repair to zero slack left +13.3 ps at sign-off against release 2.0's +22.1 ps (r24).
+set setup_margin [expr {[dict exists $levels $level setup_margin] ? [dict get $levels $level setup_margin] : 0}]
+set setup_repair_options [expr {$setup_margin > 0 ? [list -setup_margin $setup_margin] : {}}]
+
 # routing
 # The datapath and the streams run west to east, and global routing overflowed on the horizontal layers while
 # the vertical ones stayed under half full. M4 and M6 give up less capacity, M5 and M7 somewhat less, and M2 and
@@ -116,12 +122,14 @@ set fill_cells [concat {*}[lmap vt $thresholds { list FILLER_ASAP7_75t_$vt FILLE
 
 # leakage recovery on the routed design, in release 2.1
 # A step to the next slower flavour slows a cell by about a quarter at SS and slows its output slew too, so a
-# cell takes the step only where its slack covers 0.35 of its delay. Setup is kept at the smaller of its slack
-# before the stage and the margin (ps).
+# cell takes the step only where its slack covers 0.35 of its delay above the margin (ps), and no swapped cell
+# ends under it. Sign-off read a swapped port path 2.1 ps slower than the flow did (r23), so the margin keeps
+# release 2.0's +22.1 ps with room. The worst slack stays at least the smaller of its figure before the stage
+# and the margin.
 set leakage_recovery [expr {[dict exists $levels $level leakage_recovery] && [dict get $levels $level leakage_recovery]}]
 set routed_stage [expr {$leakage_recovery ? "12_leakage_recovery" : "11_eco"}]
 set leakage_steps {{_ASAP7_75t_SL _ASAP7_75t_L} {_ASAP7_75t_L _ASAP7_75t_R}}
-set leakage_setup_margin 25
+set leakage_setup_margin 26
 set leakage_delay_growth 0.35
 set leakage_batch 250
 set leakage_passes 2
