@@ -38,14 +38,27 @@ proc report_flavours {label} {
   puts "cells by flavour $label: $counts"
 }
 
-# combinational cells of one flavour off the clock network
+# Port paths count from the mean clock arrival, which sign-off finds at another register than the flow, and
+# sign-off read a leaf-stream path with two swapped cells 5 ps slower than the flow did (r25). Cells on paths
+# from inputs or to outputs are left as they are.
+proc port_path_cells {} {
+  set cells [dict create]
+  foreach cell [concat [get_fanout -flat -only_cells -from [all_inputs -no_clocks]] \
+                  [get_fanin -flat -only_cells -to [all_outputs]]] {
+    dict set cells [get_full_name $cell] 1
+  }
+  return $cells
+}
+
+# combinational cells of one flavour off the clock network and the port paths
 # Registers and clock gates are sequential, and taps, fill, ties and the SRAMs are not of the class CORE.
 proc swap_candidates {flavour} {
+  global port_cells
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![string match *$flavour [$master getName]] || [$master getType] ne "CORE" || [$master isSequential]
-        || [$inst isDoNotTouch]} continue
+        || [$inst isDoNotTouch] || [dict exists $port_cells [get_full_name [sta::db_to_sta_inst $inst]]]} continue
     set clocked 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -146,6 +159,8 @@ set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set violations_before [violation_count]
 set setup_floor [expr {min($setup_before, $leakage_setup_margin)}]
+set port_cells [port_path_cells]
+puts "cells on port paths, left as they are: [dict size $port_cells]"
 puts [format "setup %.1f ps before, kept at %.1f ps or more" $setup_before $setup_floor]
 
 # One pass of a step visits the candidates from the largest slack down, in batches that are timed together.
