@@ -27,6 +27,20 @@ seosan_mtb_eco1,setup_slack_ns,0.022056
 seosan_mtb_eco1,synth_cells,57586
 seosan_mtb_eco1,timed_endpoints,48817
 seosan_mtb_eco1,wire_length_um,619996
+seosan_mtb_low_power,bench_compression_cycles,140
+seosan_mtb_low_power,bench_root_cycles,35700
+seosan_mtb_low_power,cell_area_um2,9970.91
+seosan_mtb_low_power,core_area_um2,26725.3
+seosan_mtb_low_power,die_area_um2,27442.3
+seosan_mtb_low_power,excepted_endpoints,0
+seosan_mtb_low_power,exceptions,3
+seosan_mtb_low_power,hold_slack_ns,0.003837
+seosan_mtb_low_power,period_ns,0.889
+seosan_mtb_low_power,power_mw,41.7459
+seosan_mtb_low_power,setup_slack_ns,0.029191
+seosan_mtb_low_power,synth_cells,58388
+seosan_mtb_low_power,timed_endpoints,55156
+seosan_mtb_low_power,wire_length_um,648137
 seosan_mtb_three_units,bench_compression_cycles,140
 seosan_mtb_three_units,bench_root_cycles,35700
 seosan_mtb_three_units,cell_area_um2,10447.4
