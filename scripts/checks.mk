@@ -144,8 +144,11 @@ WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/de
 
 # the low-power slice's goal, 10% below release 2.0's 64.1 mW
 BREAKDOWN_GOAL := 57.69
+# Release 2.1's measures are built, so its breakdown gives the measured figures alone.
+BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power,$(LEVEL)),--measured)
 BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
-  --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL)
+  --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL) \
+  $(BREAKDOWN_MEASURED)
 
 $(LOAD_DUTY)/simulation.log: scripts/load_duty_monitor.sv $(RTL_SOURCES) $(LOAD_DUTY_TESTBENCH) \
   $(WORKLOAD_DESCRIPTION)

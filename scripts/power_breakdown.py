@@ -652,6 +652,17 @@ class Breakdown:
             "  of cycles with the macro's ce_in asserted in the monitored workload run, and in the sign-off's",
             "  activity.")
 
+    def nearest_gates(self):
+        # each register under the gate next to it, where gates stand behind other gates
+        design = self.design
+        gates = sorted(name for name in self.instances if design.kind[name] == "gate")
+        self.register_gate = {}
+        for gate in gates:
+            sinks, _, _ = clock_subtree(design, design.net_of(gate, "GCLK"))
+            self.register_gate.update((name, gate) for name in sinks)
+        self.out.append("")
+        self.out.append(f"  {len(gates)} clock gates, {len(self.register_gate):,} clock pins behind them")
+
     def gates(self):
         design = self.design
         self.gate_names = sorted(name for name in self.instances if design.kind[name] == "gate")
@@ -935,13 +946,20 @@ def main():
     parser.add_argument("--limits", required=True, help="limits file with the fixed SRAM power")
     parser.add_argument("--load-duty", required=True, help="log of the workload run with the load-duty monitor")
     parser.add_argument("--goal", type=float, required=True, help="power goal of the next release in mW")
-    breakdown = Breakdown(parser.parse_args())
+    parser.add_argument("--measured", action="store_true",
+                        help="a release whose measures are built: no gate duties or estimates of new gates")
+    arguments = parser.parse_args()
+    breakdown = Breakdown(arguments)
     breakdown.summary()
     breakdown.units()
     breakdown.srams()
-    breakdown.gates()
+    if arguments.measured:
+        breakdown.nearest_gates()
+    else:
+        breakdown.gates()
     breakdown.hold_buffers()
-    breakdown.measures()
+    if not arguments.measured:
+        breakdown.measures()
     print("\n".join(breakdown.out))
 
 
