@@ -261,8 +261,9 @@ column names the bench run, model or flow check that covers it.
      - minor
      - The goal is ``power_mw`` at most 57.69 in release 2.1's own sign-off configuration, with its
        reason.
-     - the level's sign-off goals (``power_mw`` at most 57.69), measured in r23, the sign-off run of
-       release 2.1 (r23: TBD)
+     - the level's sign-off goals (``power_mw`` at most 57.69). The power check of r26 measured
+       41.75 mW on the final layout. The goals check was not part of r26, and passed in r24 at
+       41.62 mW
    * - DR-29
      - With the gate of lane state word 15 held open, the word still holds its value in the cycle
        in which the mixing layer samples it, and it is written again before the next sample, so
@@ -285,7 +286,9 @@ column names the bench run, model or flow check that covers it.
        The mutant check changes a source line, and the line of each kind of word gate sets every
        gate of its loop. Stuck at 1 there, it lets words be overwritten before they are read, so the
        result changes.
-     - the level's mutant check in r23 (r23: TBD)
+     - the level's mutant check in r24 (28 of 30 caught, 20 of 20 in control logic). Its two
+       survivors are release 2.0's (``leaf_count_q`` bit 3 and the level-buffer enable while
+       ``test_mode`` is 1), and neither is a gate enable
    * - DR-30
      - A scan hop from word w to word w + 1 of one band launches through one gate's branch and
        captures through another's, with OCV on both, where release 2.0 had +2.3 ps of hold at FF.
@@ -297,10 +300,11 @@ column names the bench run, model or flow check that covers it.
        its clock pins before the clock tree is built. The streams get no new gate (DR-27), so the
        leaf-input paths keep their multiplexers. Hold buffers are counted before and after, with
        the leaf-port buffers apart.
-     - hold slack at FF in ``func`` (r23: TBD) and ``shift`` (r23: TBD) and the hold-buffer count by
-       cause (r23: TBD) in r23. Release 2.0 had 2,164 hold buffers, 1,528 of them on scan hops and
-       394 on leaf ports (r21). Release 2.1's routed layout in r22 had 1,085, and its chains 1,138
-       hops across gates.
+     - hold slack at FF in ``func`` (+3.8 ps, on a leaf-stream input) and ``shift`` (+3.9 ps, on a
+       scan hop) in r26, and the hold-buffer count by cause on r26's routed netlist: 1,167 in all,
+       343 on scan hops, 390 on leaf ports, 373 at SRAM inputs and 61 on other paths. Release 2.0
+       had 2,164 hold buffers, 1,528 of them on scan hops and 394 on leaf ports (r21). Release
+       2.1's routed layout in r22 had 1,085, and its chains 1,138 hops across gates.
    * - DR-31
      - About 2,700 hold multiplexers go and about a hundred gates come, some 1.5 points of release
        2.0's core, so in release 2.0's outline the netlist would start near 46.5% and fail the
@@ -312,7 +316,8 @@ column names the bench run, model or flow check that covers it.
        x 145.53 um. Pin sides, layers and order and the macro arrangement are kept, and the top
        takes the new pin positions from the integration notes.
      - utilization and floorplan checks of the level, 47.7% at the first floorplan (r22), and in
-       r23 (r23: TBD)
+       r26 on the final layout, 47.72% at the floorplan and 56.51% routed, with every floorplan
+       item passed
    * - DR-32
      - The plan's clocking section put a gate on each power thread, while release 2.0 has one gate
        per unit, eleven in all, so a gate count or a saving taken from the plan would be wrong.
@@ -331,5 +336,6 @@ column names the bench run, model or flow check that covers it.
        valids), none of them a new gate. The SRAM gates see only ``test_mode``, a constant in each
        mode, and the slot release is on the free clock. Each such enable is timed against its
        port's budget with the gate's earlier clock.
-     - clock-gating setup and hold checks in both modes of the level's sign-off timing in r23
-       (slack r23: TBD)
+     - clock-gating setup and hold checks in both modes of the level's sign-off timing in r26. At
+       the three gates whose enables depend on ports, setup at SS is +41.3 ps or more and hold at
+       FF +68.0 ps or more

@@ -1,6 +1,151 @@
 Seosan-MTB releases
 ===================
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power recovered. Function, throughput (one compression every
+140 cycles and one subtree root every 35,700), ports, pin edges, layers and order, port budgets and
+register map are those of release 2.0, and ID reads 0x4D544231 as before. A clock gate on each
+SRAM's clock and on each register word that holds while its unit's gate is open takes the place of
+the word's hold multiplexer, and a stage after routing moves cells with setup slack to a slower
+flavour that leaks less. On the workload at SS the block draws 41.75 mW (run r26) against release
+2.0's 64.1 mW and the goal of 57.69 mW. The netlist is smaller, so the outline is derived again from it.
+It is built by ``make`` and signed off by ``make signoff`` together with releases 1.0, 1.1 and
+2.0, which stay as they were.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               ``eco/slots.patch``, ``three_units/power_units.patch`` and then
+                                ``low_power/clock_gates.patch``, applied by make to a copy of the
+                                tree under ``build/seosan_mtb_low_power/tree``; release 2.0's
+                                testbench, run with ``+power_units=3``
+flow                            the scripts of release 2.0, with ``LEVEL=seosan_mtb_low_power``;
+                                the level's entry in ``flow/settings.tcl`` fixes the outline
+                                derived from its netlist, orders the scan chains with a cost on
+                                hops across gates, centres each gate on its clock pins, sets the
+                                20 ps setup margin of the repairs and turns on leakage recovery
+leakage recovery                ``flow/leakage_recovery.tcl``, on the routed design before fill:
+                                SLVT to LVT and LVT to RVT on the same footprint where 26 ps of
+                                setup slack remain, registers, clock cells and port paths left
+                                as they are
+sign-off configuration          ``signoff/seosan_mtb_low_power.toml`` with the locked limits, the
+                                power goal of 57.69 mW and the die-area goal
+make targets                    ``low_power.mk``: ``low-power-tree`` and ``low-power-NAME`` for
+                                every target NAME of the flow
+run records                     ``runs/r21_power_breakdown.rst``, ``runs/r22_low_power_layout.rst``,
+                                ``runs/r23_low_power_signoff.rst``,
+                                ``runs/r24_low_power_signoff.rst``,
+                                ``runs/r25_low_power_signoff.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+The level's first two sign-off runs, r23 and r24, ended with SIGNOFF PASS, but neither was kept.
+In r23 the leakage stage had cost setup, and the four-state and clock checks failed on the SRAM
+gates' enables. Run r24 came out at +13.3 ps of setup against release 2.0's +22.1 ps. Run r25 was
+stopped at +21.1 ps on a port path that the leakage stage had slowed.
+
+Run r26 judged the final layout. The sign-off command ran its bench, size, placement, routing,
+power, slack, constrained and exceptions checks with ``--record``, and all eight passed (SIGNOFF
+PARTIAL, the other checks not run). It wrote release 2.1's rows of ``runs/signoff.csv``. All eight
+of the project's own checks passed on the same database. The command's other checks, among them
+coverage, mutants, gate-level simulation, equivalence, IR, clocks, DRC and LVS, last ran in r24
+and passed there, on a layout that differs from r26's only in placement, repairs and leakage swaps.
+
+Every release 2.1 figure below comes from r26 unless its row names r24. Release 2.0's figures come
+from r20, or from the breakdown run r21 on r20's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - setup slack, func, SS
+     - +29.2 ps
+     - +22.1 ps
+   * - hold slack, FF, func and shift
+     - +3.8 ps and +3.9 ps
+     - +2.3 ps
+   * - ``clk`` insertion and skew, SS
+     - 275.1 ps, 29.9 ps
+     - 260.8 ps, 19.2 ps
+   * - ``clk_lite`` insertion and skew, SS
+     - 280.4 ps, 5.0 ps
+     - 287.7 ps, 4.6 ps
+   * - compression, root
+     - 140 and 35,700 cycles
+     - 140 and 35,700 cycles
+   * - power on the workload, SS
+     - 41.75 mW, an estimate
+     - 64.1 mW, an estimate
+   * - of which SRAMs
+     - 20.85 mW
+     - 38.41 mW (r21)
+   * - leakage
+     - 1.60 mW
+     - 1.81 mW (r21)
+   * - clock gates
+     - 138
+     - 11 (r21)
+   * - SLVT share
+     - 6.86%
+     - 14.82%
+   * - hold buffers
+     - 1,167, of which 343 on scan hops and 390 on leaf-port paths
+     - 2,164, of which 1,528 and 394 (r21)
+   * - cells placed
+     - 66,285
+     - 72,399
+   * - die
+     - 188.568 x 145.53 um (27,442.3 um^2)
+     - 191.376 x 147.69 um (28,264.3 um^2)
+   * - static IR drop
+     - 0.78%, an estimate (r24)
+     - 0.91%, an estimate
+   * - mutants caught
+     - 28 of 30, 20 of 20 in control logic (r24)
+     - 28 of 30, 20 of 20 in control logic
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make low-power-views`` builds the same set of views as release 1.0 from the level's database,
+under ``build/seosan_mtb_low_power/views``, and ``make low-power-views-check`` reads them back. In
+r26 the check found the timing model optimistic against the routed netlist by at most 0.2 ps at SS
+and 0.1 ps at FF.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Hold at FF is +3.8 ps, on a leaf-stream input into the skid buffer (r26), the class of path that
+  limits release 2.0 at +2.3 ps.
+* The outline is smaller and every register was placed again, so the pin positions and the timing
+  model differ from release 2.0's (*Seosan-MTB integration*). A top that carries both releases
+  times each with its own views.
+* ID reads 0x4D544231 as in every release, so the top, not software, must know which slice it
+  carries.
+* The SRAM views are typical only, so power and the timing of paths through the macros are
+  estimates. Most of the saving is the clock-pin power that these views charge at every SRAM clock
+  edge, which the SRAM gates now stop.
+* The plan took the SRAMs as the specification's fixed 16.0 mW and the cells and wires as 48.1 mW.
+  The breakdown of release 2.0 (r21) found 38.41 mW in the SRAMs and 25.73 mW in the cells, and
+  the measures were chosen from that breakdown instead.
+* The testbench is locked, so the two mutant survivors of release 2.0 stand in release 2.1 (r24).
+  The stuck gate enables that leave the function unchanged are listed as equivalent in
+  *Seosan-MTB design review*, DR-29.
+* ``clk`` has 29.9 ps of skew at SS against release 2.0's 19.2 ps, and its latest insertion is
+  275.1 ps against 260.8 ps (r26), both within the limits. The mean arrival is 261.5 ps, 8.4 ps
+  later than in release 2.0, and the divider register captures ``clk_lite_phase`` about 223 ps
+  before it. The top balances release 2.1 to its own figures.
+
 Release 2.0
 -----------
 
@@ -11,6 +156,17 @@ order, port budgets and register map are those of release 1.1, and ID reads 0x4D
 before. It is laid out in its own outline by the same flow, and is built by ``make`` and signed
 off by ``make signoff`` from commit c609e42 together with releases 1.0 and 1.1, which stay as
 they were.
+
+.. figure:: layout_three_units.png
+   :alt: placement of the routed layout of release 2.0, routing hidden, with the seven SRAM
+         macros, the 31 bit bands and the ports marked
+
+   Release 2.0 as routed, with routing, power and the other standard cells hidden: level-buffer
+   pairs (north) and state banks (south) in the west and east macro columns, the cell-free channel
+   between them hatched, the constants memory at the north, and the 31 bit bands (bit 0 at the
+   south). Their sliced registers form 22 columns, in two colours for odd and even bits, three of
+   them for the power units' multipliers beside words 0 to 7. Ports are on the west (leaf stream),
+   east (nodes) and north (clock, AXI4-Lite and scan) edges.
 
 Contents
 ~~~~~~~~
@@ -46,18 +202,76 @@ figures (``runs/r20_release.rst``). The derivative's first sign-off run r19, on 
 commits after c609e42 change only documents, run records and sign-off files, and the locked limits
 of release 2.0 now carry its die-area goal.
 
-================================ ==================================
-figure                           r20, release 2.0
-================================ ==================================
-setup slack, func, SS            +22.1 ps
-hold slack, FF                   +2.3 ps
-``clk`` insertion, skew, SS      260.8 ps, 19.2 ps
-``clk_lite`` insertion, skew, SS 287.7 ps, 4.6 ps
-compression, root                140 and 35,700 cycles
-static IR drop                   0.91%, an estimate
-power on the workload, SS        64.1 mW, an estimate
-die                              191.376 x 147.69 um
-================================ ==================================
+Every figure below comes from r20 and equals r19's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 34 20
+
+   * - target
+     - specification
+     - release 2.0, r20
+     - source
+   * - clock
+     - 889 ps (1.125 GHz), both modes met
+     - setup +22.1 ps at SS, hold +2.3 ps at FF
+     - sign-off slack
+   * - ``clk`` insertion delay and skew at SS
+     - at most 350 ps, within 80 ps
+     - 260.8 ps, 19.2 ps over the 10,308 registers and SRAMs
+     - ``make three-units-clock-check``
+   * - ``clk_lite`` insertion delay and skew at SS
+     - at most 420 ps, within 80 ps
+     - 287.7 ps, 4.6 ps over its 83 registers
+     - ``make three-units-clock-check``
+   * - starting utilization
+     - 48%
+     - 47.97% at the floorplan of its derived outline, 56.61% routed
+     - ``make three-units-utilization-check``
+   * - SLVT share
+     - at most 28% of cells
+     - 14.82%
+     - ``make three-units-slvt-check``
+   * - static IR drop
+     - within 3% per rail
+     - 0.91% (5.7 mV), an estimate on typical-only SRAM views
+     - sign-off ir
+   * - sliced registers in their bands
+     - all, in the routed database
+     - all 1,860 (1,877 band-check items passed)
+     - ``make three-units-band-check``
+   * - scan chains
+     - 16, balanced within 5%
+     - 16 of 649 to 650 flops, each shifts
+     - ``make three-units-scan-check``
+   * - routing
+     - M1 to M7, no violation
+     - 0 router and DRC violations, global route without overflow
+     - sign-off routing and drc
+   * - compression interval
+     - at most 140 cycles
+     - 140 cycles
+     - bench workload
+   * - root interval
+     - at most 36,000 cycles
+     - 35,700 cycles
+     - bench workload
+   * - cells
+     - about 64,500 (estimate); size bar 195,000
+     - 62,818 standard cells and 7 SRAMs synthesized, 72,399 placed with tree and repair buffers
+     - synthesis, sign-off size
+   * - outline
+     - 1.3:1 from its netlist at 48%
+     - die 191.376 x 147.69 um (28,264.3 um^2), core 189.216 x 145.53 um
+     - sign-off goals
+   * - mutants caught
+     - the sign-off command's bars
+     - 28 of 30, 20 of 20 in control logic
+     - sign-off mutants
+   * - power
+     -
+     - 64.1 mW on the workload at SS, an estimate
+     - sign-off power
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -124,10 +124,9 @@ roots over at least four intervals after the second root (``FIGURE root_cycles N
 divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2,550 slots, so a
 single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
 (runs r14 and r16). Release 2.0 measures exactly 35,700 and 140 (run r19), the figures that the
-slot-level model gives for three units with no idle slot. Release 2.1 measures (r23: TBD) and
-(r23: TBD) in r23, the sign-off run of release 2.1. The goals bound these means, as in release
-1.x. In releases 2.1 and 2.0 the compression goal is the tighter one, because 255 x 140 = 35,700
-lies below the root goal of 36,000.
+slot-level model gives for three units with no idle slot, and release 2.1 measures the same (run
+r26). The goals bound these means, as in release 1.x. In releases 2.1 and 2.0 the compression goal
+is the tighter one, because 255 x 140 = 35,700 lies below the root goal of 36,000.
 
 Arithmetic
 ----------
@@ -653,7 +652,7 @@ the preload registers and the staging register, eleven gates in release 2.0 and 
 Control logic (scheduler, walker, tables) stays on the free clock. Release 2.1 keeps these eleven
 gates and adds 127 (see Clock gates below). In releases 2.0 and 1.x the SRAM clock pins hang on the
 register tree. In release 2.1 each SRAM has a gate of its own, whose enable is the macro's enable
-(``ce`` AND NOT ``test_mode``) without a reset term, because the macro has no reset.
+(``ce`` AND NOT ``test_mode``) OR the core reset, like every other gate.
 
 ========================================= =================================================
 target                                    value
@@ -671,7 +670,7 @@ over per corner. Registers and clock cells use LVT, SLVT serves only the paths t
 may recover leakage. In release 2.1 a leakage recovery stage after routing moves combinational
 cells with setup slack from SLVT to LVT and from LVT to RVT on the same footprint, and leaves the
 registers, the clock gates and the clock network as they are. Its SLVT share is held below release
-2.0's 14.82% (run r19), and measures (r23: TBD) in r23, the sign-off run of release 2.1.
+2.0's 14.82% (run r19), and measures 6.86% on its final layout (run r26).
 
 Clock gates
 ~~~~~~~~~~~
@@ -694,7 +693,7 @@ not of its parent's open cycles. The first nine rows are the eleven gates of rel
    * - group
      - gates
      - flops of each gate
-     - enable, each OR the reset of its domain except the SRAMs'
+     - enable, each OR the reset of its domain
      - duty
    * - power units 0, 1 and 2
      - 3
@@ -833,25 +832,28 @@ release 2.1 adds has a port in its enable, except ``test_mode`` at the SRAM gate
    * - node stream
      - ``m_node_tready``
      - 400 ps of 889 ps
-     - (r23: TBD)
+     - +75.1 ps
    * - leaf stream
      - ``s_leaf_tvalid``
      - 355 ps of 889 ps
-     - (r23: TBD)
+     - +41.3 ps
    * - register file
      - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``
      - 980 ps of 1,778 ps (``clk_lite``)
-     - (r23: TBD)
+     - +419.6 ps
    * - the seven SRAM gates
      - ``test_mode``
      - none, a constant in each mode
      - not timed
 
-Each of the first three enables is timed against its port's input delay with the gate's own,
-earlier clock, in the clock-gating checks of the sign-off timing. Their slacks come from r23, the
-sign-off run of release 2.1. ``test_mode`` is set by case analysis in both modes, so the SRAM gates'
-enables have no timed path from it. The slot release also depends on ``m_node_tready``, but the
-state store is on the free clock, so no gate stands in that path.
+Each of the first three enables is timed against its port's input delay with the gate's own, earlier
+clock, in the clock-gating checks of the sign-off timing. Their slacks come from the sign-off timing
+of run r26 on release 2.1's final layout. At SS the worst path to each of these enables starts at a
+register (``u_clock_reset.core_reset_q``, ``u_state_store.phase_q[7]`` and
+``u_const_store.acknowledge_q``), so the paths from the ports have more slack. At FF the paths from
+the ports are the worst, with +244.1 ps or more. ``test_mode`` is set by case analysis in both
+modes, so the SRAM gates' enables have no timed path from it. The slot release also depends on
+``m_node_tready``, but the state store is on the free clock, so no gate stands in that path.
 
 Resets
 ------
@@ -1163,11 +1165,12 @@ mW of saving from the SRAM gates and 40.34 mW for release 2.1 with every measure
 ============================================ ============== ==============
 figure at SS on the workload                 release 2.1    release 2.0
 ============================================ ============== ==============
-power                                        (r23: TBD)     64.14 mW (r21)
-SRAMs, Liberty views and fixed power         (r23: TBD)     38.41 mW (r21)
-standard cells, clock tree and wires         (r23: TBD)     25.73 mW (r21)
+power                                        41.75 mW (r26) 64.14 mW (r21)
+SRAMs, Liberty views and fixed power         20.85 mW (r26) 38.41 mW (r21)
+standard cells, clock tree and wires         20.90 mW (r26) 25.73 mW (r21)
 ============================================ ============== ==============
 
-The release 2.1 figures come from r23, the sign-off run of release 2.1. Before that, the partial
-sign-off run of r22 measured 42.63 mW on release 2.1's routed layout before leakage recovery. The
-SRAM figures rest on the abstract, typical-only Liberty views of the macros and are estimates.
+The release 2.1 figures come from the sign-off command's power check in run r26, on the final
+layout of release 2.1. The partial sign-off run of r22 had measured 42.63 mW on an earlier routed
+layout, before leakage recovery. The SRAM figures rest on the abstract, typical-only Liberty views
+of the macros and are estimates.

@@ -36,6 +36,13 @@ r20 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885
 r20 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
 r20 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
 r21 power analysis, 2.0 (r20)   n/a       n/a       n/a      n/a      n/a n/a    n/a
+r22 synthesis, 2.1              -265 ps   n/a       n/a      n/a      n/a 58,565 17,302
+r22 routed, leakage stage, 2.1  +16.0 ps  0         +5.1 ps  0        0   n/a    n/a
+r22 partial sign-off, 2.1       +23.2 ps  0         +3.8 ps  n/a      n/a n/a    n/a
+r23 sign-off, 2.1               +13.9 ps  0         +3.8 ps  n/a      0   66,350 9,927
+r24 sign-off, 2.1               +13.3 ps  0         +1.2 ps  n/a      0   65,788 9,896
+r25 sign-off, stopped, 2.1      +21.1 ps  0         +3.8 ps  n/a      n/a n/a    n/a
+r26 partial sign-off, 2.1       +29.2 ps  0         +3.8 ps  0        n/a 66,285 9,971
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -49,10 +56,22 @@ sign-off command's, on extracted parasitics (r03, second timing run). The r18 ro
 and r19 is the sign-off command's on the same database. r21 built nothing and analysed the power of
 release 2.0's sign-off database from r20, so its row gives no figures of its own.
 
+The r22 rows are release 2.1's first synthesis, its routed layout with the layout tool's slacks
+after the leakage stage, and a partial sign-off run of that layout (power, IR, slack, clocks,
+electrical and goals) from before the leakage stage existed. r23 and r24 were whole sign-off runs
+of release 2.1 that ended with SIGNOFF PASS and were superseded, r23 because the leakage stage had
+cost setup and two own checks failed, and r24 because its setup of +13.3 ps fell short of release
+2.0's +22.1 ps. Neither was recorded. r25 was stopped after 16 of the command's checks, slack among
+them, so its row gives only slacks. r26 ran eight of the command's checks (bench, size, placement,
+routing, power, slack, constrained and exceptions) with ``--record`` on release 2.1's final layout,
+and the project's own checks on the same database. It did not run DRC, and its overflow is that of
+the flow's global route.
+
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
-``seosan_mtb`` in the whole run r14 (commit 6cd2875), and those of ``seosan_mtb_eco1`` in r16
-(commit c0507bb), and those of ``seosan_mtb_three_units`` in r19 (commit 971b15a). The command writes it and its record check compares later runs with it. The r16
-row is the sign-off command's, on the ECO database.
+``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
+c0507bb), those of ``seosan_mtb_three_units`` in r19 (commit 971b15a), and those of
+``seosan_mtb_low_power`` in r26, on the final layout of release 2.1. The command writes it and its
+record check compares later runs with it. The r16 row is the sign-off command's, on the ECO database.
 
 =========================== ============================================================
 record                      run
@@ -70,4 +89,8 @@ r18_three_units.rst         release 2.0: first synthesis, outline and layout wit
 r19_three_units_signoff.rst release 2.0: sign-off of the derivative's database
 r20_release.rst             release run of releases 1.0, 1.1 and 2.0 from a fresh clone
 r21_power_breakdown.rst     release 2.0: power by unit, gate duty, load duty, hold buffers
+r22_low_power_layout.rst    release 2.1: first synthesis, outline, scan order, layouts
+r23_low_power_signoff.rst   release 2.1: first sign-off run, SRAM gate enables, setup
+r24_low_power_signoff.rst   release 2.1: second sign-off run, setup margin of the repairs
+r25_low_power_signoff.rst   release 2.1: third sign-off run, stopped on a slowed port path
 =========================== ============================================================
