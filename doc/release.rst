@@ -40,7 +40,8 @@ make targets                    ``low_power.mk``: ``low-power-tree`` and ``low-p
 run records                     ``runs/r21_power_breakdown.rst``, ``runs/r22_low_power_layout.rst``,
                                 ``runs/r23_low_power_signoff.rst``,
                                 ``runs/r24_low_power_signoff.rst``,
-                                ``runs/r25_low_power_signoff.rst``
+                                ``runs/r25_low_power_signoff.rst``,
+                                ``runs/r26_low_power_signoff.rst``
 =============================== =================================================================
 
 Sign-off verdict

@@ -70,8 +70,9 @@ the flow's global route.
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
 c0507bb), those of ``seosan_mtb_three_units`` in r19 (commit 971b15a), and those of
-``seosan_mtb_low_power`` in r26, on the final layout of release 2.1. The command writes it and its
-record check compares later runs with it. The r16 row is the sign-off command's, on the ECO database.
+``seosan_mtb_low_power`` in r26 (commit 5020e26), on the final layout of release 2.1. The command
+writes it and its record check compares later runs with it. The r16 row is the sign-off command's,
+on the ECO database.
 
 =========================== ============================================================
 record                      run
@@ -93,4 +94,5 @@ r22_low_power_layout.rst    release 2.1: first synthesis, outline, scan order, l
 r23_low_power_signoff.rst   release 2.1: first sign-off run, SRAM gate enables, setup
 r24_low_power_signoff.rst   release 2.1: second sign-off run, setup margin of the repairs
 r25_low_power_signoff.rst   release 2.1: third sign-off run, stopped on a slowed port path
+r26_low_power_signoff.rst   release 2.1: recorded figures, own checks, power by measure
 =========================== ============================================================
