@@ -7,7 +7,179 @@ AXI4-Lite, resets and scan come in on the north edge. The ports and their protoc
 *Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below are
 those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout,
 unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
-and the section Release 2.0 gives the derivative with three power units.
+the section Release 2.0 the derivative with three power units, and the section Release 2.1 that
+derivative with its power recovered.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power recovered. Function, throughput, ports, protocols,
+register map and port budgets are those of release 2.0, and the workload run of the testbench in r26
+measured one compression every 140 cycles and one subtree root every 35,700 cycles, as in release
+2.0. ID reads 0x4D544231 as in releases 2.0 and 1.x, so software cannot tell the three apart by
+their registers, and the top must know which release it places. The netlist holds 127 clock gates
+more than release 2.0, 138 in all: one on the clock of each SRAM, enabled by its access, one on each
+register group of the four threads in every power unit, one on each state word and each capture word
+of the quadratic lane, and one on each staging word and first word of the constants store. Every
+gate also opens while its clock domain is in reset. After routing, cells with setup slack move to a
+threshold flavour that leaks less, except the registers, the clock network and the cells on port
+paths. The smaller netlist is laid out in an outline of its own.
+
+The figures of release 2.1 come from run r26, which judged the final layout with the sign-off
+command's bench, size, placement, routing, power, slack, constrained and exceptions checks and with
+the project's own checks. The static IR drop and the port skew come from r24, the last run of the
+command's IR and clock checks, on a layout of the same synthesized netlist and outline. Release
+2.0's figures come from r20, and the split of its power from r21, which read r20's database. The
+views are built by ``make low-power-views`` under ``build/seosan_mtb_low_power/views``, with the
+same names as release 2.0's, and read back by ``make low-power-views-check``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 188.568 x 145.53 um (27,442.3 um^2), 2.808 um narrower and 2.16 um lower than release
+2.0's 191.376 x 147.69 um, with the same 1.08 um core margin. Every pin keeps its edge, its layer
+and its order along the edge, and the north pins lie on the new edge. The supplies are again 18
+VDD and 18 VSS straps on M7, at release 2.0's x positions and 2.16 um shorter. The positions move
+as follows, measured between the two LEF abstracts.
+
+================================================ ========= ==============================================
+pins                                             edge      position in 2.1 against 2.0
+================================================ ========= ==============================================
+``s_leaf_tdata``                                 west      unchanged, y 1.26 to 87.31 um
+``s_leaf_tvalid``, ``tlast``, ``tready``         west      2.16 to 2.18 um lower, y 107.44 to 109.45 um
+``m_node_tdata``                                 east      x at the new edge, y unchanged
+``m_node_tuser``, ``tvalid``, ``tlast``,         east      x at the new edge, 2.11 to 2.18 um lower,
+``tready``                                                 y 107.44 to 116.41 um
+``clk``                                          north     at the centre, x 94.29 um (1.41 um west)
+``rst_n``, ``clk_lite_phase``, AXI4-Lite         north     0 to 1.39 um west, x 46.72 to 93.08 um
+``scan_en``, ``test_mode``, ``scan_in``,         north     1.44 to 2.82 um west, x 111.08 to 141.58 um
+``scan_out``
+================================================ ========= ==============================================
+
+The stream data pins stay put, so a top that abuts a release 2.1 slice with the leaf-hash block
+keeps the leaf wiring of release 2.0. The east edge, the control pins of both streams and the north
+pins move, and a top that carries both releases places each slice to its own abstract.
+
+Clocks
+~~~~~~
+
+``clk`` reaches 10,308 sinks in ``func`` (10,301 registers and the seven SRAMs) and 10,391 in
+``shift``, as in release 2.0, now through 138 gates and 614 tree buffers instead of 11 gates and
+436 buffers. ``make low-power-clock-check`` on the extracted routed layout of r26, one mode and
+corner a session, gave these insertion delays.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     245.2    261.5    275.1    29.9    38.9     236.2
+``clk``      func   TT     182.4    194.1    206.0    23.6    28.6     177.3
+``clk``      func   FF     147.2    156.2    167.9    20.7    22.6     145.3
+``clk_lite`` func   SS     275.5    276.9    280.4    5.0
+``clk_lite`` func   TT     194.2    195.1    198.2    4.1
+``clk_lite`` func   FF     146.8    147.6    150.2    3.4
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps, and in ``shift`` those of ``clk`` equal ``func``'s. The specification's
+limits are met at SS. Against release 2.0 the mean arrival of ``clk`` is 8.4 ps later at SS, its
+skew grows from 19.2 to 29.9 ps, and the mean arrival of ``clk_lite`` is 7.6 ps earlier, so a top
+that carries both releases balances each to its own figures. The divider register captures
+``clk_lite_phase`` 222.6 ps before the mean arrival at SS, 165.5 ps at TT and 133.6 ps at FF. The
+sign-off run r24 measured a port skew of 14.0 ps.
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty model is new with the layout. The table gives the worst figure of each group at the
+smallest slew and load, release 2.0's and release 2.1's, in ps. For inputs the worst is the largest
+setup or hold, for outputs the latest and the earliest clock-to-output.
+
+================================= ============ ================ ================ ================
+ports                             figure       SS, 2.0 / 2.1    TT, 2.0 / 2.1    FF, 2.0 / 2.1
+================================= ============ ================ ================ ================
+``s_leaf_tdata``                  setup        208.3 / 205.8    125.5 / 123.7    80.6 / 78.5
+``s_leaf_tdata``                  hold         171.1 / 178.7    138.8 / 142.6    119.8 / 121.9
+``s_leaf_tvalid``, ``tlast``      setup        204.5 / 177.6    140.2 / 119.7    106.6 / 88.3
+``s_leaf_tready``                 output max   496.1 / 576.4    362.3 / 421.5    286.9 / 336.7
+``m_node_tready``                 setup        134.3 / 123.4    90.5 / 80.3      71.2 / 64.3
+``m_node_tdata``, ``tuser``,      output max   510.8 / 501.2    360.1 / 356.4    274.4 / 274.2
+``tlast``
+``m_node_tdata``, ``tuser``,      output min   334.5 / 341.4    244.0 / 249.6    192.5 / 197.6
+``tlast``
+``m_node_tvalid``                 output max   505.5 / 485.9    370.0 / 358.0    296.5 / 288.1
+AXI4-Lite inputs                  setup        297.6 / 306.4    199.9 / 210.8    146.4 / 158.8
+AXI4-Lite inputs                  hold         191.5 / 187.0    140.8 / 137.6    110.9 / 107.6
+AXI4-Lite outputs                 output max   480.2 / 505.4    332.2 / 347.3    247.9 / 257.9
+AXI4-Lite outputs                 output min   396.3 / 366.2    277.1 / 256.2    206.4 / 192.4
+``scan_in``                       setup        33.7 / 33.5      21.4 / 21.2      16.1 / 15.7
+``scan_in``                       hold         182.6 / 167.5    137.7 / 132.5    116.5 / 111.4
+``scan_out``                      output max   460.3 / 513.7    331.4 / 378.5    257.7 / 302.2
+================================= ============ ================ ================ ================
+
+Every figure stays within its port budget, and the sign-off timing of r26 met every port at SS and
+FF in both modes. ``s_leaf_tready`` and ``scan_out`` move most. ``s_leaf_tready`` is 80.3 ps later
+at SS on its core-reset term, whose buffer tree now drives 589 logic inputs instead of 494 and has
+one stage more on the way to this pin. ``scan_out`` is 53.4 ps later, because the new scan order
+ends the chains on other flops. The views check found the model optimistic against its routed
+netlist by at most 0.2 ps at SS and 0.1 ps at FF, and pessimistic by up to 16.4 ps on leaf-stream
+setup at SS. The remarks of the section Timing model against the routed netlist hold unchanged.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+On the workload at SS the block takes 41.7 mW, 34.9% less than release 2.0's 64.1 mW and within the
+goal of 57.69 mW. Most of the saving comes from the SRAMs. Their Liberty views charge every edge of
+the clock pin whether the macro is accessed or not, and release 2.0 clocked all seven on every
+cycle, while release 2.1 clocks each one only when it is accessed or in reset. The sign-off report
+splits the power as follows, in mW, each figure rounded on its own. The macro figure holds the fixed
+SRAM power of the limits.
+
+========================================= ============ ============
+figure                                    2.0 (r20)    2.1 (r26)
+========================================= ============ ============
+internal                                  35.44        14.29
+switching                                 10.89        9.85
+leakage                                   1.81         1.60
+fixed SRAM power (2.5, 2.5 and 1.0 mW)    16.00        16.00
+total                                     64.14        41.75
+clock network                             4.02         2.95
+sequential cells                          9.56         6.34
+combinational cells                       12.15        11.61
+macros                                    38.41        20.85
+========================================= ============ ============
+
+``make low-power-power-breakdown``, on the folder of r26's recorded sign-off run, split its power by
+unit in the same way as r21 did for release 2.0. Cells named in a unit are its own, and a cell
+without a name goes to the units whose registers, gate enables, SRAM inputs or ports its output
+reaches, in equal shares where it reaches several. The figures are in mW, each rounded on its own.
+
+============================================ ========= ========= =================================================
+part                                         2.0 (r20) 2.1 (r26) notes
+============================================ ========= ========= =================================================
+seven SRAMs, Liberty views                   22.41     4.85      level buffers 3.16 to 0.14 or 0.16 each, state
+                                                                 banks 3.22 and 3.17 to 0.68 and 0.62, constants
+                                                                 memory 3.40 to 2.95
+seven SRAMs, fixed power                     16.00     16.00
+power units 0, 1, 2                          7.93      6.09      2.61, 2.67, 2.65 to 2.06, 2.02, 2.01
+quadratic lane                               6.32      5.42
+mixing layer                                 2.30      2.20
+constants store                              0.67      0.36
+state store, tree walker                     0.58      0.58      0.31 and 0.28 in both
+loader, streams, register file               0.17      0.16
+cells at SRAM pins and the rest              0.24      0.25      0.22 and 0.24 at SRAM pins
+clock tree                                   3.98      2.71      436 and 614 buffers
+other repair buffers                         3.48      3.10      9,063 and 8,408 cells
+hold buffers                                 0.06      0.02      2,164 and 1,167 cells
+total                                        64.14     41.75
+============================================ ========= ========= =================================================
+
+The SRAMs take 17.56 mW less, the power units 1.84 mW, the lane 0.90 mW, the constants store
+0.31 mW and the clock tree 1.27 mW. The constants memory is accessed in 85.8% of cycles, so its
+gate saves little. Leakage falls from 1.81 to 1.60 mW, of which 0.90 mW is the SRAMs' own in both
+releases. The static IR drop with the sources at the top's feed points is 0.78% (4.9 mV) in r24,
+against 0.91% (5.7 mV) for release 2.0. The SRAM figures and the IR drop rest on the abstract,
+typical-only SRAM views and are estimates. Power times the root interval gives 1.32 uJ a root
+against 2.04 uJ for release 2.0, 0.65 times as much, and sixteen slices of release 2.1 draw 358 mW
+less than sixteen of release 2.0.
 
 Release 2.0
 -----------
