@@ -10,6 +10,11 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
+Release 2.1 has release 2.0's ports, port budgets, protocols, register map and ID, and the same
+slot and throughput. Its clock gates change no port's behaviour, and its pins keep their edges,
+layers and order in a smaller outline, at the positions that *Seosan-MTB integration*, section
+Release 2.1, gives. Everything below that names release 2.0 holds for release 2.1 too.
+
 Release 2.0 has the ports, port timing and register map of release 1.1 unchanged, SLOTS at 0x018
 included. Its pins keep their edges, layers and order in a larger outline, and ID reads the same
 0x4D544231. Software therefore cannot tell the releases apart by their registers, and the top,
