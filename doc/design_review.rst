@@ -262,8 +262,8 @@ column names the bench run, model or flow check that covers it.
      - The goal is ``power_mw`` at most 57.69 in release 2.1's own sign-off configuration, with its
        reason.
      - the level's sign-off goals (``power_mw`` at most 57.69). The power check of r26 measured
-       41.75 mW on the final layout. The goals check was not part of r26, and passed in r24 at
-       41.62 mW
+       41.75 mW on the final layout, and the goals check of the release run r27 passed with
+       41.746 mW
    * - DR-29
      - With the gate of lane state word 15 held open, the word still holds its value in the cycle
        in which the mixing layer samples it, and it is written again before the next sample, so
@@ -286,7 +286,8 @@ column names the bench run, model or flow check that covers it.
        The mutant check changes a source line, and the line of each kind of word gate sets every
        gate of its loop. Stuck at 1 there, it lets words be overwritten before they are read, so the
        result changes.
-     - the level's mutant check in r24 (28 of 30 caught, 20 of 20 in control logic). Its two
+     - the level's mutant check in r24 and in the release run r27 (28 of 30 caught, 20 of 20 in
+       control logic). Its two
        survivors are release 2.0's (``leaf_count_q`` bit 3 and the level-buffer enable while
        ``test_mode`` is 1), and neither is a gate enable
    * - DR-30

@@ -27,8 +27,8 @@ paths. The smaller netlist is laid out in an outline of its own.
 
 The figures of release 2.1 come from run r26, which judged the final layout with the sign-off
 command's bench, size, placement, routing, power, slack, constrained and exceptions checks and with
-the project's own checks. The static IR drop and the port skew come from r24, the last run of the
-command's IR and clock checks, on a layout of the same synthesized netlist and outline. Release
+the project's own checks. The static IR drop and the port skew come from the release run r27, which
+ran every check of the command on the same, byte-identical layout and repeated r26's figures. Release
 2.0's figures come from r20, and the split of its power from r21, which read r20's database. The
 views are built by ``make low-power-views`` under ``build/seosan_mtb_low_power/views``, with the
 same names as release 2.0's, and read back by ``make low-power-views-check``.
@@ -84,7 +84,7 @@ limits are met at SS. Against release 2.0 the mean arrival of ``clk`` is 8.4 ps 
 skew grows from 19.2 to 29.9 ps, and the mean arrival of ``clk_lite`` is 7.6 ps earlier, so a top
 that carries both releases balances each to its own figures. The divider register captures
 ``clk_lite_phase`` 222.6 ps before the mean arrival at SS, 165.5 ps at TT and 133.6 ps at FF. The
-sign-off run r24 measured a port skew of 14.0 ps.
+release run r27 measured a port skew of 13.5 ps.
 
 Timing model
 ~~~~~~~~~~~~
@@ -175,7 +175,7 @@ total                                        64.14     41.75
 The SRAMs take 17.56 mW less, the power units 1.84 mW, the lane 0.90 mW, the constants store
 0.31 mW and the clock tree 1.27 mW. The constants memory is accessed in 85.8% of cycles, so its
 gate saves little. Leakage falls from 1.81 to 1.60 mW, of which 0.90 mW is the SRAMs' own in both
-releases. The static IR drop with the sources at the top's feed points is 0.78% (4.9 mV) in r24,
+releases. The static IR drop with the sources at the top's feed points is 0.78% (4.9 mV) in r27,
 against 0.91% (5.7 mV) for release 2.0. The SRAM figures and the IR drop rest on the abstract,
 typical-only SRAM views and are estimates. Power times the root interval gives 1.32 uJ a root
 against 2.04 uJ for release 2.0, 0.65 times as much, and sixteen slices of release 2.1 draw 358 mW

@@ -9,10 +9,10 @@ Release 2.1 is release 2.0 with its power recovered. Function, throughput (one c
 register map are those of release 2.0, and ID reads 0x4D544231 as before. A clock gate on each
 SRAM's clock and on each register word that holds while its unit's gate is open takes the place of
 the word's hold multiplexer, and a stage after routing moves cells with setup slack to a slower
-flavour that leaks less. On the workload at SS the block draws 41.75 mW (run r26) against release
+flavour that leaks less. On the workload at SS the block draws 41.75 mW (run r27) against release
 2.0's 64.1 mW and the goal of 57.69 mW. The netlist is smaller, so the outline is derived again from it.
-It is built by ``make`` and signed off by ``make signoff`` together with releases 1.0, 1.1 and
-2.0, which stay as they were.
+It is built by ``make`` and signed off by ``make signoff`` from commit 5541fe6 together with
+releases 1.0, 1.1 and 2.0, which stay as they were.
 
 Contents
 ~~~~~~~~
@@ -41,7 +41,7 @@ run records                     ``runs/r21_power_breakdown.rst``, ``runs/r22_low
                                 ``runs/r23_low_power_signoff.rst``,
                                 ``runs/r24_low_power_signoff.rst``,
                                 ``runs/r25_low_power_signoff.rst``,
-                                ``runs/r26_low_power_signoff.rst``
+                                ``runs/r26_low_power_signoff.rst``, ``runs/r27_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -56,11 +56,20 @@ Run r26 judged the final layout. The sign-off command ran its bench, size, place
 power, slack, constrained and exceptions checks with ``--record``, and all eight passed (SIGNOFF
 PARTIAL, the other checks not run). It wrote release 2.1's rows of ``runs/signoff.csv``. All eight
 of the project's own checks passed on the same database. The command's other checks, among them
-coverage, mutants, gate-level simulation, equivalence, IR, clocks, DRC and LVS, last ran in r24
-and passed there, on a layout that differs from r26's only in placement, repairs and leakage swaps.
+coverage, mutants, gate-level simulation, equivalence, IR, clocks, DRC and LVS, ran in r24 on an
+earlier layout and in r27 on this one, and passed in both.
 
-Every release 2.1 figure below comes from r26 unless its row names r24. Release 2.0's figures come
-from r20, or from the breakdown run r21 on r20's database.
+Run r27, the whole ``make signoff`` of commit 5541fe6 from a fresh clone with an empty build
+folder and ``signoff run ... --release`` for all four configurations, ended with SIGNOFF PASS for
+``seosan_mtb_low_power``: 29 checks passed, lock, goals and record among them (16 recorded figures
+equal to r26's), and 5 had nothing to judge, each with its reason. All eight of the project's own
+checks passed on its database, whose final DEF was byte-identical to r26's. In the same run
+releases 1.0, 1.1 and 2.0 were rebuilt byte-identical and passed again with their recorded figures
+(``runs/r27_release.rst``). The commits after 5541fe6 change only documents, run records and the
+power breakdown script, which is not part of the build or the sign-off.
+
+Every release 2.1 figure below comes from r27, whose figures equal r26's. Release 2.0's figures
+come from r20, or from the breakdown run r21 on r20's database.
 
 .. list-table::
    :header-rows: 1
@@ -109,10 +118,10 @@ from r20, or from the breakdown run r21 on r20's database.
      - 188.568 x 145.53 um (27,442.3 um^2)
      - 191.376 x 147.69 um (28,264.3 um^2)
    * - static IR drop
-     - 0.78%, an estimate (r24)
+     - 0.78%, an estimate
      - 0.91%, an estimate
    * - mutants caught
-     - 28 of 30, 20 of 20 in control logic (r24)
+     - 28 of 30, 20 of 20 in control logic
      - 28 of 30, 20 of 20 in control logic
 
 Hand-off views
@@ -139,7 +148,7 @@ Known limitations
 * The plan took the SRAMs as the specification's fixed 16.0 mW and the cells and wires as 48.1 mW.
   The breakdown of release 2.0 (r21) found 38.41 mW in the SRAMs and 25.73 mW in the cells, and
   the measures were chosen from that breakdown instead.
-* The testbench is locked, so the two mutant survivors of release 2.0 stand in release 2.1 (r24).
+* The testbench is locked, so the two mutant survivors of release 2.0 stand in release 2.1 (r27).
   The stuck gate enables that leave the function unchanged are listed as equivalent in
   *Seosan-MTB design review*, DR-29.
 * ``clk`` has 29.9 ps of skew at SS against release 2.0's 19.2 ps, and its latest insertion is

@@ -43,6 +43,10 @@ r23 sign-off, 2.1               +13.9 ps  0         +3.8 ps  n/a      0   66,350
 r24 sign-off, 2.1               +13.3 ps  0         +1.2 ps  n/a      0   65,788 9,896
 r25 sign-off, stopped, 2.1      +21.1 ps  0         +3.8 ps  n/a      n/a n/a    n/a
 r26 partial sign-off, 2.1       +29.2 ps  0         +3.8 ps  0        n/a 66,285 9,971
+r27 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r27 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r27 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r27 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -65,7 +69,8 @@ cost setup and two own checks failed, and r24 because its setup of +13.3 ps fell
 them, so its row gives only slacks. r26 ran eight of the command's checks (bench, size, placement,
 routing, power, slack, constrained and exceptions) with ``--record`` on release 2.1's final layout,
 and the project's own checks on the same database. It did not run DRC, and its overflow is that of
-the flow's global route.
+the flow's global route. r27 is the whole ``make signoff`` of commit 5541fe6 from a fresh clone with
+the release bars, which rebuilt and signed off all four releases with their recorded figures.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
@@ -95,4 +100,5 @@ r23_low_power_signoff.rst   release 2.1: first sign-off run, SRAM gate enables, 
 r24_low_power_signoff.rst   release 2.1: second sign-off run, setup margin of the repairs
 r25_low_power_signoff.rst   release 2.1: third sign-off run, stopped on a slowed port path
 r26_low_power_signoff.rst   release 2.1: recorded figures, own checks, power by measure
+r27_release.rst             release run of releases 1.0, 1.1, 2.0 and 2.1 from a fresh clone
 =========================== ============================================================

@@ -8,7 +8,7 @@ AXI4-Lite register file on a divided clock starts the engine and loads the const
 hardened flat on ASAP7 at 1.125 GHz (889 ps) with seven SRAM macros. The newest release, 2.1, is
 release 2.0 with its power recovered. It has the same function and throughput, with three power
 units that sustain one compression every 140 cycles and one subtree root every 35,700 (1.5 times
-release 1.x at the same clock), and draws 41.75 mW on the workload at SS (run r26) where release 2.0
+release 1.x at the same clock), and draws 41.75 mW on the workload at SS (run r27) where release 2.0
 draws 64.1 mW. Clock gates on the SRAMs and on the register words that hold while their unit runs,
 and a leakage recovery stage after routing, make the difference.
 
@@ -26,36 +26,34 @@ placed at the centre of the clock pins that it drives.
 
 ## Targets and results
 
-The figures come from run r26 on the final layout of release 2.1: the sign-off command's bench,
-size, placement, routing, power, slack, constrained and exceptions checks with `--record`, and the
-project's eight own checks. IR drop, DRC and mutants were not part of r26 and come from r24
-(`runs/r24_low_power_signoff.rst`), whose layout differs from r26's only in placement, repairs and
-leakage swaps.
+Every figure below comes from run r27, the whole `make signoff` of commit 5541fe6 from a fresh
+clone with an empty build folder and the sign-off command's release bars (`runs/r27_release.rst`).
+It equals r26, which recorded release 2.1's figures on the same, byte-identical layout.
 
 | target | specification | release 2.1 | run | source |
 |---|---|---|---|---|
-| clock | 889 ps (1.125 GHz), both modes met | setup +29.2 ps at SS, hold +3.8 ps at FF | r26 | sign-off slack |
-| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps | 275.1 ps, 29.9 ps over the 10,308 registers and SRAMs | r26 | `make low-power-clock-check` |
-| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 280.4 ps, 5.0 ps over its 83 registers | r26 | `make low-power-clock-check` |
-| starting utilization | 48% | 47.72% at the floorplan of its derived outline, 56.51% routed | r26 | `make low-power-utilization-check` |
-| SLVT share | at most 28% of cells | 6.86% | r26 | `make low-power-slvt-check` |
-| static IR drop | within 3% per rail | 0.78% (4.9 mV), an estimate on typical-only SRAM views | r24 | sign-off ir |
-| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r26 | `make low-power-band-check` |
-| scan chains | 16, balanced within 5% | 16 of 649 to 650 flops, each shifts | r26 | `make low-power-scan-check` |
-| routing | M1 to M7, no violation | 0 router violations and global route without overflow (r26), 0 DRC violations (r24) | r26, r24 | sign-off routing and drc, the flow's global route |
-| compression interval | at most 140 cycles | 140 cycles | r26 | bench workload |
-| root interval | at most 36,000 cycles | 35,700 cycles | r26 | bench workload |
-| clock gates | | 138, every enable known after reset | r26 | `make low-power-xcheck` |
-| cells | size bar 195,000 | 58,388 standard cells and 7 SRAMs synthesized, 66,285 placed with tree and repair buffers | r26 | sign-off size and placement |
-| outline | 1.3:1 from its netlist at 48% | die 188.568 x 145.53 um (27,442.3 um^2), core 186.408 x 143.37 um | r26 | sign-off placement |
-| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r24 | sign-off mutants |
-| power | at most 57.69 mW on the workload at SS | 41.75 mW, an estimate | r26 | sign-off power |
+| clock | 889 ps (1.125 GHz), both modes met | setup +29.2 ps at SS, hold +3.8 ps at FF | r27 | sign-off slack |
+| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps | 275.1 ps, 29.9 ps over the 10,308 registers and SRAMs | r27 | `make low-power-clock-check` |
+| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 280.4 ps, 5.0 ps over its 83 registers | r27 | `make low-power-clock-check` |
+| starting utilization | 48% | 47.72% at the floorplan of its derived outline, 56.51% routed | r27 | `make low-power-utilization-check` |
+| SLVT share | at most 28% of cells | 6.86% | r27 | `make low-power-slvt-check` |
+| static IR drop | within 3% per rail | 0.78% (4.9 mV), an estimate on typical-only SRAM views | r27 | sign-off ir |
+| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r27 | `make low-power-band-check` |
+| scan chains | 16, balanced within 5% | 16 of 649 to 650 flops, each shifts | r27 | `make low-power-scan-check` |
+| routing | M1 to M7, no violation | 0 router and DRC violations, global route without overflow | r27 | sign-off routing and drc, the flow's global route |
+| compression interval | at most 140 cycles | 140 cycles | r27 | bench workload |
+| root interval | at most 36,000 cycles | 35,700 cycles | r27 | bench workload |
+| clock gates | | 138, every enable known after reset | r27 | `make low-power-xcheck` |
+| cells | size bar 195,000 | 58,388 standard cells and 7 SRAMs synthesized, 66,285 placed with tree and repair buffers | r27 | sign-off size and placement |
+| outline | 1.3:1 from its netlist at 48% | die 188.568 x 145.53 um (27,442.3 um^2), core 186.408 x 143.37 um | r27 | sign-off placement |
+| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r27 | sign-off mutants |
+| power | at most 57.69 mW on the workload at SS | 41.75 mW, an estimate | r27 | sign-off power |
 
 ## Releases
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
-* 2.1, runs r21 to r26. Release 2.0 with its power recovered by clock gates on the seven SRAMs
+* 2.1, commit 5541fe6, runs r21 to r27, SIGNOFF PASS. Release 2.0 with its power recovered by clock gates on the seven SRAMs
   and on 120 register words and by leakage recovery after routing, in its own outline derived from
   its smaller netlist (r22).
 * 2.0, commit c609e42, runs r19 and r20, SIGNOFF PASS. Release 1.1 with three power units instead
@@ -68,7 +66,7 @@ leakage swaps.
 
 * Three mutants survive in release 1.x (27 of 30 caught, 20 of 20 in control logic, above the
   bars) and two in releases 2.0 and 2.1, which catch the inverted clock of state bank 1 (28 of 30,
-  release 2.1 in r24). None can be seen at the ports, and the testbench notes, section Mutant
+  r27). None can be seen at the ports, and the testbench notes, section Mutant
   survivors, give each reason. The testbench is locked for releases 2.0 and 2.1, so no test was
   added for them.
 * The SRAM views are typical only and the platform has no SRAM layout, so power and figures through
@@ -92,8 +90,9 @@ checks on every release and its mutant check on releases 1.0 and 1.1. On release
 it runs the flow through global placement with the floorplan and scan check and its broken cases,
 the equivalence proof of the placed netlist against the RTL and the early sign-off. It also runs
 `make test-unit-count`, in which the band and floorplan checks, told three units, must fail on
-release 1.0's two-unit placement. It took 14 minutes on commit a1cff6d in a clean clone with an
-empty home folder, before release 2.1 was added.
+release 1.0's two-unit placement. On commit d3aa696, the first with release 2.1's step, it took
+22 minutes in a clean clone with an empty home folder, with all seven steps passing, while
+sign-off runs shared the machine. Before release 2.1 was added it took 14 minutes (a1cff6d).
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
