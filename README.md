@@ -90,9 +90,9 @@ checks on every release and its mutant check on releases 1.0 and 1.1. On release
 it runs the flow through global placement with the floorplan and scan check and its broken cases,
 the equivalence proof of the placed netlist against the RTL and the early sign-off. It also runs
 `make test-unit-count`, in which the band and floorplan checks, told three units, must fail on
-release 1.0's two-unit placement. On commit d3aa696, the first with release 2.1's step, it took
-22 minutes in a clean clone with an empty home folder, with all seven steps passing, while
-sign-off runs shared the machine. Before release 2.1 was added it took 14 minutes (a1cff6d).
+release 1.0's two-unit placement. On commit aae9d2c it took 21 minutes in a clean clone with an
+empty home folder, with all seven steps passing. Release 2.1's step adds about 5 minutes to the
+14 that it took before (a1cff6d); the four levels share no step, since each has its own netlist.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
