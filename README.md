@@ -91,7 +91,7 @@ it runs the flow through global placement with the floorplan and scan check and 
 the equivalence proof of the placed netlist against the RTL and the early sign-off. It also runs
 `make test-unit-count`, in which the band and floorplan checks, told three units, must fail on
 release 1.0's two-unit placement. On commit aae9d2c it took 21 minutes in a clean clone with an
-empty home folder, with all seven steps passing. Release 2.1's step adds about 5 minutes to the
+empty home folder, with all seven steps passing. Release 2.1's step adds about 7 minutes to the
 14 that it took before (a1cff6d); the four levels share no step, since each has its own netlist.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
