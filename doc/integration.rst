@@ -181,6 +181,19 @@ typical-only SRAM views and are estimates. Power times the root interval gives 1
 against 2.04 uJ for release 2.0, 0.65 times as much, and sixteen slices of release 2.1 draw 358 mW
 less than sixteen of release 2.0.
 
+Hold margin at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+At FF, release 2.1 meets hold by 3.8 ps on the leaf-stream inputs (``s_leaf_tdata[13]`` into the
+skid buffer, func mode) and by 3.9 ps inside the block (a staging register of the constants store
+into its low word, both modes), beyond the specification's 8 ps hold uncertainty, in the sign-off
+command's hold reports of r26 (r27 ran on the byte-identical layout). Release 2.0 meets by 2.3 ps
+and release 1.x by 3.7 ps. A top that times the block flat, with its own parasitics and clock tree
+around it, can read hold inside the block a few picoseconds worse than the block's own timing does.
+Flat timing of the top at FF in both modes, with the block's netlist and SPEF, should therefore be
+run before tape-out, and a miss mended in the top's clock tree or with buffers ahead of the block's
+inputs. Flat timing at a top was not run for any release here.
+
 Release 2.0
 -----------
 
@@ -676,7 +689,8 @@ Known limitations
   with their LEF pins.
 * The abstract covers M1 to M7 over the whole block. The top's router access to the pins was not
   tried.
-* Hold at FF meets by 3.7 ps on scan-chain hops inside the block. Flat timing at the top was not
-  run.
+* Hold at FF meets by 3.7 ps on scan-chain hops inside the block in release 1.x, by 2.3 ps on
+  leaf-stream inputs in release 2.0, and by 3.8 ps on leaf-stream inputs and 3.9 ps inside the block
+  in release 2.1 (section Release 2.1, Hold margin at the top). Flat timing at the top was not run.
 * Three mutants survive the mutant check (90% of 30, 100% of 20 in control logic), none of them
   observable at the ports. The testbench notes give each reason.

@@ -75,7 +75,9 @@ It equals r26, which recorded release 2.1's figures on the same, byte-identical 
 * The RTL of release 1.0 synthesizes to 58,216 standard cells against about 50,000 planned,
   because of the mixing layer (`runs/r01_first_synthesis.rst`).
 * Hold at FF is +3.8 ps in release 2.1 and +2.3 ps in release 2.0, on leaf-stream inputs, against
-  +3.7 ps in release 1.x. The timing model of each release differs from the others' on every port,
+  +3.7 ps in release 1.x; inside release 2.1 it is +3.9 ps (r26). Flat timing at a top, which can
+  read hold inside a block a few picoseconds worse, was not run (*Seosan-MTB integration*, section
+  Release 2.1). The timing model of each release differs from the others' on every port,
   and release 2.1's pins moved with its smaller outline (*Seosan-MTB integration*), so a top that
   carries several releases times each with its own views.
 
