@@ -87,3 +87,8 @@ max = 140
 figure = "bench_root_cycles"
 max = 36000
 
+
+# outline fixed at release 2.1's first floorplan, 48% starting utilization and 1.3:1 (die 188.568 x 145.53 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27443

@@ -62,12 +62,6 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit words, so the byte address bits are ignored, and the block gives every protection type the same access"
 
-# outline fixed at the first floorplan of release 2.1's netlist, 48% starting utilization and 1.3:1 (die 188.568 x
-# 145.53 um)
-[[goal]]
-figure = "die_area_um2"
-max = 27443
-
 # power on the workload at SS, 10% below release 2.0's 64.1 mW (run r20)
 [[goal]]
 figure = "power_mw"
