@@ -10,16 +10,13 @@ The figures below are from commit f9bf518, whose scripts equal those of the run.
 Synthesis
 ---------
 
-The copy synthesized to 62,825 cells (seven of them SRAMs) and 10,385 registers, 17,736.3 um^2
-with the macros. The synthesis log counts the power units that reached the netlist and stops on
-another count than the level's:
+The copy synthesized to 62,825 cells (seven of them SRAMs) and 10,385 registers, 17,736.349 um^2
+with the macros, and the synthesis tool estimated the worst slack at -140.3 ps before layout repair
+(its own summary is kept in ``tools/log_excerpts/r18_synthesis.txt``). The synthesis log counts the
+power units that reached the netlist and stops on another count than the level's:
 
 ::
 
-   cells 62825
-   registers 10385
-   area 17736.349
-   worst slack -140.3006
    power units 3, 3 expected for seosan_mtb_three_units
 
 The same script, told the derivative's level and given release 1.0's RTL, stopped with

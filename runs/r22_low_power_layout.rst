@@ -9,18 +9,15 @@ figures of the last are from commit cdcdba3, whose scripts equal those of the ru
 Synthesis
 ---------
 
-The copy synthesized to 58,565 cells (seven of them SRAMs) and 10,385 registers, 17,301.9 um^2 with
+The copy synthesized to 58,565 cells (seven of them SRAMs) and 10,385 registers, 17,301.923 um^2 with
 the macros, against 62,825 cells and 17,736.3 um^2 for release 2.0. The netlist holds 138 clock
-gates, release 2.0's eleven and the patch's 127. The estimate of the worst slack fell from -140 to -265 ps on the lane's ``beta_step_q`` path,
+gates, release 2.0's eleven and the patch's 127. The estimate of the worst slack fell from -140.3 to -265.5 ps on the lane's ``beta_step_q`` path,
 whose logic the patch does not touch. It is the synthesis tool's estimate with ideal clocks and
-fan-out wires, and placement met it as in release 2.0.
+fan-out wires, and placement met it as in release 2.0. The synthesis tool's own summary is kept in
+``tools/log_excerpts/r22_synthesis.txt``, and the synthesis log counted the level's power units:
 
 ::
 
-   cells 58565
-   registers 10385
-   area 17301.923
-   worst slack -265.4896
    power units 3, 3 expected for seosan_mtb_low_power
 
 Outline
