@@ -22,7 +22,7 @@ read_rtl -top $design {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [dict get $mode_constraints func]
 
 # the clock gates are instantiated cells and stay as written
 set_dont_touch [get_cells -hierarchical *u_icg]
