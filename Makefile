@@ -1,8 +1,8 @@
 DESIGN := seosan_mtb
 
-# the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative and
-# LEVEL=seosan_mtb_low_power for its low-power release, whose RTL is a patched copy of the tree in its build
-# folder (three_units.mk, low_power.mk)
+# the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative,
+# LEVEL=seosan_mtb_low_power for its low-power release and LEVEL=seosan_mtb_fast for that release at 1.2 GHz,
+# whose RTL is a patched copy of the tree in its build folder (three_units.mk, low_power.mk, fast.mk)
 LEVEL := $(DESIGN)
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -12,7 +12,9 @@ REPORTS := $(BUILD)/reports
 
 RTL_FILES := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL := $(if $(filter $(DESIGN),$(LEVEL)),$(RTL_FILES),$(addprefix $(BUILD)/tree/,$(RTL_FILES)))
-SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+# the 1.2 GHz level has functional constraints of its own
+FUNC_SDC := constraints/$(if $(filter seosan_mtb_fast,$(LEVEL)),func_fast,func).sdc
+SDC := $(FUNC_SDC) constraints/shift.sdc constraints/environment.sdc
 FLOW := flow/settings.tcl flow/common.tcl flow/checks.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
@@ -51,7 +53,7 @@ $(NETLIST): $(NETLIST).inputs
 	mkdir -p $(@D) $(LOGS)
 	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack|power units) " $(LOGS)/synth.log
-$(eval $(call stamp,$(NETLIST),$(RTL) constraints/func.sdc constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk))
+$(eval $(call stamp,$(NETLIST),$(RTL) $(FUNC_SDC) constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk))
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/3_scan.odb
@@ -78,7 +80,7 @@ eco: $(BUILD)/11_eco.odb
 $(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 
 # leakage recovery on the routed design, for the levels whose entry in the settings' level table asks for it
-RECOVERED_LEVELS := seosan_mtb_low_power
+RECOVERED_LEVELS := seosan_mtb_low_power seosan_mtb_fast
 ROUTED := $(BUILD)/$(if $(filter $(LEVEL),$(RECOVERED_LEVELS)),12_leakage_recovery,11_eco).odb
 $(eval $(call layout_stage,12_leakage_recovery,flow/leakage_recovery.tcl,$(BUILD)/11_eco.odb))
 
@@ -192,4 +194,5 @@ ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
 include three_units.mk
 include low_power.mk
+include fast.mk
 endif

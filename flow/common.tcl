@@ -11,11 +11,11 @@ proc read_views {} {
 }
 
 proc open_stage {stage} {
-  global build_dir thread_count platform_dir dont_use_cells signal_layers clock_layers
+  global build_dir thread_count platform_dir dont_use_cells signal_layers clock_layers mode_constraints
   set_thread_count $thread_count
   read_views
   read_db $build_dir/$stage.odb
-  read_constraints constraints/func.sdc
+  read_constraints [dict get $mode_constraints func]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -48,8 +48,8 @@ proc open_scenes {stage} {
 }
 
 proc read_modes {} {
-  global modes
-  foreach mode $modes { read_constraints constraints/$mode.sdc $mode }
+  global modes mode_constraints
+  foreach mode $modes { read_constraints [dict get $mode_constraints $mode] $mode }
 }
 
 # a query in the constraints that matches nothing stops the flow

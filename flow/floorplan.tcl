@@ -4,7 +4,7 @@ set_thread_count $thread_count
 read_views
 read_verilog $build_dir/synth/$design.v
 link_design $design
-read_constraints constraints/func.sdc
+read_constraints [dict get $mode_constraints func]
 set block [ord::get_db_block]
 
 # outline

@@ -50,10 +50,16 @@ set levels {
   seosan_mtb             {power_units 2 core {182.898 140.67}}
   seosan_mtb_three_units {power_units 3 core {189.216 145.53}}
   seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1 setup_margin 20}
+  seosan_mtb_fast        {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.85
+                          func_sdc constraints/func_fast.sdc}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
 set power_units [dict get $levels $level power_units]
-lassign [dict get $levels $level core] core_width core_height
+lassign [expr {[dict exists $levels $level core] ? [dict get $levels $level core] : {}}] core_width core_height
+
+# constraints of each mode; release 2.2 times its functional mode at 833 ps
+set mode_constraints [dict create func constraints/func.sdc shift constraints/shift.sdc]
+if {[dict exists $levels $level func_sdc]} { dict set mode_constraints func [dict get $levels $level func_sdc] }
 
 # Release 2.1 gates single words of its registers. Its scan chains then keep most hops under one gate, and
 # each gate stands at the centre of its flops before the clock tree is built. A scan hop onto another gate's
@@ -89,7 +95,9 @@ set place_density 0.62
 set pin_edge_strip 3.0
 set pin_edge_density 40
 set outer_strip_density 30
-set place_routing_target 0.9
+# Release 2.2's repairs at 833 ps leave its datapath a little fuller, and its first global route ended with one
+# gcell edge over (run r29), so its placement spreads cells from a lower congestion estimate.
+set place_routing_target [expr {[dict exists $levels $level place_routing_target] ? [dict get $levels $level place_routing_target] : 0.9}]
 set port_buffer BUFx2_ASAP7_75t_L
 # A full adder brings many pin shapes on M2 into one cell, and the last gcell edges over capacity in the
 # datapath lay among the multiplier trees' full adders. They keep a site free on each side.

@@ -23,7 +23,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # The constraints are read once the parasitics are in, so that the port delays count from the routed
   # clock arrival. The top times its own drivers, so the port driving cell stays out of the model.
   set ::block_views 1
-  read_constraints constraints/func.sdc
+  read_constraints [dict get $mode_constraints func]
   write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 } else {
   # both modes at both corners, as the flow timed the final layout

@@ -177,3 +177,32 @@ test-power-breakdown: $(LOAD_DUTY)/simulation.log scripts/power_breakdown.py
 	if $(call BREAKDOWN,$(LOAD_DUTY)/cut) > $(LOAD_DUTY)/cut.log 2>&1; then \
 	  echo "not detected: a power table cut off in mid-line"; exit 1; fi
 	grep "^error: .*instances.tsv" $(LOAD_DUTY)/cut.log
+
+# failing endpoints of the final layout by path class, with the worst path's depth and delays, setup at SS and
+# hold at FF in both modes, under the level's functional constraints or those given in RECORD_FUNC_SDC; the
+# first session extracts the wires as the clock check does, and the others then run side by side
+.PHONY: timing-record
+RECORD_FUNC_SDC = $(FUNC_SDC)
+RECORD_DIR = $(OWN_REPORTS)/timing_record_$(notdir $(basename $(RECORD_FUNC_SDC)))
+RECORD_SESSION = RECORD_MODE=$(firstword $(subst ., ,$(1))) RECORD_CORNER=$(lastword $(subst ., ,$(1))) \
+  RECORD_SDC=$(if $(filter func.%,$(1)),$(RECORD_FUNC_SDC),constraints/shift.sdc) RECORD_SPEF=$(OWN_REPORTS)/clock_figures.spef \
+  RECORD_DEF=$(OWN_FINAL)/$(DESIGN).def RECORD_OUT=$(RECORD_DIR)/$(1).tsv RECORD_ENDPOINTS=$(RECORD_DIR)/$(1).endpoints \
+  $(RUN_OPEN_CHECK) scripts/timing_record.tcl > $(RECORD_DIR)/$(1).log 2>&1
+
+timing-record: $(call layout_input,$(BUILD)/final/$(DESIGN).def) scripts/timing_record.tcl $(RECORD_FUNC_SDC)
+	rm -rf $(RECORD_DIR)
+	mkdir -p $(RECORD_DIR)
+	$(call RECORD_SESSION,func.slow) || { tail -5 $(RECORD_DIR)/func.slow.log; exit 1; }
+	status=0; pids=; \
+	for session in func.fast shift.slow shift.fast; do \
+	  ( case $$session in \
+	    func.fast) $(call RECORD_SESSION,func.fast) ;; \
+	    shift.slow) $(call RECORD_SESSION,shift.slow) ;; \
+	    shift.fast) $(call RECORD_SESSION,shift.fast) ;; esac ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	[ $$status -eq 0 ] || { tail -5 $(RECORD_DIR)/*.log; exit 1; }
+	head -1 $(RECORD_DIR)/func.slow.tsv > $(RECORD_DIR)/timing_record.tsv
+	for session in func.slow shift.slow func.fast shift.fast; do tail -n +2 $(RECORD_DIR)/$$session.tsv; done >> $(RECORD_DIR)/timing_record.tsv
+	grep -h "^timing record" $(RECORD_DIR)/*.log
+	cut -f 1-9 $(RECORD_DIR)/timing_record.tsv | column -t -s "$$(printf '\t')"

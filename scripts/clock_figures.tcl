@@ -17,7 +17,7 @@ set corner_tags [dict create slow _SS_ typical _TT_ fast _FF_]
 foreach lib [concat [string map [list _SS_ [dict get $corner_tags $corner]] $slow_libs] $macro_libs] { read_liberty $lib }
 read_def $::env(FINAL_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $mode_constraints $mode]
 
 # extracted wires, the same for every corner since the kit has one set of rules
 if {![file exists $spef]} {
