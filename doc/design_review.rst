@@ -8,7 +8,10 @@ its records and the mutant results. DR-22 to DR-26 came from a review of the der
 power units (release 2.0) against the requirements and the released design, which recomputed its
 slot schedule and the testbench's scaling by the unit count. DR-27 to DR-33 came from a review of
 the power recovery of release 2.0 (release 2.1) against the requirements and the whole plan, which
-recomputed its power split, the saving per gated flop, the chain balance and the size bar. Each
+recomputed its power split, the saving per gated flop, the chain balance and the size bar. DR-34
+to DR-38 came from a review of the plan for release 2.2 (release 2.1 closed at 1.2 GHz) against the
+requirements and the whole plan, which recomputed its power goal, the read phase of the constants
+memory under a change of latency, the AXI4-Lite budget at 1,666 ps and the register count. Each
 finding below was shown with a failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
@@ -340,3 +343,60 @@ column names the bench run, model or flow check that covers it.
      - clock-gating setup and hold checks in both modes of the level's sign-off timing in r26. At
        the three gates whose enables depend on ports, setup at SS is +41.3 ps or more and hold at
        FF +68.0 ps or more
+   * - DR-34
+     - The sign-off figure counts the seven SRAMs as a fixed 16.0 mW. Scaling all of release 2.1's
+       41.75 mW gives 41.75 x 889/833 x 1.05 = 46.78 mW, which leaves 30.78 mW to the cells, clock
+       tree and wires. That is 12% more energy a compression than release 2.1's 25.75 mW at 889 ps,
+       where 5% was meant.
+     - serious
+     - Only the part outside the SRAMs scales with the clock. The goal is ``power_mw`` at most
+       44.85 (16.0 + 25.75 x 889/833 x 1.05) in the level's sign-off configuration
+       (``signoff/seosan_mtb_fast.toml``), with its reason.
+     - the level's sign-off goals (``power_mw`` at most 44.85) and its power breakdown
+       (``make fast-power-breakdown``)
+   * - DR-35
+     - The constants memory is read in every cycle into the 14-word staging register, so the
+       register holds one whole round constant in only one cycle of each slot. A fourth lane stage
+       and a third mixing stage ahead of the constant add would move that add three cycles later.
+       With the preload at release 2.1's phase, words 2 to 4 would then hold the next state's
+       constant, and every compression would be wrong.
+     - serious
+     - A change of latency re-derives the slot schedule, the state-bank access table and the read
+       phase of the constants memory together. Release 2.2's measures change no latency. The
+       level's RTL patch duplicates the tree walker's commit per word column of the mixing layer's
+       load multiplexer and the mixing layer's constant mask per word, and no third mixing stage,
+       fourth lane stage or registered half-sum read was needed. The slot schedule, the state-bank
+       access table and the read phase are therefore release 2.1's.
+     - known answers and workload (140 and 35,700 cycles) on the level's RTL and both netlists, and
+       the slot-level model, which is unchanged
+   * - DR-36
+     - The plan said that the divider's phase is set when both resets are released at power-on. A
+       later joint reset released on the other ``clk`` parity would then put ``clk_lite`` 833 ps
+       after the top master's edge, and AXI4-Lite inputs that arrive 980 ps after that edge would
+       miss setup by 174 ps.
+     - serious against the plan, none in the design
+     - The design has had ``clk_lite_phase`` since release 1.0 (DR-13). The divider samples it in
+       every ``clk`` cycle through every reset (*Seosan-MTB integration*, section Clocks), so no
+       reset can leave ``clk_lite`` in the wrong phase.
+     - the joint-reset runs from a random start state on the level, in which the testbench drives
+       ``clk_lite_phase`` from a divider of its own
+   * - DR-37
+     - The plan failed every path with less than 56 ps of slack at 889 ps, which holds on ``clk``
+       only. Paths on ``clk_lite`` lose 1,778 - 1,666 = 112 ps, and the AXI4-Lite ports keep
+       659 ps inside the block (1,666 - 980 - 27) instead of 771 ps.
+     - minor
+     - The timing record of release 2.1 at 833 ps (r28, ``make low-power-timing-record
+       RECORD_FUNC_SDC=constraints/func_fast.sdc``) times the register file and the AXI4-Lite ports
+       as well. The worst AXI4-Lite input path went from +232.5 ps at 889 ps to +120.5 ps at
+       833 ps.
+     - the timing record of r28 and the level's sign-off slack on ``clk_lite``
+   * - DR-38
+     - The plan's estimate of 10,800 registers and 675 flops a chain, and its power estimate,
+       counted none of the registers of the measures themselves. A third mixing stage alone adds
+       496 flops, a registered half-sum read 248 and a fourth lane stage about 124.
+     - minor
+     - The register, chain and power estimates are restated from the measures chosen. The level
+       has 10,416 registers, release 2.1's 10,385 with 16 copies of the commit and 15 of the
+       constant mask added, so the 16 scan chains hold 651 flops each. The chain lengths are
+       taken from the level's own register count.
+     - the scan check's chain lengths (16 chains of 651 flops) and the level's power breakdown

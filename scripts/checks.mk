@@ -179,23 +179,25 @@ test-power-breakdown: $(LOAD_DUTY)/simulation.log scripts/power_breakdown.py
 	grep "^error: .*instances.tsv" $(LOAD_DUTY)/cut.log
 
 # failing endpoints of the final layout by path class, with the worst path's depth and delays, setup at SS and
-# hold at FF in both modes, under the level's functional constraints or those given in RECORD_FUNC_SDC; the
-# first session extracts the wires as the clock check does, and the others then run side by side
+# hold at FF in both modes, under the level's functional constraints or those given in RECORD_FUNC_SDC, on the
+# wires that the clock check extracted
 .PHONY: timing-record
 RECORD_FUNC_SDC = $(FUNC_SDC)
 RECORD_DIR = $(OWN_REPORTS)/timing_record_$(notdir $(basename $(RECORD_FUNC_SDC)))
 RECORD_SESSION = RECORD_MODE=$(firstword $(subst ., ,$(1))) RECORD_CORNER=$(lastword $(subst ., ,$(1))) \
   RECORD_SDC=$(if $(filter func.%,$(1)),$(RECORD_FUNC_SDC),constraints/shift.sdc) RECORD_SPEF=$(OWN_REPORTS)/clock_figures.spef \
   RECORD_DEF=$(OWN_FINAL)/$(DESIGN).def RECORD_OUT=$(RECORD_DIR)/$(1).tsv RECORD_ENDPOINTS=$(RECORD_DIR)/$(1).endpoints \
-  $(RUN_OPEN_CHECK) scripts/timing_record.tcl > $(RECORD_DIR)/$(1).log 2>&1
+  $(RUN_CHECK) scripts/timing_record.tcl > $(RECORD_DIR)/$(1).log 2>&1
 
 timing-record: $(call layout_input,$(BUILD)/final/$(DESIGN).def) scripts/timing_record.tcl $(RECORD_FUNC_SDC)
+	[ $(OWN_REPORTS)/clock_figures.spef -nt $(OWN_FINAL)/$(DESIGN).def ] || $(MAKE) --no-print-directory clock-check || true
+	[ -f $(OWN_REPORTS)/clock_figures.spef ] || { echo "no extracted wires of $(OWN_FINAL)/$(DESIGN).def"; exit 1; }
 	rm -rf $(RECORD_DIR)
 	mkdir -p $(RECORD_DIR)
-	$(call RECORD_SESSION,func.slow) || { tail -5 $(RECORD_DIR)/func.slow.log; exit 1; }
 	status=0; pids=; \
-	for session in func.fast shift.slow shift.fast; do \
+	for session in func.slow func.fast shift.slow shift.fast; do \
 	  ( case $$session in \
+	    func.slow) $(call RECORD_SESSION,func.slow) ;; \
 	    func.fast) $(call RECORD_SESSION,func.fast) ;; \
 	    shift.slow) $(call RECORD_SESSION,shift.slow) ;; \
 	    shift.fast) $(call RECORD_SESSION,shift.fast) ;; esac ) & pids="$$pids $$!"; \

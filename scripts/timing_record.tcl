@@ -14,8 +14,8 @@ set corner_tags [dict create slow _SS_ fast _FF_]
 foreach lib [concat [string map [list _SS_ [dict get $corner_tags $corner]] $slow_libs] $macro_libs] { read_liberty $lib }
 read_def $::env(RECORD_DEF)
 
-# a placed layout is timed on ideal clocks and estimated wires, a routed one on extracted wires as the clock
-# check extracts them
+# a placed layout is timed on ideal clocks and estimated wires, a routed one on the wires that the clock check
+# extracted
 if {$spef eq ""} {
   read_sdc $sdc
   source $platform_dir/setRC.tcl
@@ -23,11 +23,6 @@ if {$spef eq ""} {
 } else {
   set ::clock_tree_built 1
   read_sdc $sdc
-  if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-  }
   read_spef $spef
 }
 
@@ -85,7 +80,8 @@ foreach path_end $ends {
 }
 
 # the register file and the AXI4-Lite ports, with their worst slack where none fails; each search frees the
-# paths of the one before, so each is read at once
+# paths of the one before, so each is read at once, and each search starts or ends at one group of objects,
+# since the worst path of an endpoint would hide another class's path to it
 proc note_worst {path_ends} {
   global worst
   foreach path_end $path_ends {
@@ -106,9 +102,12 @@ proc note_worst {path_ends} {
 
 if {[llength [get_clocks -quiet clk_lite]]} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
-  note_worst [find_timing_paths -path_delay $delay -to [get_clocks clk_lite] -group_path_count 500 -endpoint_path_count 1]
-  note_worst [find_timing_paths -path_delay $delay -from [get_clocks clk_lite] -to [get_clocks clk] \
-    -group_path_count 500 -endpoint_path_count 1]
+  set axil_ports [get_ports s_axil_*]
+  foreach {from to} [list $axil_ports {} {} $axil_ports [get_clocks clk] [get_clocks clk_lite] \
+    [get_clocks clk_lite] [get_clocks clk_lite] [get_clocks clk_lite] [get_clocks clk]] {
+    set options [concat [expr {$from eq "" ? {} : [list -from $from]}] [expr {$to eq "" ? {} : [list -to $to]}]]
+    note_worst [find_timing_paths -path_delay $delay {*}$options -group_path_count 1000 -endpoint_path_count 1]
+  }
 }
 
 # cell and wire delay and logic depth of a path, from its full report: an output pin's increment is the cell's
