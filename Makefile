@@ -1,8 +1,9 @@
 DESIGN := seosan_mtb
 
 # the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative,
-# LEVEL=seosan_mtb_low_power for its low-power release and LEVEL=seosan_mtb_fast for that release at 1.2 GHz,
-# whose RTL is a patched copy of the tree in its build folder (three_units.mk, low_power.mk, fast.mk)
+# LEVEL=seosan_mtb_low_power for its low-power release and LEVEL=seosan_mtb_fast for that release at
+# 1.2 GHz, whose RTL is a patched copy of the tree in its build folder (three_units.mk, low_power.mk,
+# fast.mk)
 LEVEL := $(DESIGN)
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -188,8 +189,8 @@ clean:
 # hand-off views and the full sign-off, after the stage targets they depend on
 include release.mk
 
-# ECO 1 on the routed database of release 1.0, the derivative with three power units and its low-power release,
-# each started from the top level
+# ECO 1 on the routed database of release 1.0, the derivative with three power units, its low-power release
+# and that release at 1.2 GHz, each started from the top level
 ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
 include three_units.mk

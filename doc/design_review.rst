@@ -387,7 +387,7 @@ column names the bench run, model or flow check that covers it.
      - minor
      - The timing record of release 2.1 at 833 ps (r28, ``make low-power-timing-record
        RECORD_FUNC_SDC=constraints/func_fast.sdc``) times the register file and the AXI4-Lite ports
-       as well. The worst AXI4-Lite input path went from +232.5 ps at 889 ps to +120.5 ps at
+       as well. The worst AXI4-Lite input path went from +200.2 ps at 889 ps to +88.2 ps at
        833 ps.
      - the timing record of r28 and the level's sign-off slack on ``clk_lite``
    * - DR-38

@@ -1,6 +1,54 @@
 Seosan-MTB releases
 ===================
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 closed at 1.2 GHz for the chip's fast bin: 833 ps on ``clk`` in
+``func`` and 1,666 ps on ``clk_lite``. Function, throughput in cycles (one compression every 140
+cycles and one subtree root every 35,700), ports, pin edges, layers and order, macro arrangement and
+register map are those of release 2.1, and ID reads 0x4D544231 as before. The stream and AXI4-Lite
+budgets keep their absolute figures, and the other ports in ``func`` get 417 ps. The timing of
+release 2.1's layout at 833 ps (run r28) chose two RTL measures, copies of the tree walker's commit
+and of the mixing layer's constant mask for each word, and left the other classes to the flow. No
+latency changes. On the workload at SS the block draws 43.77 mW at 833 ps (run r30) against the goal
+of 44.85 mW. The outline is derived again from its netlist.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               release 2.1's three patches and then ``fast/critical_paths.patch``,
+                                applied by make to a copy of the tree under
+                                ``build/seosan_mtb_fast/tree``; release 2.1's testbench, run with
+                                ``+power_units=3`` and, in the sign-off, at 833 ps
+constraints                     ``constraints/func_fast.sdc`` for ``func`` and
+                                ``constraints/shift.sdc``
+flow                            the scripts of release 2.1, with ``LEVEL=seosan_mtb_fast``; the
+                                level's entry in ``flow/settings.tcl`` fixes the outline derived
+                                from its netlist, names its functional constraints, lowers the
+                                placement's routability target to 0.85 and keeps release 2.1's
+                                gates, scan order, 20 ps repair margin and leakage recovery
+sign-off configuration          ``signoff/seosan_mtb_fast.toml`` with the locked limits, the power
+                                goal of 44.85 mW, the die-area goal and the workload at 833 ps
+make targets                    ``fast.mk``: ``fast-tree`` and ``fast-NAME`` for every target NAME
+                                of the flow; ``make low-power-timing-record
+                                RECORD_FUNC_SDC=constraints/func_fast.sdc`` for the record of r28
+run records                     ``runs/r28_timing_at_833.rst``, ``runs/r29_fast_layout.rst``,
+                                ``runs/r30_fast_signoff.rst``, ``runs/r31_fast_signoff.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r30 judged the first final layout and failed on the power check, whose workload ran at the
+testbench's default of 889 ps. With the workload given the level's period, the power and IR checks
+passed in a run of their own, and run r31 repeated the whole sign-off with ``--record``. It wrote
+release 2.2's rows of ``runs/signoff.csv``. The release run of all five levels from a fresh clone
+has not been run for release 2.2.
+
 Release 2.1
 -----------
 

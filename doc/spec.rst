@@ -5,8 +5,10 @@ Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digest
 subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
 p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
 its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz with seven SRAM
-macros. It was planned at about 50,000 standard cells. Release 2.1 is release 2.0 with its power
-recovered by fine-grained clock gates, and synthesizes to 58,565 cells (run r22). Release 2.0 runs
+macros. It was planned at about 50,000 standard cells. Release 2.2 is release 2.1 closed at
+1.2 GHz (833 ps) for the chip's fast bin, and synthesizes to 57,425 cells (run r29). Release 2.1 is
+release 2.0 with its power recovered by fine-grained clock gates, and synthesizes to 58,565 cells
+(run r22). Release 2.0 runs
 three power units and synthesizes to 62,825 cells, seven of them macros (run r18). Releases 1.0 and
 1.1 run two and synthesize to about 57,000.
 
@@ -50,13 +52,16 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Releases
 --------
 
-Four releases are built from one source tree. They have the same ports, function and floorplan
-structure, and differ in the number of power units, in the register SLOTS and in their clock gates.
+Five releases are built from one source tree. They have the same ports, function and floorplan
+structure, and differ in the number of power units, in the register SLOTS, in their clock gates and
+in their clock.
 
 ======= ========================== ===== ===================== ==================================
 release level                      power register map          built from
                                    units
 ======= ========================== ===== ===================== ==================================
+2.2     ``seosan_mtb_fast``        3     1.1's, SLOTS at 0x018 release 2.1's tree and then
+                                                               ``fast/critical_paths.patch``
 2.1     ``seosan_mtb_low_power``   3     1.1's, SLOTS at 0x018 release 2.0's tree and then
                                                                ``low_power/clock_gates.patch``
 2.0     ``seosan_mtb_three_units`` 3     1.1's, SLOTS at 0x018 ``rtl/`` with ``eco/slots.patch``
@@ -82,10 +87,32 @@ and first word of the constants store. Each gate on a register word replaces the
 multiplexer. Release 2.1 runs the same testbench as release 2.0, and its outline is derived again
 from its own netlist.
 
+Release 2.2 is release 2.1 at 833 ps on ``clk`` and 1,666 ps on ``clk_lite``, with the same
+function, throughput in cycles, ports, pin sides, layers and order, and macro arrangement. Make
+applies ``fast/critical_paths.patch`` after release 2.1's three patches, to a copy under
+``build/seosan_mtb_fast/tree`` (``make fast-tree``), and every step that builds or checks release
+2.2 reads that copy. The timing of release 2.1's routed layout at 833 ps (run r28) chose the patch's
+two measures, and neither changes a latency:
+
+* The tree walker's commit, which selects the load state into the mixing layer's first stage,
+  drove all 496 bits of the load multiplexer from one register, and its paths failed by up to
+  18.2 ps. The walker now keeps 16 copies (``select_q``), one for each word column, and the
+  mixing layer takes a 16-bit ``load_select`` beside ``load_valid``.
+* The mixing layer's constant mask, which zeroes the round constant in the last round and for
+  loads, drove all 496 constant bits from one register, and its paths failed by up to 18.4 ps. It
+  is now 16 copies, one for each word.
+
+The other failing classes of r28 missed by 23.4 ps or less and were left to synthesis and the
+repairs at 833 ps. The third mixing stage, the fourth lane stage, the rebalanced power-unit
+multiplier and the registered half-sum read were not needed, so the slot schedule, the state-bank
+access table and the constants memory's read phase are release 2.1's. The patch adds 31 registers
+(10,416 in all). Release 2.2 runs the same testbench as release 2.1 at its own period
+(``+period_ns=0.833`` in the sign-off's workload), and its outline is derived again from its own
+netlist.
 ID reads 0x4D544231 in every release, so software cannot tell release 2.1 or 2.0 from release 1.x
 by its registers. The top knows which slice it carries. Where the releases differ, this
-specification gives release 2.1 first, then release 2.0 and then release 1.x. Where release 2.1 is
-not named, it is as release 2.0.
+specification gives release 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where release
+2.1 is not named, it is as release 2.0, and where release 2.2 is not named, it is as release 2.1.
 
 Throughput
 ----------
@@ -105,19 +132,19 @@ synthesis gave 62,825 cells and 10,385 registers (run r18). Release 2.1 keeps th
 Its first synthesis gave 58,565 cells, 4,260 fewer than release 2.0's, and the same 10,385
 registers (run r22).
 
-==================================== ================ ============= =============
-figure                               release 2.1      release 2.0   release 1.x
-==================================== ================ ============= =============
-power units                          3                3             2
-slot (one state-round)               14 cycles        14 cycles     21 cycles
-lane cycles per slot                 14 of 14         14 of 14      14 of 21
-power threads                        12               12            8
-compression                          140 cycles       140 cycles    210 cycles
-subtree root (255 compressions)      35,700 cycles    35,700 cycles 53,550 cycles
-sign-off goal, compression           140 cycles       140 cycles    210 cycles
-sign-off goal, root                  36,000 cycles    36,000 cycles 53,550 cycles
-cells at the level's first synthesis 58,565 (r22)     62,825 (r18)  58,146 (r01)
-==================================== ================ ============= =============
+==================================== ================ ================ ============= =============
+figure                               release 2.2      release 2.1      release 2.0   release 1.x
+==================================== ================ ================ ============= =============
+power units                          3                3                3             2
+slot (one state-round)               14 cycles        14 cycles        14 cycles     21 cycles
+lane cycles per slot                 14 of 14         14 of 14         14 of 14      14 of 21
+power threads                        12               12               12            8
+compression                          140 cycles       140 cycles       140 cycles    210 cycles
+subtree root (255 compressions)      35,700 cycles    35,700 cycles    35,700 cycles 53,550 cycles
+sign-off goal, compression           140 cycles       140 cycles       140 cycles    210 cycles
+sign-off goal, root                  36,000 cycles    36,000 cycles    36,000 cycles 53,550 cycles
+cells at the level's first synthesis 57,425 (r29)     58,565 (r22)     62,825 (r18)  58,146 (r01)
+==================================== ================ ================ ============= =============
 
 The workload run streams at least six subtrees and reports the mean interval between consecutive
 roots over at least four intervals after the second root (``FIGURE root_cycles N``) and that mean
@@ -125,8 +152,11 @@ divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2
 single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
 (runs r14 and r16). Release 2.0 measures exactly 35,700 and 140 (run r19), the figures that the
 slot-level model gives for three units with no idle slot, and release 2.1 measures the same (run
-r26). The goals bound these means, as in release 1.x. In releases 2.1 and 2.0 the compression goal
+r26), as does release 2.2 (run r30). The goals bound these means, as in release 1.x. In releases 2.1 and 2.0 the compression goal
 is the tighter one, because 255 x 140 = 35,700 lies below the root goal of 36,000.
+
+In time, release 2.2 finishes a compression every 116.6 ns and a root every 29.74 us at 833 ps,
+against 124.5 ns and 31.74 us for releases 2.1 and 2.0 at 889 ps.
 
 Arithmetic
 ----------
@@ -672,6 +702,35 @@ cells with setup slack from SLVT to LVT and from LVT to RVT on the same footprin
 registers, the clock gates and the clock network as they are. Its SLVT share is held below release
 2.0's 14.82% (run r19), and measures 6.86% on its final layout (run r26).
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 runs ``clk`` at 833 ps (1.2 GHz) in ``func`` and 10 ns in ``shift``, and ``clk_lite``
+at 1,666 ps, with the same uncertainties, OCV and divider. The abutting blocks' delays do not shrink
+with the clock, so the stream and AXI4-Lite budgets keep their absolute figures, and the other ports
+in ``func`` get half the period, as at 889 ps. The time left inside the block is the period less the
+budget and the setup uncertainty.
+
+============================== ================ ============ ========================
+ports                          clock            budget       inside the block
+============================== ================ ============ ========================
+leaf stream                    ``clk``, 833 ps  355 ps       451 ps (release 2.1: 507)
+node stream                    ``clk``, 833 ps  400 ps       406 ps (462)
+AXI4-Lite                      ``clk_lite``,    980 ps       659 ps (771)
+                               1,666 ps
+reset, phase, test, scan       ``clk``, 833 ps  417 ps       389 ps (417)
+every port in ``shift``        ``clk``, 10 ns   4 ns         5,973 ps
+============================== ================ ============ ========================
+
+``constraints/func_fast.sdc`` holds these figures and differs from ``constraints/func.sdc`` only in
+the period and the 417 ps budget. Paths inside ``clk_lite`` lose 112 ps against release 2.1, and
+paths between the two clocks 56 ps.
+
+Vt use follows the same rules. Synthesis and the repairs at 833 ps may take SLVT wherever a path
+needs it, registers and clock cells stay LVT, and the leakage stage moves a cell only where its
+slack keeps the 26 ps margin. The final layout of release 2.2 has 9.02% SLVT cells (run r30), against
+6.86% in release 2.1 and a planned 20% at most.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -855,6 +914,19 @@ the ports are the worst, with +244.1 ps or more. ``test_mode`` is set by case an
 modes, so the SRAM gates' enables have no timed path from it. The slot release also depends on
 ``m_node_tready``, but the state store is on the free clock, so no gate stands in that path.
 
+Release 2.2 has the same gates and the same ports in their enables, at 833 ps. The patch adds no
+gate and no port term. ``make fast-timing-record`` on release 2.2's final layout (run r30) gave
+these clock-gating slacks in ``func``, where the path from the port is now the worst into each
+enable:
+
+=============== ============================== ===================== ========== ==========
+gate            port                           input delay           setup, SS  hold, FF
+=============== ============================== ===================== ========== ==========
+node stream     ``m_node_tready``              400 ps of 833 ps      +65.2 ps   +90.7 ps
+leaf stream     ``s_leaf_tvalid``              355 ps of 833 ps      +27.8 ps   +87.0 ps
+register file   ``s_axil_awvalid`` and others  980 ps of 1,666 ps    +352.5 ps  +45.5 ps
+=============== ============================== ===================== ========== ==========
+
 Resets
 ------
 
@@ -967,6 +1039,16 @@ derives it from the level's netlist in whole rows (0.27 um) and sites (0.054 um)
 rounded up, and adds a core margin of 1.08 um on every side. The outline is then fixed in the
 flow's settings and written into the level's sign-off configuration as a die-area goal, and later
 netlists keep it. A later RTL change needs a reason from a report, a review or a failing test.
+
+Release 2.2's outline comes from its own netlist at its first floorplan (run r29). Its 8,388.0 um^2
+of standard cells and the macros need 26,556.1 um^2 of core, which at 1.3:1 is 142.93 um high. That
+gives 530 rows (143.100 um), and 1.3 times their height, 186.03 um, gives 3,445 sites (186.030 um).
+The die is 188.190 x 145.260 um (27,336.5 um^2), 0.378 um narrower and 0.27 um lower than release
+2.1's, and the starting utilization is 47.82%. The macros follow the rules below, so the
+level-buffer pairs and the constants memory stand 0.288 um lower, the east column 0.378 um and the
+constants memory 0.216 um further west, and the west column and the state banks keep release 2.1's
+positions. The pins keep their edges, layers and order, and *Seosan-MTB integration* gives their
+positions.
 
 Release 2.1's outline comes from its own netlist, because its gates replace hold multiplexers and
 its 8,419.4 um^2 of standard cells would start at 45.6% in release 2.0's outline. The floorplan
@@ -1153,6 +1235,14 @@ SRAM power of the IR budget above to what the SRAMs' Liberty views charge. Relea
 most 57.69 mW, 10% below release 2.0's 64.1 mW (run r20), and the goal stands in its sign-off
 configuration. Releases 2.0 and 1.x have no power goal.
 
+Release 2.2 must draw at most 44.85 mW. The fixed 16.0 mW of the SRAMs does not scale with the
+clock, so only the rest of release 2.1's figure, 25.75 mW, is scaled, and 16.0 + 25.75 x 889/833 x
+1.05 = 44.85 mW keeps the energy of a compression outside the fixed SRAM power within 5% of release
+2.1's. The goal stands in its sign-off configuration. Release 2.2 draws 43.77 mW on the workload at
+833 ps (run r30): 16.0 mW fixed and 27.77 mW in the cells, clock tree, wires and the SRAMs' Liberty
+views, whose energy a compression is 1.0% above release 2.1's. The new registers sit behind the
+mixing layer's gate or on the walker's free clock, and the 888 hold buffers take 0.03 mW.
+
 The breakdown of release 2.0's sign-off database (run r21) chose the measures of release 2.1. Its
 64.14 mW split into 38.41 mW in the seven SRAMs and 25.73 mW in the standard cells, clock tree and
 wires. The SRAMs' Liberty views charge every clock edge, enabled or not, which came to 21.18 mW,
@@ -1162,15 +1252,17 @@ lane were open in 95.68% to 97.24% of cycles, and their thread, capture and stat
 open in 21.11% of cycles or less, so they get no new gate. From these duties r21 estimated 17.53
 mW of saving from the SRAM gates and 40.34 mW for release 2.1 with every measure.
 
-============================================ ============== ==============
-figure at SS on the workload                 release 2.1    release 2.0
-============================================ ============== ==============
-power                                        41.75 mW (r26) 64.14 mW (r21)
-SRAMs, Liberty views and fixed power         20.85 mW (r26) 38.41 mW (r21)
-standard cells, clock tree and wires         20.90 mW (r26) 25.73 mW (r21)
-============================================ ============== ==============
+============================================ ============== ============== ==============
+figure at SS on the workload                 release 2.2    release 2.1    release 2.0
+============================================ ============== ============== ==============
+clock                                        833 ps         889 ps         889 ps
+power                                        43.77 mW (r30) 41.75 mW (r26) 64.14 mW (r21)
+SRAMs, Liberty views and fixed power         21.05 mW (r30) 20.85 mW (r26) 38.41 mW (r21)
+standard cells, clock tree and wires         22.71 mW (r30) 20.90 mW (r26) 25.73 mW (r21)
+============================================ ============== ============== ==============
 
-The release 2.1 figures come from the sign-off command's power check in run r26, on the final
+The release 2.2 figures come from the sign-off command's power check in run r30, on the final
+layout of release 2.2 with the workload run at 833 ps. The release 2.1 figures come from the sign-off command's power check in run r26, on the final
 layout of release 2.1. The partial sign-off run of r22 had measured 42.63 mW on an earlier routed
 layout, before leakage recovery. The SRAM figures rest on the abstract, typical-only Liberty views
 of the macros and are estimates.

@@ -47,6 +47,12 @@ r27 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885
 r27 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
 r27 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
 r27 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
+r28 2.1 timed at 833 ps         -23.4 ps  -15,170   met      n/a      n/a 66,285 9,971
+r29 synthesis, 2.2              -162 ps   n/a       n/a      n/a      n/a 57,425 17,271
+r29 detailed placement, 2.2     +25.4 ps  0         +13.2 ps n/a      n/a n/a    n/a
+r29 global route, 2.2, first    n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r29 routed, leakage stage, 2.2  +21.8 ps  0         +5.1 ps  0        0   n/a    n/a
+r30 sign-off, 2.2               +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -72,10 +78,18 @@ and the project's own checks on the same database. It did not run DRC, and its o
 the flow's global route. r27 is the whole ``make signoff`` of commit 5541fe6 from a fresh clone with
 the release bars, which rebuilt and signed off all four releases with their recorded figures.
 
+r28 timed release 2.1's final layout at 833 ps in the layout tool, on the wires that the clock
+check extracted, so its row gives that timer's figures, and no hold endpoint failed. The r29 rows
+are release 2.2's first synthesis, its placement on ideal clocks, the first layout's global route,
+which stopped the flow, and the second layout after the leakage stage, with the layout tool's
+slacks. r30 and r31 are whole sign-off runs of release 2.2's final layout. r30 failed on the power
+check's workload period, and r31 passed and recorded the level's figures.
+
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
 c0507bb), those of ``seosan_mtb_three_units`` in r19 (commit 971b15a), and those of
-``seosan_mtb_low_power`` in r26 (commit 5020e26), on the final layout of release 2.1. The command
+``seosan_mtb_low_power`` in r26 (commit 5020e26), on the final layout of release 2.1, and those of
+``seosan_mtb_fast`` in r31, on the final layout of release 2.2. The command
 writes it and its record check compares later runs with it. The r16 row is the sign-off command's,
 on the ECO database.
 
@@ -101,4 +115,8 @@ r24_low_power_signoff.rst   release 2.1: second sign-off run, setup margin of th
 r25_low_power_signoff.rst   release 2.1: third sign-off run, stopped on a slowed port path
 r26_low_power_signoff.rst   release 2.1: recorded figures, own checks, power by measure
 r27_release.rst             release run of releases 1.0, 1.1, 2.0 and 2.1 from a fresh clone
+r28_timing_at_833.rst       release 2.1's routed layout timed at 833 ps, by path class
+r29_fast_layout.rst         release 2.2: first synthesis, outline, measures at placement, layouts
+r30_fast_signoff.rst        release 2.2: first sign-off run, workload period, own checks, power
+r31_fast_signoff.rst        release 2.2: recorded sign-off run
 =========================== ============================================================

@@ -142,10 +142,10 @@ LOAD_DUTY_TESTBENCH = $(addprefix $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/tr
   tb/mtb_tb_reference.sv tb/seosan_mtb_tb.sv)
 WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
 
-# the low-power slice's goal, 10% below release 2.0's 64.1 mW
-BREAKDOWN_GOAL := 57.69
-# Release 2.1's measures are built, so its breakdown gives the measured figures alone.
-BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power,$(LEVEL)),--measured)
+# the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's
+BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast,$(LEVEL)),44.85,57.69)
+# The measures of releases 2.1 and 2.2 are built, so their breakdowns give the measured figures alone.
+BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast,$(LEVEL)),--measured)
 BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
   --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL) \
   $(BREAKDOWN_MEASURED)

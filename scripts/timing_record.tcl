@@ -110,6 +110,21 @@ if {[llength [get_clocks -quiet clk_lite]]} {
   }
 }
 
+# clock-gate enables that ports reach, from those ports and from anywhere
+foreach {gate ports} {u_node_out m_node_tready u_leaf_in s_leaf_tvalid u_axil_regs {s_axil_awvalid s_axil_wvalid s_axil_arvalid}} {
+  set enable [get_pins -quiet $gate.u_clock_gate.u_icg/ENA]
+  if {![llength $enable]} continue
+  set delay [expr {$side eq "setup" ? "max" : "min"}]
+  foreach path_end [find_timing_paths -path_delay $delay -from [get_ports $ports] -to $enable -group_path_count 1] {
+    dict set worst "gate enable $gate from [lindex $ports 0]" \
+      [list [expr {[$path_end slack] * 1e12}] [get_property $path_end startpoint] [get_property $path_end endpoint]]
+  }
+  foreach path_end [find_timing_paths -path_delay $delay -to $enable -group_path_count 1] {
+    dict set worst "gate enable $gate" \
+      [list [expr {[$path_end slack] * 1e12}] [get_property $path_end startpoint] [get_property $path_end endpoint]]
+  }
+}
+
 # cell and wire delay and logic depth of a path, from its full report: an output pin's increment is the cell's
 # delay, an input pin's is the wire's, and the launching register's clock-to-output delay is no logic level
 proc path_figures {from to max_min} {
