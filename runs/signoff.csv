@@ -27,6 +27,20 @@ seosan_mtb_eco1,setup_slack_ns,0.022056
 seosan_mtb_eco1,synth_cells,57586
 seosan_mtb_eco1,timed_endpoints,48817
 seosan_mtb_eco1,wire_length_um,619996
+seosan_mtb_fast,bench_compression_cycles,140
+seosan_mtb_fast,bench_root_cycles,35700
+seosan_mtb_fast,cell_area_um2,9973.7
+seosan_mtb_fast,core_area_um2,26620.9
+seosan_mtb_fast,die_area_um2,27336.5
+seosan_mtb_fast,excepted_endpoints,0
+seosan_mtb_fast,exceptions,3
+seosan_mtb_fast,hold_slack_ns,0.002569
+seosan_mtb_fast,period_ns,0.833
+seosan_mtb_fast,power_mw,43.7674
+seosan_mtb_fast,setup_slack_ns,0.026087
+seosan_mtb_fast,synth_cells,57418
+seosan_mtb_fast,timed_endpoints,55311
+seosan_mtb_fast,wire_length_um,642442
 seosan_mtb_low_power,bench_compression_cycles,140
 seosan_mtb_low_power,bench_root_cycles,35700
 seosan_mtb_low_power,cell_area_um2,9970.91
