@@ -7,8 +7,206 @@ AXI4-Lite, resets and scan come in on the north edge. The ports and their protoc
 *Seosan-MTB interface*, and the function in *Seosan-MTB specification*. The figures below are
 those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout,
 unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
-the section Release 2.0 the derivative with three power units, and the section Release 2.1 that
-derivative with its power recovered.
+the section Release 2.0 the derivative with three power units, the section Release 2.1 that
+derivative with its power recovered, and the section Release 2.2 release 2.1 closed at 1.2 GHz.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 closed at 1.2 GHz, with ``clk`` at 833 ps in ``func`` and ``clk_lite``
+at 1,666 ps. Function, throughput in cycles, ports, protocols, register map, pin sides, layers and
+order, and the arrangement of the macros are those of release 2.1. The workload run of the testbench
+in r31 measured one compression every 140 cycles and one subtree root every 35,700 cycles, which at
+833 ps is a compression every 116.6 ns and a root every 29.74 us, against 124.5 ns and 31.74 us for
+release 2.1. ID reads 0x4D544231 as in releases 2.1, 2.0 and 1.x, so software cannot tell release
+2.2 from them by its registers, and the top must know which release it places. The RTL patch of the
+release keeps 16 copies of the tree walker's commit (``select_q``), one for each word column of the
+mixing layer's load multiplexer, and 16 copies of the mixing layer's constant mask
+(``stage_constant_q``), one for each word. The netlist holds 31 registers more than release 2.1,
+10,416 in all, and no latency changes.
+
+The figures of release 2.2 come from run r31, the whole sign-off of the release's final layout
+with ``--record``, which passed every check of the sign-off command, and from the project's own
+checks on the same layout in r30. Release 2.1's figures are those of its section. The views are built by
+``make fast-views`` under ``build/seosan_mtb_fast/views``, with the same names as release 2.1's,
+and read back by ``make fast-views-check``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 188.190 x 145.260 um (27,336.5 um^2), 0.378 um narrower and 0.27 um lower than release
+2.1's 188.568 x 145.53 um, with the same 1.08 um core margin. Every pin keeps its edge, its layer
+and its order along the edge, and the north pins lie on the new edge. The supplies are again 18
+VDD and 18 VSS straps on M7, at release 2.1's x positions and 0.27 um shorter. The positions move
+as follows, measured between the two LEF abstracts.
+
+================================================ ========= ==============================================
+pins                                             edge      position in 2.2 against 2.1
+================================================ ========= ==============================================
+``s_leaf_tdata``                                 west      unchanged, y 1.26 to 87.31 um
+``s_leaf_tvalid``, ``tlast``, ``tready``         west      0.26 to 0.29 um lower, y 107.15 to 109.16 um
+``m_node_tdata``                                 east      x at the new edge, y unchanged
+``m_node_tuser``, ``tvalid``, ``tlast``,         east      x at the new edge, 0.26 to 0.32 um lower,
+``tready``                                                 y 107.15 to 116.12 um
+``clk``                                          north     at the centre, x 94.10 um (0.19 um west)
+``rst_n``, ``clk_lite_phase``, AXI4-Lite         north     0 to 0.19 um west, x 46.72 to 92.89 um
+``scan_en``, ``test_mode``, ``scan_in``,         north     0.19 to 0.38 um west, x 110.89 to 141.20 um
+``scan_out``
+================================================ ========= ==============================================
+
+The stream data pins stay put, so the leaf wiring of a top that abuts the leaf-hash block is that
+of release 2.1. The other pins move by less than 0.4 um, and a top that carries both releases still
+places each slice to its own abstract.
+
+Clocks
+~~~~~~
+
+``clk`` reaches 10,339 sinks in ``func`` (10,332 registers and the seven SRAMs) and 10,422 in
+``shift``, 31 more than release 2.1, through the same 138 gates and 536 tree buffers instead of
+614. ``make fast-clock-check`` on the extracted routed layout of r30, one mode and corner a session,
+gave these insertion delays.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     245.7    257.8    271.8    26.0    38.7     233.1
+``clk``      func   TT     181.3    190.6    201.3    20.0    28.3     173.0
+``clk``      func   FF     142.3    152.7    161.2    18.9    22.1     139.0
+``clk_lite`` func   SS     274.4    275.1    284.5    10.1
+``clk_lite`` func   TT     193.0    193.6    200.6    7.6
+``clk_lite`` func   FF     145.4    146.1    151.2    5.9
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps, and in ``shift`` those of ``clk`` equal ``func``'s. The specification's
+limits are met at SS. Against release 2.1 the mean arrival of ``clk`` is 3.7 ps earlier at SS and
+its skew falls from 29.9 to 26.0 ps. The mean arrival of ``clk_lite`` is 1.8 ps earlier, and its
+skew grows from 5.0 to 10.1 ps, with ``u_clock_reset.lite_reset_q`` again the latest sink. A top
+that carries both releases balances each to its own figures. The divider register captures
+``clk_lite_phase`` 219.1 ps before the mean arrival at SS, 162.3 ps at TT and 130.6 ps at FF. Run
+r31 measured a port skew of 13.2 ps.
+
+Port timing
+~~~~~~~~~~~
+
+The stream and AXI4-Lite budgets keep their absolute figures, and the other ports in ``func`` get
+half the period, so less time is left inside the block. The external delays count from the mean
+arrival of the clock in the table above, as for release 1.0.
+
+================= ============ ========== ============== ===================================
+ports             clock        period     external delay left inside the block, at least
+================= ============ ========== ============== ===================================
+``s_leaf_*``      ``clk``      833 ps     355 ps         451 ps
+``m_node_*``      ``clk``      833 ps     400 ps         406 ps
+``s_axil_*``      ``clk_lite`` 1,666 ps   980 ps         659 ps
+other ports       ``clk``      833 ps     417 ps         389 ps
+every port,       ``clk``      10 ns      4 ns           5,973 ps
+``shift``
+================= ============ ========== ============== ===================================
+
+Timing model
+~~~~~~~~~~~~
+
+The Liberty model is new with the layout. The table gives the worst figure of each group at the
+smallest slew and load, release 2.1's and release 2.2's, in ps. For inputs the worst is the largest
+setup or hold, for outputs the latest and the earliest clock-to-output.
+
+================================= ============ ================ ================ ================
+ports                             figure       SS, 2.1 / 2.2    TT, 2.1 / 2.2    FF, 2.1 / 2.2
+================================= ============ ================ ================ ================
+``s_leaf_tdata``                  setup        205.8 / 152.9    123.7 / 91.9     78.5 / 60.8
+``s_leaf_tdata``                  hold         178.7 / 167.6    142.6 / 132.9    121.9 / 115.2
+``s_leaf_tvalid``, ``tlast``      setup        177.6 / 155.2    119.7 / 106.3    88.3 / 78.9
+``s_leaf_tready``                 output max   576.4 / 507.5    421.5 / 370.1    336.7 / 295.6
+``m_node_tready``                 setup        123.4 / 80.3     80.3 / 47.6      64.3 / 35.0
+``m_node_tdata``, ``tuser``,      output max   501.2 / 433.6    356.4 / 308.2    274.2 / 237.8
+``tlast``
+``m_node_tdata``, ``tuser``,      output min   341.4 / 339.2    249.6 / 248.2    197.6 / 196.1
+``tlast``
+``m_node_tvalid``                 output max   485.9 / 469.3    358.0 / 341.2    288.1 / 270.3
+AXI4-Lite inputs                  setup        306.4 / 216.8    210.8 / 146.6    158.8 / 111.4
+AXI4-Lite inputs                  hold         187.0 / 186.6    137.6 / 136.9    107.6 / 107.2
+AXI4-Lite outputs                 output max   505.4 / 478.1    347.3 / 334.0    257.9 / 250.2
+AXI4-Lite outputs                 output min   366.2 / 361.6    256.2 / 253.1    192.4 / 189.9
+``scan_in``                       setup        33.5 / -32.4     21.2 / -41.9     15.7 / -39.0
+``scan_in``                       hold         167.5 / 165.3    132.5 / 124.3    111.4 / 104.1
+``scan_out``                      output max   513.7 / 489.2    378.5 / 360.2    302.2 / 288.2
+================================= ============ ================ ================ ================
+
+Synthesis and the repairs ran at 833 ps, and the setup figures and the latest outputs fall in every
+group and corner, most of all the AXI4-Lite setup (89.6 ps at SS), ``s_leaf_tready`` (68.9 ps) and
+the node-stream outputs (67.6 ps). The hold figures and the earliest outputs move by 11.0 ps or
+less. Every figure stays within its port budget, and the sign-off timing of r31 met every port at
+SS and FF in both modes. The views check found the model optimistic against its routed netlist by
+at most 0.4 ps at SS (``s_axil_aresetn`` hold) and 0.2 ps at FF (earliest output of
+``scan_out[7]``), and pessimistic by up to 15.2 ps on AXI4-Lite hold at SS. The remarks of the
+section Timing model against the routed netlist hold, with 833 ps in place of 889 ps.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+On the workload at SS, with ``clk`` at 833 ps, the block takes 43.77 mW, within the goal of
+44.85 mW and 2.02 mW more than release 2.1's 41.75 mW at 889 ps. The fixed SRAM power does not
+change with the clock. The rest grows from 25.75 to 27.77 mW, a little more than the clock ratio
+of 889 to 833 alone would give (27.48 mW). The sign-off report splits the power as follows, in mW,
+each figure rounded on its own. The macro figure holds the fixed SRAM power of the limits.
+
+========================================= ============ ============
+figure                                    2.1 (r26)    2.2 (r31)
+========================================= ============ ============
+internal                                  14.29        15.45
+switching                                 9.85         10.66
+leakage                                   1.60         1.65
+fixed SRAM power (2.5, 2.5 and 1.0 mW)    16.00        16.00
+total                                     41.75        43.77
+clock network                             2.95         3.25
+sequential cells                          6.34         6.76
+combinational cells                       11.61        12.71
+macros                                    20.85        21.05
+========================================= ============ ============
+
+``make fast-power-breakdown``, on the folder of the repeated power check, split the power by unit
+in the same way as for release 2.1. The figures are in mW, each rounded on its own.
+
+============================================ ========= ========= =================================================
+part                                         2.1 (r26) 2.2 (r31) notes
+============================================ ========= ========= =================================================
+seven SRAMs, Liberty views                   4.85      5.05      level buffers 0.14 or 0.16 each in both, state
+                                                                 banks 0.68 and 0.62 to 0.71 and 0.65, constants
+                                                                 memory 2.95 to 3.08
+seven SRAMs, fixed power                     16.00     16.00
+power units 0, 1, 2                          6.09      6.50      2.06, 2.02, 2.01 to 2.16, 2.18, 2.17
+quadratic lane                               5.42      5.80
+mixing layer                                 2.20      2.28
+constants store                              0.36      0.40
+state store, tree walker                     0.58      0.64      0.31 and 0.28 to 0.33 and 0.31
+loader, streams, register file               0.16      0.18
+cells at SRAM pins and the rest              0.25      0.27      0.24 and 0.26 at SRAM pins
+clock tree                                   2.71      2.98      614 and 536 buffers
+other repair buffers                         3.10      3.64      8,408 and 9,757 cells
+hold buffers                                 0.02      0.03      1,167 and 888 cells
+total                                        41.75     43.77
+============================================ ========= ========= =================================================
+
+The power units and the lane draw about 889/833 times their release 2.1 figures, since the same work
+runs on a faster clock. The repair buffers grow more, from 3.10 to 3.64 mW with 1,349 cells more,
+and the clock tree draws 0.27 mW more with 78 buffers fewer. The static IR drop with the sources at
+the top's feed points is 0.80% (5.0 mV), against 0.78% (4.9 mV) for release 2.1. The SRAM figures
+and the IR drop rest on the abstract, typical-only SRAM views and are estimates. Power times the
+root interval gives 1.30 uJ a root (43.77 mW x 29.74 us) against 1.32 uJ for release 2.1 (41.75 mW x
+31.74 us), because the fixed SRAM power is spent over a shorter interval. Sixteen slices of release
+2.2 draw 32.3 mW more than sixteen of release 2.1.
+
+Hold margin at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+At FF, release 2.2 meets hold by 2.6 ps, on a scan-chain hop inside the block from
+``u_state_store.ring_slot_q[29]`` into ``u_node_out.skid_user_q[8]`` in both modes, beyond the
+specification's 8 ps hold uncertainty, in the sign-off command's hold reports of r31. Release 2.1
+meets by 3.8 ps, release 2.0 by 2.3 ps and release 1.x by 3.7 ps. A top that times the block flat,
+with its own parasitics and clock tree around it, can read hold inside the block a few picoseconds
+worse than the block's own timing does. Flat timing of the top at FF in both modes, with the block's
+netlist and SPEF, should therefore be run before tape-out, and a miss mended in the top's clock tree
+or with buffers ahead of the block's inputs. Flat timing at a top was not run for any release here.
 
 Release 2.1
 -----------
@@ -690,7 +888,8 @@ Known limitations
 * The abstract covers M1 to M7 over the whole block. The top's router access to the pins was not
   tried.
 * Hold at FF meets by 3.7 ps on scan-chain hops inside the block in release 1.x, by 2.3 ps on
-  leaf-stream inputs in release 2.0, and by 3.8 ps on leaf-stream inputs and 3.9 ps inside the block
-  in release 2.1 (section Release 2.1, Hold margin at the top). Flat timing at the top was not run.
+  leaf-stream inputs in release 2.0, by 3.8 ps on leaf-stream inputs and 3.9 ps inside the block
+  in release 2.1 (section Release 2.1, Hold margin at the top), and by 2.6 ps on a scan-chain hop
+  inside the block in release 2.2. Flat timing at the top was not run.
 * Three mutants survive the mutant check (90% of 30, 100% of 20 in control logic), none of them
   observable at the ports. The testbench notes give each reason.
