@@ -10,6 +10,13 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
+Release 2.2 has release 2.1's ports, protocols, register map and ID, and the same slot and
+throughput in cycles, at 833 ps on ``clk`` and 1,666 ps on ``clk_lite``. The stream and AXI4-Lite
+ports keep their external delays, and the other ports in ``func`` get 417 ps, half the period
+(section Port timing). Its pins keep their edges, layers and order, at the positions that
+*Seosan-MTB integration*, section Release 2.2, gives. Everything below that names release 2.1
+holds for release 2.2 too, at its clock.
+
 Release 2.1 has release 2.0's ports, port budgets, protocols, register map and ID, and the same
 slot and throughput. Its clock gates change no port's behaviour, and its pins keep their edges,
 layers and order in a smaller outline, at the positions that *Seosan-MTB integration*, section
@@ -375,6 +382,19 @@ ports                               clock        period     external delay insid
 ``m_node_*``                        ``clk``      889 ps     400 ps         462 ps
 ``s_axil_*``                        ``clk_lite`` 1,778 ps   980 ps         771 ps
 other ports in ``func``             ``clk``      889 ps     445 ps         417 ps
+every port in ``shift``             ``clk``      10 ns      4 ns           5,973 ps
+=================================== ============ ========== ============== ===========
+
+Release 2.2 keeps the stream and AXI4-Lite external delays at 833 ps and 1,666 ps, because the
+abutting blocks' delays do not shrink with the clock, so less is left inside the block.
+
+=================================== ============ ========== ============== ===========
+ports, release 2.2                  clock        period     external delay inside
+=================================== ============ ========== ============== ===========
+``s_leaf_*``                        ``clk``      833 ps     355 ps         451 ps
+``m_node_*``                        ``clk``      833 ps     400 ps         406 ps
+``s_axil_*``                        ``clk_lite`` 1,666 ps   980 ps         659 ps
+other ports in ``func``             ``clk``      833 ps     417 ps         389 ps
 every port in ``shift``             ``clk``      10 ns      4 ns           5,973 ps
 =================================== ============ ========== ============== ===========
 
