@@ -927,6 +927,9 @@ leaf stream     ``s_leaf_tvalid``              355 ps of 833 ps      +27.8 ps   
 register file   ``s_axil_awvalid`` and others  980 ps of 1,666 ps    +352.5 ps  +45.5 ps
 =============== ============================== ===================== ========== ==========
 
+The sign-off timing of r31 reads the leaf stream's enable at +26.1 ps, the worst setup path of the
+block.
+
 Resets
 ------
 

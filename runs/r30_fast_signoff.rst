@@ -49,8 +49,10 @@ control mutants caught         20 of 20       20 of 20       sign-off mutants
 coverage, lines and branches   99.8, 99.3%    99.8, 99.3%    sign-off coverage
 ============================== ============== ============== ==============================
 
-The worst setup path at SS runs in the mixing layer, and the worst hold path at FF runs from the
-state store's ring into the node stream's skid buffer, inside the block. The bench measured 140
+The worst setup path at SS is the clock-gating check of the leaf stream's gate, from
+``s_leaf_tvalid`` (+26.1 ps), ahead of the state bank's read into the digest (+28.4 ps) and the
+power units' multipliers (+29.1 ps). The worst hold path at FF is a scan hop from the state store's
+ring into the node stream's skid buffer, inside the block (+2.6 ps). The bench measured 140
 cycles a compression and 35,700 a root. DRC, LVS, antenna (no rules in the kit), routing, equivalence
 and the gate-level runs passed.
 

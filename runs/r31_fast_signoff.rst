@@ -20,3 +20,8 @@ it: setup +26.1 ps at SS, hold +2.6 ps at FF, 57,418 cells synthesized and 66,10
 branches covered, and a port skew of 13.2 ps. Power on the workload at SS is 43.77 mW against the
 goal of 44.85 mW, and the static IR drop 0.80% (5.0 mV), as in r30's repeat. Both rest on the
 typical-only SRAM views and are estimates.
+
+The project's own checks then passed 8 of 8 on the same database, with the figures of r30, and
+``make fast-worst-paths`` listed the same worst paths: the leaf stream's gate enable from
+``s_leaf_tvalid`` at +26.1 ps in setup at SS, and the scan hop into ``u_node_out.skid_user_q[8]``
+at +2.6 ps in hold at FF.
