@@ -53,6 +53,7 @@ r29 detailed placement, 2.2     +25.4 ps  0         +13.2 ps n/a      n/a n/a   
 r29 global route, 2.2, first    n/a       n/a       n/a      1 edge   n/a n/a    n/a
 r29 routed, leakage stage, 2.2  +21.8 ps  0         +5.1 ps  0        0   n/a    n/a
 r30 sign-off, 2.2               +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r31 recorded sign-off, 2.2      +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
