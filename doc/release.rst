@@ -37,7 +37,8 @@ make targets                    ``fast.mk``: ``fast-tree`` and ``fast-NAME`` for
                                 of the flow; ``make low-power-timing-record
                                 RECORD_FUNC_SDC=constraints/func_fast.sdc`` for the record of r28
 run records                     ``runs/r28_timing_at_833.rst``, ``runs/r29_fast_layout.rst``,
-                                ``runs/r30_fast_signoff.rst``, ``runs/r31_fast_signoff.rst``
+                                ``runs/r30_fast_signoff.rst``, ``runs/r31_fast_signoff.rst``,
+                                ``runs/r32_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -46,8 +47,16 @@ Sign-off verdict
 Run r30 judged the first final layout and failed on the power check, whose workload ran at the
 testbench's default of 889 ps. With the workload given the level's period, the power and IR checks
 passed in a run of their own, and run r31 repeated the whole sign-off with ``--record``. It wrote
-release 2.2's rows of ``runs/signoff.csv``. The release run of all five levels from a fresh clone
-has not been run for release 2.2.
+release 2.2's rows of ``runs/signoff.csv``.
+
+Release 2.2 is commit 75aa3d0. Run r32, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh
+clone of that commit with an empty build folder, rebuilt all five levels in 185 minutes and ended
+with SIGNOFF PASS for ``seosan_mtb``, ``seosan_mtb_eco1``, ``seosan_mtb_three_units``,
+``seosan_mtb_low_power`` and ``seosan_mtb_fast``, every recorded figure equal and every own check
+passing (8, 9, 8, 8 and 8 of them). Release 2.2's final DEF is byte-identical to r29's, and its
+figures are r31's: setup +26.1 ps at SS and hold +2.6 ps at FF at 833 ps, 43.77 mW on the workload
+(an estimate on the typical-only SRAM views), IR drop 0.80%, 28 of 30 mutants and 20 of 20 in
+control logic caught.
 
 Release 2.1
 -----------

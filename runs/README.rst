@@ -54,6 +54,11 @@ r29 global route, 2.2, first    n/a       n/a       n/a      1 edge   n/a n/a   
 r29 routed, leakage stage, 2.2  +21.8 ps  0         +5.1 ps  0        0   n/a    n/a
 r30 sign-off, 2.2               +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 r31 recorded sign-off, 2.2      +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r32 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r32 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r32 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r32 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
+r32 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -84,7 +89,9 @@ check extracted, so its row gives that timer's figures, and no hold endpoint fai
 are release 2.2's first synthesis, its placement on ideal clocks, the first layout's global route,
 which stopped the flow, and the second layout after the leakage stage, with the layout tool's
 slacks. r30 and r31 are whole sign-off runs of release 2.2's final layout. r30 failed on the power
-check's workload period, and r31 passed and recorded the level's figures.
+check's workload period, and r31 passed and recorded the level's figures. r32 is the whole
+``make signoff`` of commit 75aa3d0 from a fresh clone with the release bars, which rebuilt and
+signed off all five releases with their recorded figures.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
@@ -120,4 +127,5 @@ r28_timing_at_833.rst       release 2.1's routed layout timed at 833 ps, by path
 r29_fast_layout.rst         release 2.2: first synthesis, outline, measures at placement, layouts
 r30_fast_signoff.rst        release 2.2: first sign-off run, workload period, own checks, power
 r31_fast_signoff.rst        release 2.2: recorded sign-off run
+r32_release.rst             release run of releases 1.0, 1.1, 2.0, 2.1 and 2.2 from a fresh clone
 =========================== ============================================================

@@ -25,9 +25,11 @@ north (clock, AXI4-Lite and scan) edges. The 138 clock gates are among the hidde
 
 ## Targets and results
 
-Every figure below comes from run r31, the whole sign-off of release 2.2's final layout (flow of
-commit d2ad268, configuration of commit 8fdacae) with `--record`, and the project's own checks on
-the same database (`runs/r31_fast_signoff.rst`, `runs/r30_fast_signoff.rst`).
+Every figure below comes from run r31, the whole sign-off of release 2.2's final layout with
+`--record`, and the project's own checks on the same database (`runs/r31_fast_signoff.rst`). Run
+r32, the whole `make signoff` of commit 75aa3d0 from a fresh clone with an empty build folder and
+the sign-off command's release bars, rebuilt the byte-identical layout and repeated every figure
+(`runs/r32_release.rst`).
 
 | target | specification | release 2.2 | run | source |
 |---|---|---|---|---|
@@ -52,10 +54,9 @@ the same database (`runs/r31_fast_signoff.rst`, `runs/r30_fast_signoff.rst`).
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
-* 2.2, runs r28 to r31, not yet released. Release 2.1 at 1.2 GHz (833 ps), with copies of the
-  walker's commit and the mixing layer's constant mask for each word, in its own outline derived
-  from its netlist (r29). Its own sign-off run r31 ended with SIGNOFF PASS, and the release run of
-  all five levels from a fresh clone is still to be made.
+* 2.2, commit 75aa3d0, runs r28 to r32, SIGNOFF PASS. Release 2.1 at 1.2 GHz (833 ps), with
+  copies of the walker's commit and the mixing layer's constant mask for each word, in its own
+  outline derived from its netlist (r29).
 * 2.1, commit 5541fe6, runs r21 to r27, SIGNOFF PASS, like all releases below at 1.125 GHz (889 ps). Release 2.0 with its power recovered by clock gates on the seven SRAMs
   and on 120 register words and by leakage recovery after routing, in its own outline derived from
   its smaller netlist (r22).
@@ -67,9 +68,6 @@ the same database (`runs/r31_fast_signoff.rst`, `runs/r30_fast_signoff.rst`).
 
 ## Open
 
-* Release 2.2 has passed its own whole sign-off (r31), but the release run, one `make signoff
-  SIGNOFF_OPTIONS=--release` of all five levels from a fresh clone, has not been made, so release
-  2.2 has no release commit yet.
 * Three mutants survive in release 1.x (27 of 30 caught, 20 of 20 in control logic, above the
   bars) and the same two in releases 2.0, 2.1 and 2.2, which catch the inverted clock of state
   bank 1 (28 of 30, r27 and r31). None can be seen at the ports, and the testbench notes, section
