@@ -56,7 +56,9 @@ with SIGNOFF PASS for ``seosan_mtb``, ``seosan_mtb_eco1``, ``seosan_mtb_three_un
 passing (8, 9, 8, 8 and 8 of them). Release 2.2's final DEF is byte-identical to r29's, and its
 figures are r31's: setup +26.1 ps at SS and hold +2.6 ps at FF at 833 ps, 43.77 mW on the workload
 (an estimate on the typical-only SRAM views), IR drop 0.80%, 28 of 30 mutants and 20 of 20 in
-control logic caught.
+control logic caught. Later commits change documents and run records, and the reason text of the
+divider's offset in the level's configuration, which gives release 2.2's figure at SS (about 219 ps)
+where commit 75aa3d0 still carries release 2.1's (about 223 ps).
 
 Release 2.1
 -----------
