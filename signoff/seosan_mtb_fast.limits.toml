@@ -88,3 +88,8 @@ figure = "bench_root_cycles"
 max = 36000
 
 
+
+# outline of release 2.2, fixed at its first floorplan at 48% starting utilization and 1.3:1
+[[goal]]
+figure = "die_area_um2"
+max = 27337

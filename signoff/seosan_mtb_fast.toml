@@ -64,12 +64,6 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "registers are 32-bit words, so the byte address bits are ignored, and the block gives every protection type the same access"
 
-# outline fixed at the first floorplan of release 2.2's netlist, 48% starting utilization and 1.3:1 (die 188.190 x
-# 145.260 um)
-[[goal]]
-figure = "die_area_um2"
-max = 27337
-
 # power on the workload at SS: the sign-off figure counts the seven SRAMs as a fixed 16.0 mW, so only release 2.1's
 # other 25.75 mW (run r27) scales with the clock, and 16.0 + 25.75 x 889/833 x 1.05 keeps the energy of a
 # compression in the cells, tree and wires within 5% of release 2.1's
