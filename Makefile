@@ -3,7 +3,8 @@ DESIGN := seosan_mtb
 # the level that the flow builds: release 1.x, or LEVEL=seosan_mtb_three_units for the derivative,
 # LEVEL=seosan_mtb_low_power for its low-power release and LEVEL=seosan_mtb_fast for that release at
 # 1.2 GHz, whose RTL is a patched copy of the tree in its build folder (three_units.mk, low_power.mk,
-# fast.mk)
+# fast.mk), and LEVEL=seosan_mtb_spares for that release with spare cells, which reads its tree and synthesis
+# (spares.mk)
 LEVEL := $(DESIGN)
 export LEVEL
 BUILD := build/$(LEVEL)
@@ -13,8 +14,8 @@ REPORTS := $(BUILD)/reports
 
 RTL_FILES := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL := $(if $(filter $(DESIGN),$(LEVEL)),$(RTL_FILES),$(addprefix $(BUILD)/tree/,$(RTL_FILES)))
-# the 1.2 GHz level has functional constraints of its own
-FUNC_SDC := constraints/$(if $(filter seosan_mtb_fast,$(LEVEL)),func_fast,func).sdc
+# the 1.2 GHz levels have functional constraints of their own
+FUNC_SDC := constraints/$(if $(filter seosan_mtb_fast seosan_mtb_spares,$(LEVEL)),func_fast,func).sdc
 SDC := $(FUNC_SDC) constraints/shift.sdc constraints/environment.sdc
 FLOW := flow/settings.tcl flow/common.tcl flow/checks.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -50,11 +51,17 @@ FORCE:
 # synthesis
 synth: $(NETLIST)
 
+# Release 2.3 reads release 2.2's synthesis through a link in its build folder, so its netlist is release 2.2's.
+ifeq ($(LEVEL),seosan_mtb_spares)
+$(NETLIST): FORCE
+	$(MAKE) --no-print-directory LEVEL=seosan_mtb_fast synth
+else
 $(NETLIST): $(NETLIST).inputs
 	mkdir -p $(@D) $(LOGS)
 	$(RUN_SYNTHESIS) $(@D) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack|power units) " $(LOGS)/synth.log
 $(eval $(call stamp,$(NETLIST),$(RTL) $(FUNC_SDC) constraints/environment.sdc flow/settings.tcl tools/synth.tcl tools/flow.mk))
+endif
 
 # floorplan, power grid and scan flops
 floorplan: $(BUILD)/3_scan.odb
@@ -65,7 +72,7 @@ $(eval $(call layout_stage,3_scan,flow/scan_swap.tcl,$(BUILD)/2_power_grid.odb))
 # placement
 place: $(BUILD)/6_detail_place.odb
 $(eval $(call layout_stage,4_slices,flow/slices.tcl,$(BUILD)/3_scan.odb))
-$(eval $(call layout_stage,5_global_place,flow/global_place.tcl,$(BUILD)/4_slices.odb))
+$(eval $(call layout_stage,5_global_place,flow/global_place.tcl,$(BUILD)/4_slices.odb flow/scan_chains.tcl flow/spares.tcl))
 $(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_global_place.odb))
 
 # clock tree, and repairs on the propagated clocks in both modes at both corners
@@ -81,7 +88,9 @@ eco: $(BUILD)/11_eco.odb
 $(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 
 # leakage recovery on the routed design, for the levels whose entry in the settings' level table asks for it
-RECOVERED_LEVELS := seosan_mtb_low_power seosan_mtb_fast
+RECOVERED_LEVELS := seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares
+# levels with spare-cell clusters, which get the spare check and compare their abstract with the level they replace
+SPARE_LEVELS := seosan_mtb_spares
 ROUTED := $(BUILD)/$(if $(filter $(LEVEL),$(RECOVERED_LEVELS)),12_leakage_recovery,11_eco).odb
 $(eval $(call layout_stage,12_leakage_recovery,flow/leakage_recovery.tcl,$(BUILD)/11_eco.odb))
 
@@ -189,11 +198,12 @@ clean:
 # hand-off views and the full sign-off, after the stage targets they depend on
 include release.mk
 
-# ECO 1 on the routed database of release 1.0, the derivative with three power units, its low-power release
-# and that release at 1.2 GHz, each started from the top level
+# ECO 1 on the routed database of release 1.0, the derivative with three power units, its low-power release,
+# that release at 1.2 GHz and its spare-cell release, each started from the top level
 ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
 include three_units.mk
 include low_power.mk
 include fast.mk
+include spares.mk
 endif

@@ -41,6 +41,7 @@ foreach inst $macros {
 # timing- and routability-driven global placement around the fixed macros and sliced registers
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target -density $place_density
 foreach blockage $strips { odb::dbBlockage_destroy $blockage }
+if {$spares} { source flow/spares.tcl }
 source flow/scan_chains.tcl
 
 # A buffer at every port that switches. The test inputs are constant in the functional constraints, so the

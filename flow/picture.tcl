@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare cells of a level with spares: flops and gates in two further colours
+if {$spares} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match spare_* $name]} { lappend highlights $name [expr {[string match *_flop_* $name] ? 2 : 3}] }
+  }
+}
+
 # Highlights and labels exist only in a running gui, so the picture is drawn inside one.
 gui::show {
   gui::set_display_controls Nets/Power visible false

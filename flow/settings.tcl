@@ -52,10 +52,37 @@ set levels {
   seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1 setup_margin 20}
   seosan_mtb_fast        {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.85
                           func_sdc constraints/func_fast.sdc}
+  seosan_mtb_spares      {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.85
+                          func_sdc constraints/func_fast.sdc spares 1}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
 set power_units [dict get $levels $level power_units]
 lassign [expr {[dict exists $levels $level core] ? [dict get $levels $level core] : {}}] core_width core_height
+
+# Release 2.3 is release 2.2's tree and netlist with spare-cell clusters in its base layers (flow/spares.tcl),
+# on release 2.2's outline and settings.
+set spares [expr {[dict exists $levels $level spares] && [dict get $levels $level spares]}]
+# one cluster every spare_pitch um over the standard-cell area and at half that pitch over the boxes that hold
+# the middle of each dense unit's cells (between the quantile and its complement in x and y, widened by a quarter
+# pitch); a grid point moves to the nearest row within spare_snap um or is dropped; the register file's
+# clusters clock their flops from the ungated clk_lite, the others from the ungated clk
+set spare_pitch 15.0
+set spare_dense_units {u_tree_walker u_node_out u_axil_regs}
+set spare_dense_quantile 0.25
+set spare_lite_units {u_axil_regs}
+set spare_lite_clock_pin u_clock_reset.u_lite_clock_mux.u_and_or/Y
+# The coverage check wants every site within 20 um of each spare type. Insertion keeps every site within
+# 15.5 um of a cluster's centre, which leaves room for a cluster's width and for legalization.
+set spare_reach 20.0
+set spare_place_reach 15.5
+set spare_snap 2.0
+set spare_sample 1.0
+set spare_bin 5.0
+# the mix of a cluster: type, cell and count; LVT and the smallest full drive that the flow allows
+set spare_mix {
+  tie TIELOx1 1 inv INVx1 2 buf BUFx2 2 nand2 NAND2x1 2 nor2 NOR2x1 2 and2 AND2x2 1 or2 OR2x2 1
+  aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1 xnor2 XNOR2x1 1 maj MAJx2 1 flop SDFHx1 2
+}
 
 # constraints of each mode; release 2.2 times its functional mode at 833 ps
 set mode_constraints [dict create func constraints/func.sdc shift constraints/shift.sdc]
