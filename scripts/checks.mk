@@ -142,10 +142,10 @@ LOAD_DUTY_TESTBENCH = $(addprefix $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/tr
   tb/mtb_tb_reference.sv tb/seosan_mtb_tb.sv)
 WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
 
-# the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's
-BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast,$(LEVEL)),44.85,57.69)
-# The measures of releases 2.1 and 2.2 are built, so their breakdowns give the measured figures alone.
-BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast,$(LEVEL)),--measured)
+# the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's, which release 2.3 keeps
+BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast seosan_mtb_spares,$(LEVEL)),44.85,57.69)
+# The measures of releases 2.1 to 2.3 are built, so their breakdowns give the measured figures alone.
+BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares,$(LEVEL)),--measured)
 BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
   --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL) \
   $(BREAKDOWN_MEASURED)
@@ -208,3 +208,24 @@ timing-record: $(call layout_input,$(BUILD)/final/$(DESIGN).def) scripts/timing_
 	for session in func.slow shift.slow func.fast shift.fast; do tail -n +2 $(RECORD_DIR)/$$session.tsv; done >> $(RECORD_DIR)/timing_record.tsv
 	grep -h "^timing record" $(RECORD_DIR)/*.log
 	cut -f 1-9 $(RECORD_DIR)/timing_record.tsv | column -t -s "$$(printf '\t')"
+
+# spare cells of a level with spares: mix, reach of every type over every site, ties, open outputs, dont_touch,
+# and the spare flops' data, clock, scan enable and chains, on the routed database once it exists
+.PHONY: spare-check test-spare-check spare-map
+SPARE_DB = $(CHECK_DB)
+SPARE_CHECK = SPARE_DB=$(SPARE_DB) $(RUN_CHECK) scripts/spare_check.tcl
+
+spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
+	mkdir -p $(CHECKS)
+	$(SPARE_CHECK) > $(CHECKS)/spare.log 2>&1; status=$$?; grep -E "^(ok|FAIL) |passed, [0-9]+ failed$$" $(CHECKS)/spare.log; exit $$status
+
+test-spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
+	$(call run_cases,spare_check,$(SPARE_CHECK))
+
+# the spare map of the routed database, which the documents keep beside the level's hand-off notes
+SPARE_MAP := doc/spare_map_$(LEVEL:$(DESIGN)_%=%).csv
+spare-map: $(SPARE_MAP)
+
+$(SPARE_MAP): $(OWN_FINAL)/$(DESIGN).odb scripts/spare_map.tcl scripts/spare_trace.tcl
+	SPARE_DB=$< SPARE_MAP=$@ $(RUN_CHECK) scripts/spare_map.tcl > $(OWN_LOGS)/spare_map.log 2>&1 || { tail -5 $(OWN_LOGS)/spare_map.log; exit 1; }
+	tail -1 $(OWN_LOGS)/spare_map.log

@@ -42,7 +42,9 @@ CATEGORIES = [
     ("other repair buffers", re.compile(r"(rebuffer|remap|input|output|load_slew)\d+")),
     ("scan buffers", re.compile(r"(scan_en|divider_scan)_buffer\d+")),
     ("fill, tap and edge cells", re.compile(r"(FILLER|TAP_TAPCELL|PHY_EDGE_ROW)_\w+")),
+    ("spare cells", re.compile(r"spare_c\d+_[a-z0-9]+_\d+")),
 ]
+SPARE = CATEGORIES[-1][1]
 HOLD = CATEGORIES[1][1]
 CLOCK_TREE = CATEGORIES[0][1]
 UNNAMED = re.compile(r"_\d+_(_\d+)?")
@@ -629,6 +631,56 @@ class Breakdown:
             ", ".join(f"{key} {value * 1e3:.3f}" for key, value in sorted(repair.items(), key=lambda item: -item[1])
                       if value >= 5e-6))
 
+    def spares(self):
+        # spare cells apart: the spare flops with their clock pins, the spare gates and tie cells, and the share of
+        # the clock tree that their clock pins take
+        design = self.design
+        names = [name for name in self.power if SPARE.fullmatch(name)]
+        if not names:
+            return
+        spare_set = set(names)
+        flops = [name for name in names if design.kind.get(name) == "register"]
+        ties = [name for name in names if self.power[name][0].startswith("TIE")]
+        gates = [name for name in names if name not in flops and name not in ties]
+        clusters = {name.split("_")[1] for name in names}
+        branch = [0.0] * 4
+        tree_cells = 0
+        for name, (cell, *values) in self.power.items():
+            if not CLOCK_TREE.fullmatch(name) or name not in design.instances:
+                continue
+            sinks = []
+            for net in design.outputs(name):
+                sinks.extend(clock_subtree(design, net)[0])
+            spare_sinks = sum(1 for sink in sinks if sink in spare_set)
+            if spare_sinks:
+                tree_cells += 1
+                for i in range(4):
+                    branch[i] += values[i] * spare_sinks / len(sinks)
+        rows = []
+        for label, group in (("spare flops, clock pins included", flops), ("spare gates", gates),
+                             ("tie-low cells", ties)):
+            rows.append([label, len(group), *[sum(self.power[name][1 + i] for name in group) for i in range(4)]])
+        rows.append(["their share of the clock tree", tree_cells, *branch])
+        rows.append(["spares in all", len(names) + tree_cells, *[sum(row[2 + i] for row in rows) for i in range(4)]])
+        total = rows[-1][5]
+        clock_rate = self.clock_rate / 2
+        per_flop = (rows[0][5] + branch[3]) / max(len(flops), 1) / clock_rate if clock_rate else 0.0
+        self.section(
+            "spare cells (mW)",
+            f"  {len(clusters)} clusters of {len(names):,} cells: {len(flops)} scan flops on the ungated clock trees, "
+            f"{len(gates):,} gates with inputs tied low",
+            "  and open outputs, and one tie-low cell each. The tree's share is the power of each clock-tree cell "
+            "times the share",
+            "  of spare flops among the register and SRAM clock pins behind it (cells counted: those with a spare "
+            "behind them).",
+            "",
+            table(rows, ["part", "cells", "internal", "switching", "leakage", "total"],
+                  [text, count, mw, mw, mw, mw]),
+            "",
+            f"  The spares draw {total * 1e3:.3f} mW, {100 * total / (self.figures['power_mw'] * 1e-3):.2f}% of "
+            f"power_mw ({self.figures['power_mw']:.2f} mW); a spare flop with its tree share takes "
+            f"{per_flop * 1e15:.2f} fJ a cycle of clk.")
+
     def srams(self):
         rows = []
         self.sram_clock = {}
@@ -952,6 +1004,7 @@ def main():
     breakdown = Breakdown(arguments)
     breakdown.summary()
     breakdown.units()
+    breakdown.spares()
     breakdown.srams()
     if arguments.measured:
         breakdown.nearest_gates()

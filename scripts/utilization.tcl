@@ -21,6 +21,7 @@ proc utilization {database} {
   set units [$block getDbUnitsPerMicron]
   if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} { source $::env(CHECK_MUTATION) }
   set cells 0.0
+  set spare_area 0.0
   set macros 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -29,12 +30,13 @@ proc utilization {database} {
       set macros [expr {$macros + $area}]
     } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set cells [expr {$cells + $area}]
+      if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
     }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
   odb::dbChip_destroy [[ord::get_db] getChip]
-  list $cells [expr {$core_area - $macros}]
+  list $cells [expr {$core_area - $macros}] $spare_area
 }
 
 # floorplan against the target, later stages reported
@@ -56,9 +58,14 @@ foreach database $stages {
     verdict $name 0 "cannot read $database: $result"
     continue
   }
-  lassign $result cells free
+  lassign $result cells free spare_area
   set figure [expr {$cells / $free}]
   set detail [format "%.2f%%, %.1f um2 of standard cells over %.1f um2 free" [expr {100 * $figure}] $cells $free]
+  # spare cells' area apart, in a level with spares
+  if {$spare_area > 0} {
+    append detail [format ", of which spare cells %.1f um2 (%.2f points) and the rest %.2f%%" $spare_area \
+      [expr {100 * $spare_area / $free}] [expr {100 * ($cells - $spare_area) / $free}]]
+  }
   if {$database eq $floorplan} {
     verdict $name [expr {abs($figure - $utilization) <= $tolerance}] \
       "$detail, target [format %.0f [expr {100 * $utilization}]]% within [format %.1f [expr {100 * $tolerance}]] points"
