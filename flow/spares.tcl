@@ -1,20 +1,6 @@
-# Spare-cell clusters in the base layers, for changes after tape-out in the metal and via layers alone.
-# Sourced by the global placement stage of a level whose entry in the settings' level table asks for spares,
-# after global placement and before the scan chains are stitched; the stage's detailed placement legalizes
-# them with the rest.
-#
-# One cluster stands on each point of a grid of spare_pitch over the standard-cell area, bit bands included,
-# and on a grid of half that pitch over the boxes that hold the middle half of each dense unit's cells, widened
-# by a quarter pitch on each side. A grid point
-# moves to the nearest row within spare_snap, and one on a macro, its halo or a channel without rows is
-# dropped. Where a site is then farther than spare_place_reach from every cluster, a cluster is added near it
-# where it brings the most such sites within reach, so that legalization keeps every site within the coverage
-# check's reach of each spare type.
-#
-# A spare gate's inputs are tied to its cluster's tie-low cell and its output is left open; gates, tie cells
-# and tie nets are dont_touch. A spare flop is a scan flop as the scan swap makes them: SE on scan_en, SI held
-# on its own QN net until the chains are stitched, D tied low, and its clock pin on the ungated clk net, or on
-# the ungated clk_lite net in the register file's clusters. Every name starts with spare_.
+# Spare gates are dont_touch with their tie cells and tie nets, so that no repair resizes, moves or removes
+# them. Spare flops stay free, since a dont_touch flop stops the tree builder, and they are built as the scan
+# swap builds its flops, so that the chains can be stitched through them.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -99,7 +85,8 @@ proc in_box {box x y} {
   expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
 
-# cluster centres: {x y clock}
+# Cluster centres {x y clock}: the grid, the half-pitch grid over the dense units, and a cluster wherever a
+# site is still out of reach, placed where it brings the most such sites within reach.
 proc spare_centres {} {
   global spare_pitch spare_place_reach spare_dense_units spare_dense_quantile spare_lite_units spare_snap
   set samples [spare_samples]

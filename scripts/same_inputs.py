@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Whether two sign-off configurations give the design and bench checks the same inputs, byte for byte: the
-design description that each names, every file that the description lists, and the macros' models. Prints each
-input with its hash and ends with 'same inputs' (exit 0) or with the inputs that differ (exit 1)."""
 import hashlib
 import json
 import sys

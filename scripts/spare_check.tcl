@@ -1,8 +1,3 @@
-# Spare-cell check of a level with spares, on its routed database (SPARE_DB): the mix of every cluster, every
-# standard-cell site within spare_reach um (Manhattan, centre to centre) of a spare flop and of each spare gate
-# type, every spare gate's inputs tied to its cluster's tie-low cell and its output open, gates and ties
-# dont_touch, and every spare flop with D tied low, its clock pin on the ungated clk or clk_lite tree, SE on
-# scan_en and a place on a scan chain. Each failing item is a line that starts with FAIL.
 source flow/common.tcl
 source scripts/spare_trace.tcl
 

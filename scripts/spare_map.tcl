@@ -1,6 +1,3 @@
-# The spare map of a level with spares, from its routed database (SPARE_DB), as comma-separated lines (SPARE_MAP):
-# cluster, instance, type, cell, place of the cell's centre in um, clock and scan chain with the flop's position
-# on it. An ECO looks up the spares nearest to the logic that it changes here.
 source flow/common.tcl
 source scripts/spare_trace.tcl
 

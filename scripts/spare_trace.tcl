@@ -1,6 +1,3 @@
-# Spare cells of a database, and the traces of their clock, scan enable and scan chain, for the spare check and
-# the spare map. Sourced after flow/common.tcl, with the database read.
-
 # spare instances by name: spare_c<cluster>_<type>_<n>, each {inst cluster type}
 proc spare_cells {} {
   set spares {}
