@@ -39,7 +39,7 @@ PORT_UNITS = [("m_node_", "u_node_out"), ("s_leaf_", "u_leaf_in"), ("s_axil_", "
 CATEGORIES = [
     ("clock tree", re.compile(r"clkbuf_\w+")),
     ("hold buffers", re.compile(r"hold\d+")),
-    ("other repair buffers", re.compile(r"(rebuffer|remap|input|output|load_slew)\d+")),
+    ("other repair buffers", re.compile(r"(rebuffer|remap|input|output|load_slew|max_cap)\d+")),
     ("scan buffers", re.compile(r"(scan_en|divider_scan)_buffer\d+")),
     ("fill, tap and edge cells", re.compile(r"(FILLER|TAP_TAPCELL|PHY_EDGE_ROW)_\w+")),
     ("spare cells", re.compile(r"spare_c\d+_[a-z0-9]+_\d+")),
