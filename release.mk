@@ -73,11 +73,31 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)
 # further targets that a later include adds, such as the checks of an ECO's database
 SIGNOFF_CHECKS :=
 
+# The later levels' targets run in two lanes side by side once release 1.0 is signed off, each lane in its order,
+# since release 2.3 reads release 2.2's synthesis, final layout and abstract. Each target writes its own log, and
+# the logs follow in the order of SIGNOFF_CHECKS once both lanes have ended.
+SIGNOFF_LANES := eco1-signoff,three-units-signoff,low-power-signoff fast-signoff,spares-signoff
+SIGNOFF_LOGS := build/signoff/levels
+
 signoff: views
 	signoff run signoff/$(LEVEL).toml -j 8 $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory worst-paths || status=1; \
-	for target in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	if [ -n "$(SIGNOFF_CHECKS)" ]; then \
+	  missing="$(filter-out $(subst $(comma), ,$(SIGNOFF_LANES)),$(SIGNOFF_CHECKS))"; \
+	  [ -z "$$missing" ] || { echo "signoff: targets in no lane: $$missing"; exit 1; }; \
+	  rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	  lane() { for target in $$(echo $$1 | tr , " "); do \
+	    if $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	    echo $$verdict > $(SIGNOFF_LOGS)/$$target.verdict; echo "signoff: $$target $$verdict"; \
+	  done; }; \
+	  pids=; for targets in $(SIGNOFF_LANES); do lane $$targets & pids="$$pids $$!"; done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	  for target in $(SIGNOFF_CHECKS); do \
+	    echo "==== $$target"; cat $(SIGNOFF_LOGS)/$$target.log; \
+	    grep -q "^passed" $(SIGNOFF_LOGS)/$$target.verdict 2>/dev/null || { status=1; echo "signoff: $$target FAILED"; }; \
+	  done; \
+	fi; \
 	exit $$status
 
 # five worst setup paths at SS in each mode and five worst hold paths at FF, by class, and the hold buffers
