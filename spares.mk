@@ -26,17 +26,16 @@ all: spares-gds spares-equivalence
 # paths of release 2.3, which make signoff runs after release 2.2's
 SIGNOFF_CHECKS += spares-signoff
 
-# continuous integration: release 2.3's lock check; its design and bench checks only where its inputs differ
-# from release 2.2's, which ci-fast checks (the comparison prints each input's hash, and the broken case
-# compares release 2.1's inputs, which must differ); its flow through global placement with the spare insertion,
-# the floorplan, spare and scan checks with their broken cases on that placement, the proof of its placed
-# netlist, and its early sign-off
+# continuous integration: release 2.3's design and bench checks only where its inputs differ from release 2.2's,
+# which ci-fast checks (the comparison prints each input's hash, and the broken case compares release 2.1's
+# inputs, which must differ); its flow through global placement with the spare insertion, the floorplan, spare
+# and scan checks with their broken cases on that placement, the proof of its placed netlist, and its early
+# sign-off, which holds its lock check
 CI_STEPS += ci-spares
 .PHONY: ci-spares test-same-inputs
 SPARES_CI_PLACED = SPARE_DB=$(SPARES_BUILD)/5_global_place.odb SCAN_NETLIST=$(SPARES_BUILD)/5_global_place.v
 
 ci-spares: $(SPARES_BUILD)/design.json
-	signoff run signoff/$(SPARES_LEVEL).toml --only lock -j 8 --out $(CI_OUT)/ci-spares
 	$(MAKE) --no-print-directory test-same-inputs
 	if python3 scripts/same_inputs.py signoff/$(FAST_LEVEL).toml signoff/$(SPARES_LEVEL).toml; then \
 	  echo "design and bench inputs equal release 2.2's, whose checks ci-fast runs"; \

@@ -52,7 +52,7 @@ set levels {
   seosan_mtb_low_power   {power_units 3 core {186.408 143.37} fine_gates 1 leakage_recovery 1 setup_margin 20}
   seosan_mtb_fast        {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.85
                           func_sdc constraints/func_fast.sdc}
-  seosan_mtb_spares      {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.85
+  seosan_mtb_spares      {power_units 3 core {186.030 143.100} fine_gates 1 leakage_recovery 1 setup_margin 20 place_routing_target 0.80
                           func_sdc constraints/func_fast.sdc spares 1}
 }
 if {![dict exists $levels $level]} { error "unknown level $level" }
@@ -71,6 +71,9 @@ set spare_dense_units {u_tree_walker u_node_out u_axil_regs}
 set spare_dense_quantile 0.25
 set spare_lite_units {u_axil_regs}
 set spare_lite_clock_pin u_clock_reset.u_lite_clock_mux.u_and_or/Y
+# ECO 2 may add up to 8 registers in either clock domain, and the register file's box alone holds three
+# clusters, so the nearest clusters join clk_lite until five (ten flops) are on it
+set spare_lite_clusters 5
 # The coverage check wants every site within 20 um of each spare type. Insertion keeps every site within
 # 15.5 um of a cluster's centre, which leaves room for a cluster's width and for legalization.
 set spare_reach 20.0
@@ -123,7 +126,9 @@ set pin_edge_strip 3.0
 set pin_edge_density 40
 set outer_strip_density 30
 # Release 2.2's repairs at 833 ps leave its datapath a little fuller, and its first global route ended with one
-# gcell edge over (run r29), so its placement spreads cells from a lower congestion estimate.
+# gcell edge over (run r29), so its placement spreads cells from a lower congestion estimate. Release 2.3's
+# clusters come after global placement and crowd the datapath beside them, where global routing ended one to
+# five edges over (run r34), so its placement spreads further.
 set place_routing_target [expr {[dict exists $levels $level place_routing_target] ? [dict get $levels $level place_routing_target] : 0.9}]
 set port_buffer BUFx2_ASAP7_75t_L
 # A full adder brings many pin shapes on M2 into one cell, and the last gcell edges over capacity in the

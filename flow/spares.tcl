@@ -89,6 +89,7 @@ proc in_box {box x y} {
 # site is still out of reach, placed where it brings the most such sites within reach.
 proc spare_centres {} {
   global spare_pitch spare_place_reach spare_dense_units spare_dense_quantile spare_lite_units spare_snap
+  global spare_lite_clusters
   set samples [spare_samples]
   set bins [bin_samples $samples]
   lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -140,14 +141,34 @@ proc spare_centres {} {
     dict incr counts added
     set uncovered [lmap sample $uncovered { expr {[near_any [list $best] {*}$sample $spare_place_reach] ? [continue] : $sample} }]
   }
-  # the register file's clusters take clk_lite
+  # The register file's clusters take clk_lite, and so many of the nearest others that an ECO of
+  # spare_lite_clusters clusters' flops fits on clk_lite.
   set result {}
+  set lite 0
   foreach centre $centres {
     set clock clk
     foreach unit $spare_lite_units { if {[in_box [dict get $boxes $unit] {*}$centre]} { set clock clk_lite } }
+    if {$clock eq "clk_lite"} { incr lite }
     lappend result [list {*}$centre $clock]
   }
-  puts "spare clusters: [llength $result] ([dict get $counts grid] on the grid, [dict get $counts dense] over the dense units, [dict get $counts added] added for reach)"
+  set distances {}
+  set index 0
+  foreach entry $result {
+    lassign $entry x y clock
+    if {$clock eq "clk"} {
+      set distance Inf
+      foreach unit $spare_lite_units {
+        lassign [dict get $boxes $unit] x0 y0 x1 y1
+        set distance [expr {min($distance, max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1))}]
+      }
+      lappend distances [list $index $distance]
+    }
+    incr index
+  }
+  foreach entry [lrange [lsort -real -index 1 $distances] 0 [expr {$spare_lite_clusters - $lite - 1}]] {
+    lset result [lindex $entry 0] 2 clk_lite
+  }
+  puts "spare clusters: [llength $result] ([dict get $counts grid] on the grid, [dict get $counts dense] over the dense units, [dict get $counts added] added for reach), [llength [lsearch -all -index 2 $result clk_lite]] on clk_lite"
   dict for {unit box} $boxes { puts [format "spare box %s: %.1f %.1f %.1f %.1f" $unit {*}$box] }
   return $result
 }

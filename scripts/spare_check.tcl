@@ -175,8 +175,9 @@ foreach entry $flops {
 }
 verdict flop_data_tied [expr {[llength $flops] > 0 && ![llength $bad_d]}] \
   [expr {[llength $bad_d] ? "[llength $bad_d] flops without D on their tie-low cell: [lrange $bad_d 0 4]" : "[llength $flops] flops"}]
-verdict flop_clock [expr {[llength $flops] > 0 && ![llength $bad_clock]}] \
-  [expr {[llength $bad_clock] ? "[llength $bad_clock] flops off the ungated trees: [lrange $bad_clock 0 2]" : "[dict get $clock_counts clk] on clk, [dict get $clock_counts clk_lite] on clk_lite, through buffers alone"}]
+set lite_needed [expr {$spare_lite_clusters * [lindex [dict get $mix flop] 1]}]
+verdict flop_clock [expr {[llength $flops] > 0 && ![llength $bad_clock] && [dict get $clock_counts clk_lite] >= $lite_needed}] \
+  [expr {[llength $bad_clock] ? "[llength $bad_clock] flops off the ungated trees: [lrange $bad_clock 0 2]" : "[dict get $clock_counts clk] on clk, [dict get $clock_counts clk_lite] on clk_lite (at least $lite_needed), through buffers alone"}]
 verdict flop_scan_enable [expr {[llength $flops] > 0 && ![llength $bad_enable]}] \
   [expr {[llength $bad_enable] ? "[llength $bad_enable] flops with SE not from scan_en: [lrange $bad_enable 0 4]" : "SE from scan_en on every flop"}]
 
