@@ -55,6 +55,20 @@ seosan_mtb_low_power,setup_slack_ns,0.029191
 seosan_mtb_low_power,synth_cells,58388
 seosan_mtb_low_power,timed_endpoints,55156
 seosan_mtb_low_power,wire_length_um,648137
+seosan_mtb_spares,bench_compression_cycles,140
+seosan_mtb_spares,bench_root_cycles,35700
+seosan_mtb_spares,cell_area_um2,10354.1
+seosan_mtb_spares,core_area_um2,26620.9
+seosan_mtb_spares,die_area_um2,27336.5
+seosan_mtb_spares,excepted_endpoints,0
+seosan_mtb_spares,exceptions,3
+seosan_mtb_spares,hold_slack_ns,0.002209
+seosan_mtb_spares,period_ns,0.833
+seosan_mtb_spares,power_mw,44.7187
+seosan_mtb_spares,setup_slack_ns,0.023905
+seosan_mtb_spares,synth_cells,57418
+seosan_mtb_spares,timed_endpoints,55965
+seosan_mtb_spares,wire_length_um,660723
 seosan_mtb_three_units,bench_compression_cycles,140
 seosan_mtb_three_units,bench_root_cycles,35700
 seosan_mtb_three_units,cell_area_um2,10447.4
