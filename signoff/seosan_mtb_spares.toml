@@ -53,7 +53,7 @@ reason = "scan chains are stitched by location after the first global placement"
 # the clk_lite divider takes its clock from the root buffer beside the pin, ahead of the balanced tree
 [[timing.offset]]
 name = ["u_clock_reset.lite_divider_q*"]
-reason = "clk_lite is the divider output, so the divider is clocked from the root net beside the clock pin and clk_lite reaches its registers with clk; its capture of clk_lite_phase lies about 226 ps before the mean clock arrival at SS (release 2.2: about 219 ps), which the top must allow for"
+reason = "clk_lite is the divider output, so the divider is clocked from the root net beside the clock pin and clk_lite reaches its registers with clk; its capture of clk_lite_phase lies about 221 ps before the mean clock arrival at SS (release 2.2: about 219 ps), which the top must allow for"
 
 # feed points of the top's M9 grid, standing on the block's M7 straps every 10.8 um, release 2.2's grid and
 # outline, written by scripts/power_sources.tcl from the power grid
