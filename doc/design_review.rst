@@ -11,8 +11,12 @@ the power recovery of release 2.0 (release 2.1) against the requirements and the
 recomputed its power split, the saving per gated flop, the chain balance and the size bar. DR-34
 to DR-38 came from a review of the plan for release 2.2 (release 2.1 closed at 1.2 GHz) against the
 requirements and the whole plan, which recomputed its power goal, the read phase of the constants
-memory under a change of latency, the AXI4-Lite budget at 1,666 ps and the register count. Each
-finding below was shown with a failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
+memory under a change of latency, the AXI4-Lite budget at 1,666 ps and the register count. DR-39
+to DR-43 came from a review of the plan for release 2.3 (release 2.2 with spare cells in its base
+layers) against the requirements and the whole plan, which recomputed its chain balance and
+starting utilization and worked the spare cells through scan stitching, the power goal, the resets
+of a later ECO, the top's clock balance and the bit bands. Each finding below was shown with a
+failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
 .. list-table::
@@ -400,3 +404,61 @@ column names the bench run, model or flow check that covers it.
        constant mask added, so the 16 scan chains hold 651 flops each. The chain lengths are
        taken from the level's own register count.
      - the scan check's chain lengths (16 chains of 651 flops) and the level's power breakdown
+   * - DR-39
+     - The plan tied every input of a spare cell to the tie-low cell and left every output open. A
+       spare scan flop then has SE tied low and QN without a net, and the stitching step, which
+       takes each link of a chain from a flop's QN net, stops at it. With QN given a net, the
+       floorplan check's scan-enable item fails on every spare flop, and a shift reads zeros from
+       the first spare flop of each chain.
+     - serious
+     - A spare flop is built as the scan swap builds its flops: SE on ``scan_en``, QN on a net of
+       its own with SI held on it until the chains are stitched, and only D on the cluster's
+       tie-low net. The chains are stitched through the spare flops like any other register.
+     - the floorplan check's scan-enable item and the scan check's shift through all 16 chains on
+       the level's database. In r35, none of the 10,634 scan flops lacks ``scan_en``, and all 16
+       chains (664 or 665 flops, 218 spare flops among them) shift their pattern in the recorded
+       order
+   * - DR-40
+     - Where the power goal bound, the plan put a cluster's flops behind a clock gate with its
+       enable tied high. Such a gate passes every edge, so the flops draw the same clock power and
+       the gate adds its own. The timer reads a gate whose enable is held at 1 as passing no edge,
+       which leaves those flops unclocked and stops the flow at the unconstrained-endpoint check.
+     - minor
+     - The fallback is dropped. If the power goal binds, the datapath clusters keep one flop each
+       and no 15 um square is left without a spare flop. The goal did not bind, so every cluster
+       keeps two flops.
+     - the level's power breakdown with the spares apart (``make spares-power-breakdown``) and its
+       sign-off goal (``power_mw`` at most 44.85). In r35 the block draws 44.72 mW, only 0.13 mW
+       under the goal, of which the spares take 0.692 mW with their share of the clock tree
+   * - DR-41
+     - A register-file field that ECO 2 builds from a spare flop on ``clk_lite`` and resets from
+       the core reset would not clear on ``s_axil_aresetn`` alone and would clear on ``rst_n``
+       alone, against the reset rules of the specification. The testbench's single-reset runs
+       with an access right after the reset would fail.
+     - minor
+     - A spare flop has no reset. An ECO register that needs one builds it in spare gates from its
+       own domain's registered reset, ``core_reset_q`` on ``clk`` and ``lite_reset_q`` on
+       ``clk_lite``, as *Seosan-MTB integration*, section Release 2.3, states.
+     - the spare notes of the integration notes, to be tested by the testbench's single-reset runs
+       on ECO 2's netlist. ECO 2 has not been made, so these runs have not been run
+   * - DR-42
+     - Release 2.3 is placed and routed again and its tree gains about 160 sinks, so release
+       2.2's clock arrival at SS, the divider's capture offset of ``clk_lite_phase`` and the
+       Liberty model no longer hold. A top balanced to release 2.2's figures can lose hold margin.
+     - minor
+     - The integration notes give release 2.3's own insertion delay per corner and divider offset
+       from its clock check, and say that every view is replaced. The tree gained 218 sinks, and
+       the divider offset at SS is 220.5 ps against 219.1 ps for release 2.2.
+     - the level's clock check at SS, TT and FF (``make spares-clock-check``) and its views check
+       (``make spares-views-check``), both passing in r35
+   * - DR-43
+     - The plan put clusters in logic rows between the bit bands. The bands are contiguous boxes
+       of ten rows that hold logic besides their sliced registers, so there are no such rows. The
+       rule would have left the lower 84 um of the datapath without spares and failed the
+       coverage check across the multiplier columns and the mixing layer.
+     - minor
+     - Clusters follow the grid inside the bands as well. The band check judges only the sliced
+       registers.
+     - the spare coverage check and the band check on the level's routed database. In r35 every
+       one of 1,107,724 sites lies within 20 um of each spare type, and all 1,877 items of the
+       band check pass

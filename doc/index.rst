@@ -6,7 +6,8 @@ Seosan-MTB documents
 * `Seosan-MTB interface <interface.rst>`_ gives the ports, both streams, the AXI4-Lite registers
   and the port timing.
 * `Seosan-MTB integration <integration.rst>`_ gives what the chip top needs from the block: the
-  hand-off views, clock and phase connection, insertion delay, scan, power and resets.
+  hand-off views, clock and phase connection, insertion delay, scan, power, resets and, for
+  release 2.3, the spare cells.
 * `Seosan-MTB design review <design_review.rst>`_ lists the review's findings and their fixes.
-* `Seosan-MTB releases <release.rst>`_ gives releases 2.2, 2.1, 2.0, 1.1 and 1.0, their sign-off verdicts,
+* `Seosan-MTB releases <release.rst>`_ gives releases 2.3, 2.2, 2.1, 2.0, 1.1 and 1.0, their sign-off verdicts,
   figures, views and known limitations.

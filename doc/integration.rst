@@ -8,7 +8,288 @@ AXI4-Lite, resets and scan come in on the north edge. The ports and their protoc
 those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 from a clean checkout,
 unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
 the section Release 2.0 the derivative with three power units, the section Release 2.1 that
-derivative with its power recovered, and the section Release 2.2 release 2.1 closed at 1.2 GHz.
+derivative with its power recovered, the section Release 2.2 release 2.1 closed at 1.2 GHz,
+and the section Release 2.3 release 2.2 with spare cells in its base layers.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with spare-cell clusters placed, tied off, clocked, stitched into the
+scan chains and routed in its base layers, for later changes of metal and vias only. The RTL tree,
+the netlist from synthesis, the function, the clocks (``clk`` at 833 ps in ``func``, ``clk_lite`` at
+1,666 ps), the port budgets, the throughput in cycles, the outline, the pin positions and layers,
+the macro places and the power grid are release 2.2's, so a top takes release 2.3 in place of
+release 2.2 at the same pins. The flow placed and routed the netlist again with 109 clusters of
+spare cells added after global placement, and its placement spreads cells from a routability target
+of 0.80 instead of release 2.2's 0.85. The clock tree, the divider offset and every view are
+therefore release 2.3's own, and the top must replace every view. ID reads 0x4D544231 as in every
+release, and the top must know which release it places. The workload run of the testbench in r35
+measured one compression every 140 cycles and one subtree root every 35,700 cycles, as for release
+2.2.
+
+The first metal-only change on release 2.3, ECO 2, will be a release of its own with its own views.
+It is expected to change at most 8 registers and 60 gates in the node counters, the error flags and
+the register file's read multiplexer, in either clock domain.
+
+The figures of release 2.3 come from run r35, the whole sign-off of its final layout with
+``--record``, and from the project's own checks on the same layout in that run. The sign-off command
+ended with SIGNOFF PASS. It passed 29 checks, and antenna, rebuilt, levels, faults and, in a
+recording run, record had nothing to judge. Setup at SS meets by 23.9 ps, on state bank 0's read
+into the mixing layer's digest register. That path starts at an SRAM whose timing view is typical
+only, so its slack is an estimate. The own checks passed 10 of 10, as follows.
+
+========================== ================================================================
+own check                  result in r35
+========================== ================================================================
+floorplan                  44 items, every one of the 10,634 scan flops on ``scan_en`` and
+                           on a chain
+clock                      SS, TT and FF in both modes, see Clocks below
+scan                       26 items, 16 chains of 664 or 665 flops, each shifting its
+                           pattern in the recorded order
+four-state                 150 items, 10 control outputs and 138 clock gates known after
+                           reset
+SLVT share                 9.96% of the standard cells, limit 28%
+utilization                11 items, 59.03% after routing
+band                       1,877 items
+views                      see Outline, pins and views and Timing model below
+spare                      22 items, see Spare cells below
+abstract                   as release 2.2's, see Outline, pins and views below
+========================== ================================================================
+
+Release 2.2's figures are those of its section. The views are built by ``make spares-views``
+under ``build/seosan_mtb_spares/views``, with the same names as release 2.2's, and read back by
+``make spares-views-check``.
+
+Outline, pins and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make spares-lef-compare`` compared the abstract with release 2.2's and found the outline
+(188.19 x 145.26 um), all 686 pins (684 signals and the two supplies) and all 26 obstruction lines
+equal. The sign-off command's frozen check found no change of ports, pins, pin order or outline
+against release 2.2's final layout. Every view is new and is read back as follows in r35.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - view
+     - file under ``build/seosan_mtb_spares/``
+     - read back in r35
+   * - GDS, merged, with fill
+     - ``final/seosan_mtb.gds``
+     - by the sign-off command's DRC and LVS
+   * - LEF abstract
+     - ``views/seosan_mtb.lef``
+     - as release 2.2's, see above
+   * - netlist, without and with supply pins
+     - ``views/seosan_mtb.v``, ``views/seosan_mtb_power.v``
+     - 69,317 instances with 7 macros (66,111 in release 2.2), ports as in the abstract
+   * - Liberty, SS, TT and FF
+     - ``views/seosan_mtb_{slow,typical,fast}.lib``
+     - 684 pins each
+   * - SPEF, each corner
+     - ``views/seosan_mtb_{slow,typical,fast}.spef``
+     - 75,410 nets; 1,802 drivers without parasitics, none of them with a load
+   * - SDC, ``func`` and ``shift``
+     - ``views/seosan_mtb_{func,shift}.sdc``
+     - ``clk`` and ``clk_lite`` in ``func``, ``clk`` in ``shift``
+
+Clocks
+~~~~~~
+
+``clk`` reaches 10,547 sinks in ``func`` (10,540 registers, 208 of them spare flops, and the seven
+SRAMs) and 10,640 in ``shift``, through release 2.2's 138 gates and 594 tree buffers instead of
+536. ``clk_lite`` reaches 93 sinks, ten of them spare flops. ``make spares-clock-check`` on the
+extracted routed layout of r35, one mode and corner a session, gave these insertion delays.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     230.9    258.8    273.7    42.7    38.3     235.4
+``clk``      func   TT     175.4    192.3    205.3    29.9    28.3     177.0
+``clk``      func   FF     142.5    154.9    167.0    24.5    22.5     144.5
+``clk_lite`` func   SS     317.8    319.4    320.5    2.7
+``clk_lite`` func   TT     225.1    225.7    226.8    1.7
+``clk_lite`` func   FF     170.9    171.6    172.6    1.7
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps. In ``shift`` the figures of ``clk`` equal ``func``'s at SS, and at TT and FF
+the mean is 0.1 ps earlier. The specification's limits are met at SS. Against release 2.2 the mean
+arrival of ``clk`` is 1.0 ps later at SS, and its skew grows from 26.0 to 42.7 ps, with the spare
+flop ``spare_c106_flop_1`` the earliest sink. The mean arrival of ``clk_lite`` is 44.3 ps later at
+SS and its skew falls from 10.1 to 2.7 ps, with ``u_axil_regs.rdata_q[1]`` the latest sink. The
+top balances release 2.3 to these figures and not to release 2.2's. Run r35 measured a port skew of
+23.3 ps, against 13.2 ps in r31.
+
+The divider register captures ``clk_lite_phase`` slightly earlier, relative to the mean arrival,
+than in release 2.2, and the top must time that input to release 2.3's offsets (*Seosan-MTB design
+review*, DR-42).
+
+====== ============================== ============================== ==========
+corner divider offset, release 2.2    divider offset, release 2.3    change
+====== ============================== ============================== ==========
+SS     219.1 ps                       220.5 ps (258.8 - 38.3)        +1.4 ps
+TT     162.3 ps                       164.0 ps (192.3 - 28.3)        +1.7 ps
+FF     130.6 ps                       132.4 ps (154.9 - 22.5)        +1.8 ps
+====== ============================== ============================== ==========
+
+The port budgets are release 2.2's (section Release 2.2, Port timing), with the external delays
+counted from release 2.3's mean arrival in the first table.
+
+Timing model
+~~~~~~~~~~~~
+
+The table gives the worst figure of each group at the smallest slew and load, release 2.2's and
+release 2.3's, in ps, read from the Liberty views as for release 2.2.
+
+================================= ============ ================ ================ ================
+ports                             figure       SS, 2.2 / 2.3    TT, 2.2 / 2.3    FF, 2.2 / 2.3
+================================= ============ ================ ================ ================
+``s_leaf_tdata``                  setup        152.9 / 160.2    91.9 / 97.6      60.8 / 63.7
+``s_leaf_tdata``                  hold         167.6 / 174.6    132.9 / 141.1    115.2 / 122.2
+``s_leaf_tvalid``, ``tlast``      setup        155.2 / 161.4    106.3 / 100.2    78.9 / 71.6
+``s_leaf_tready``                 output max   507.5 / 508.6    370.1 / 378.8    295.6 / 307.1
+``m_node_tready``                 setup        80.3 / 117.1     47.6 / 78.8      35.0 / 62.4
+``m_node_tdata``, ``tuser``,      output max   433.6 / 425.8    308.2 / 306.0    237.8 / 238.3
+``tlast``
+``m_node_tdata``, ``tuser``,      output min   339.2 / 344.9    248.2 / 251.9    196.1 / 199.0
+``tlast``
+``m_node_tvalid``                 output max   469.3 / 470.8    341.2 / 348.0    270.3 / 279.6
+AXI4-Lite inputs                  setup        216.8 / 210.7    146.6 / 134.4    111.4 / 96.4
+AXI4-Lite inputs                  hold         186.6 / 229.9    136.9 / 168.4    107.2 / 132.2
+AXI4-Lite outputs                 output max   478.1 / 505.2    334.0 / 354.9    250.2 / 267.6
+AXI4-Lite outputs                 output min   361.6 / 408.3    253.1 / 286.6    189.9 / 216.2
+``scan_in``                       setup        -32.4 / -41.5    -41.9 / -41.7    -39.0 / -38.2
+``scan_in``                       hold         165.3 / 159.2    124.3 / 129.2    104.1 / 111.4
+``scan_out``                      output max   489.2 / 498.9    360.2 / 369.9    288.2 / 298.3
+================================= ============ ================ ================ ================
+
+The logic is unchanged, so the figures move with the new placement, tree and routing alone. At SS
+the largest changes are the earliest AXI4-Lite outputs (46.7 ps later), the AXI4-Lite hold
+(43.3 ps more), ``m_node_tready`` setup (36.8 ps more) and the latest AXI4-Lite outputs (27.1 ps
+later). The earliest outputs are 2.9 to 46.7 ps later across the corners, which eases the top's
+hold. Every figure stays within its port budget, and the sign-off timing of r35 met every port at
+SS, TT and FF in both modes. The views check found the model optimistic against its routed netlist
+by at most 0.8 ps at SS and 0.2 ps at FF (both ``scan_in[8]`` hold), and pessimistic by up to
+20.6 ps on leaf-stream hold at SS (``s_leaf_tdata[202]``). The remarks of the section Timing model
+against the routed netlist hold, with 833 ps in place of 889 ps.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+On the workload at SS, with ``clk`` at 833 ps, the block takes 44.72 mW, 0.95 mW more than release
+2.2's 43.77 mW. The goal of 44.85 mW is release 2.2's, and release 2.3 meets it by only 0.13 mW.
+The sign-off report splits the power as follows, in mW, each figure rounded on its own.
+
+========================================= ============ ============
+figure                                    2.2 (r31)    2.3 (r35)
+========================================= ============ ============
+internal                                  15.45        16.03
+switching                                 10.66        10.96
+leakage                                   1.65         1.73
+fixed SRAM power (2.5, 2.5 and 1.0 mW)    16.00        16.00
+total                                     43.77        44.72
+clock network                             3.25         3.63
+sequential cells                          6.76         7.05
+combinational cells                       12.71        12.98
+macros                                    21.05        21.06
+========================================= ============ ============
+
+``make spares-power-breakdown`` on the sign-off folder of r35 gives the spare cells apart. Their
+share of the clock tree is the power of each tree cell times the share of spare flops among the
+clock pins behind it.
+
+================================== ======= ======
+part                               cells   mW
+================================== ======= ======
+spare flops, clock pins included   218     0.268
+spare gates                        1,635   0.016
+tie-low cells                      109     0.000
+their share of the clock tree      81      0.408
+spares in all                      2,043   0.692
+================================== ======= ======
+
+The spares take 1.55% of the block's power, and a spare flop with its share of the tree takes
+2.58 fJ a ``clk`` cycle. Their gates only leak, since their inputs are held low. The other 0.26 mW
+of the increase over release 2.2 lies outside the spares. The static IR drop with the sources at the
+top's feed points is 0.81% (5.1 mV), against 0.80% (5.0 mV) for release 2.2. The SRAM figures and
+the IR drop rest on the abstract, typical-only SRAM views and are estimates. Power times the root
+interval gives 1.33 uJ a root (44.72 mW x 29.74 us) against 1.30 uJ for release 2.2, and sixteen
+slices of release 2.3 draw 15.2 mW more than sixteen of release 2.2.
+
+Hold margin at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's hold reports of r35 give these margins at FF, beyond the specification's
+8 ps hold uncertainty.
+
+====== ============ ============ ==============================================
+mode   2.2 (r31)    2.3 (r35)    worst path in release 2.3
+====== ============ ============ ==============================================
+func   +2.6 ps      +2.2 ps      leaf-stream input into the head register
+shift  +2.6 ps      +2.3 ps      scan-chain hop between two spare flops
+====== ============ ============ ==============================================
+
+In ``func`` the path runs from ``s_leaf_tdata[4]`` into ``u_leaf_in.head_data_q[4]``, and in
+``shift`` from ``spare_c54_flop_1`` into ``spare_c47_flop_1``, a hop that meets by 2.3 ps in
+``func`` as well. As for release 2.2, flat timing of the top at FF in both modes, with the block's
+netlist and SPEF, should be run before tape-out. It was not run for any release here.
+
+Spare cells
+~~~~~~~~~~~
+
+The block holds 109 clusters of 18 spare cells each, 1,962 cells in all: 1,635 gates, 218 scan flops
+and 109 tie-low cells. Each cluster holds two each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``
+and ``SDFHx1``, and one each of ``AND2x2``, ``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``XNOR2x1``, ``MAJx2`` and ``TIELOx1``, all LVT. The spare check of r35
+(``make spares-spare-check``) passed all 22 items. It found every standard-cell site within 20 um
+(Manhattan) of a spare flop and of a spare gate of every type, and ten spare flops on ``clk_lite``.
+Each of its nine broken cases, among them a layout with too few flops on ``clk_lite``, failed the
+item that it names (run r34). *Seosan-MTB specification*, section Spare cells, gives how the
+clusters are placed.
+
+``make spares-spare-map`` writes the spare map from the routed database, and
+``doc/spare_map_spares.csv`` holds that of the final layout, one line for each spare cell.
+
+========================== ================================================================
+column                     content
+========================== ================================================================
+``cluster``                cluster number k, 0 to 108
+``instance``               instance name ``spare_c<k>_<type>_<n>``, for example
+                           ``spare_c0_nand2_1``
+``type``                   ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``,
+                           ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``maj``, ``flop`` or
+                           ``tie``
+``cell``                   library cell
+``x_um``, ``y_um``         centre of the cell from the die's lower left corner, in um
+``clock``                  the clock of a flop, ``clk`` or ``clk_lite``
+``chain``, ``position``    the scan chain of a flop and its place on it, counted from
+                           ``scan_in`` (0 is the first flop)
+========================== ================================================================
+
+An ECO finds a spare by its place in the map and connects it as follows.
+
+* Every input of a spare gate is on its cluster's tie net ``spare_c<k>_tie_lo``, driven by
+  ``spare_c<k>_tie_0``, and its output has no net. An ECO moves the inputs that it uses from the
+  tie net to its own nets and gives the output a net, in metal and vias only. The gates and tie
+  cells are ``dont_touch``, so no repair step of the flow sized, moved or removed them.
+* A spare flop has D on the tie net, SE on the buffered ``scan_en`` and its clock pin on a leaf of
+  the ungated tree. Its output QN drives a net of its own, ``spare_c<k>_flop_<n>_qn``, which also
+  feeds the scan input of the next flop on its chain, or through buffers the chain's ``scan_out``
+  for the last flop (``spare_c3_flop_0`` and ``spare_c18_flop_0`` end chains 6 and 9). An
+  ECO moves D to its logic and takes the register's inverted output from that net, and leaves the
+  scan link, SE and the clock pin as they are, so the flop stays on its chain and the chain order
+  of the map holds.
+* The clock column gives each flop's domain. ECO 2 may add up to 8 registers in either domain, so
+  the register file's clusters and the clusters nearest its box are on ``clk_lite`` until five
+  clusters are on it (``spare_lite_clusters`` in the flow settings). The flops of clusters 70, 71,
+  96, 97 and 98 are on ``clk_lite`` (ten flops), and those of the other 104 clusters on ``clk``
+  (208 flops). An ECO register takes a spare flop of its own domain, so a change can take at most
+  ten registers on ``clk_lite`` from the spares.
+* A spare flop has no reset. An ECO register that needs one builds it in spare gates from its own
+  domain's registered reset, ``u_clock_reset.core_reset_q`` on ``clk`` and
+  ``u_clock_reset.lite_reset_q`` on ``clk_lite``. A register on ``clk_lite`` that is reset from the
+  core reset would break the reset rules of *Seosan-MTB specification*, section Resets.
 
 Release 2.2
 -----------
@@ -889,7 +1170,8 @@ Known limitations
   tried.
 * Hold at FF meets by 3.7 ps on scan-chain hops inside the block in release 1.x, by 2.3 ps on
   leaf-stream inputs in release 2.0, by 3.8 ps on leaf-stream inputs and 3.9 ps inside the block
-  in release 2.1 (section Release 2.1, Hold margin at the top), and by 2.6 ps on a scan-chain hop
-  inside the block in release 2.2. Flat timing at the top was not run.
+  in release 2.1 (section Release 2.1, Hold margin at the top), by 2.6 ps on a scan-chain hop
+  inside the block in release 2.2, and by 2.2 ps on a leaf-stream input in release 2.3. Flat timing
+  at the top was not run.
 * Three mutants survive the mutant check (90% of 30, 100% of 20 in control logic), none of them
   observable at the ports. The testbench notes give each reason.

@@ -10,6 +10,10 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
+Release 2.3 is release 2.2 with spare cells in its base layers. Its ports, protocols, register
+map, ID, port budgets, throughput in cycles and pin positions are release 2.2's, and everything
+below that holds for release 2.2 holds for release 2.3.
+
 Release 2.2 has release 2.1's ports, protocols, register map and ID, and the same slot and
 throughput in cycles, at 833 ps on ``clk`` and 1,666 ps on ``clk_lite``. The stream and AXI4-Lite
 ports keep their external delays, and the other ports in ``func`` get 417 ps, half the period

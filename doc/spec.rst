@@ -5,8 +5,10 @@ Seosan-MTB builds Merkle trees over trace columns. A slice takes 256 leaf digest
 subtree, pairs them, compresses every pair with a Griffin permutation over the integers modulo
 p = 2^31 - 1, and streams each of the 255 nodes to memory. The chip carries sixteen slices beside
 its NTT engines. The block ``seosan_mtb`` is hardened flat in ASAP7 at 1.125 GHz with seven SRAM
-macros. It was planned at about 50,000 standard cells. Release 2.2 is release 2.1 closed at
-1.2 GHz (833 ps) for the chip's fast bin, and synthesizes to 57,425 cells (run r29). Release 2.1 is
+macros. It was planned at about 50,000 standard cells. Release 2.3 is release 2.2 with spare cells
+in its base layers for later changes of metal and vias only, laid out from release 2.2's netlist.
+Release 2.2 is release 2.1 closed at 1.2 GHz (833 ps) for the chip's fast bin, and synthesizes to
+57,425 cells (run r29). Release 2.1 is
 release 2.0 with its power recovered by fine-grained clock gates, and synthesizes to 58,565 cells
 (run r22). Release 2.0 runs
 three power units and synthesizes to 62,825 cells, seven of them macros (run r18). Releases 1.0 and
@@ -52,14 +54,17 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Releases
 --------
 
-Five releases are built from one source tree. They have the same ports, function and floorplan
-structure, and differ in the number of power units, in the register SLOTS, in their clock gates and
-in their clock.
+Six releases are built from one source tree. They have the same ports, function and floorplan
+structure, and differ in the number of power units, in the register SLOTS, in their clock gates, in
+their clock and in spare cells.
 
 ======= ========================== ===== ===================== ==================================
 release level                      power register map          built from
                                    units
 ======= ========================== ===== ===================== ==================================
+2.3     ``seosan_mtb_spares``      3     1.1's, SLOTS at 0x018 release 2.2's tree and netlist,
+                                                               with spare cells added in the
+                                                               layout
 2.2     ``seosan_mtb_fast``        3     1.1's, SLOTS at 0x018 release 2.1's tree and then
                                                                ``fast/critical_paths.patch``
 2.1     ``seosan_mtb_low_power``   3     1.1's, SLOTS at 0x018 release 2.0's tree and then
@@ -109,10 +114,18 @@ access table and the constants memory's read phase are release 2.1's. The patch 
 (10,416 in all). Release 2.2 runs the same testbench as release 2.1 at its own period
 (``+period_ns=0.833`` in the sign-off's workload), and its outline is derived again from its own
 netlist.
+
+Release 2.3 is release 2.2 with spare cells in its base layers (see Spare cells). Its build folder
+reads release 2.2's patched tree, description and synthesis through links (``make spares-tree``),
+so its RTL and netlist are release 2.2's, and the flow places and routes that netlist again with
+the spare clusters added. It runs release 2.2's testbench and workload, and keeps release 2.2's
+outline.
+
 ID reads 0x4D544231 in every release, so software cannot tell release 2.1 or 2.0 from release 1.x
 by its registers. The top knows which slice it carries. Where the releases differ, this
-specification gives release 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where release
-2.1 is not named, it is as release 2.0, and where release 2.2 is not named, it is as release 2.1.
+specification gives release 2.3, 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where
+release 2.1 is not named, it is as release 2.0, where release 2.2 is not named, it is as release
+2.1, and where release 2.3 is not named, it is as release 2.2.
 
 Throughput
 ----------
@@ -152,11 +165,12 @@ divided by 255 (``FIGURE compression_cycles N``). The root interval is exactly 2
 single idle lane slot in steady state lengthens it. Release 1.x measures exactly 53,550 and 210
 (runs r14 and r16). Release 2.0 measures exactly 35,700 and 140 (run r19), the figures that the
 slot-level model gives for three units with no idle slot, and release 2.1 measures the same (run
-r26), as does release 2.2 (run r30). The goals bound these means, as in release 1.x. In releases 2.1 and 2.0 the compression goal
-is the tighter one, because 255 x 140 = 35,700 lies below the root goal of 36,000.
+r26), as do release 2.2 (run r30) and release 2.3 (run r35). The goals bound these means, as in
+release 1.x. In releases 2.1 and 2.0 the compression goal is the tighter one, because
+255 x 140 = 35,700 lies below the root goal of 36,000.
 
-In time, release 2.2 finishes a compression every 116.6 ns and a root every 29.74 us at 833 ps,
-against 124.5 ns and 31.74 us for releases 2.1 and 2.0 at 889 ps.
+In time, releases 2.3 and 2.2 finish a compression every 116.6 ns and a root every 29.74 us at
+833 ps, against 124.5 ns and 31.74 us for releases 2.1 and 2.0 at 889 ps.
 
 Arithmetic
 ----------
@@ -1245,6 +1259,7 @@ clock, so only the rest of release 2.1's figure, 25.75 mW, is scaled, and 16.0 +
 833 ps (run r30): 16.0 mW fixed and 27.77 mW in the cells, clock tree, wires and the SRAMs' Liberty
 views, whose energy a compression is 1.0% above release 2.1's. The new registers sit behind the
 mixing layer's gate or on the walker's free clock, and the 888 hold buffers take 0.03 mW.
+Release 2.3 has release 2.2's goal, and section Spare cells gives its figure.
 
 The breakdown of release 2.0's sign-off database (run r21) chose the measures of release 2.1. Its
 64.14 mW split into 38.41 mW in the seven SRAMs and 25.73 mW in the standard cells, clock tree and
@@ -1269,3 +1284,115 @@ layout of release 2.2 with the workload run at 833 ps. The release 2.1 figures c
 layout of release 2.1. The partial sign-off run of r22 had measured 42.63 mW on an earlier routed
 layout, before leakage recovery. The SRAM figures rest on the abstract, typical-only Liberty views
 of the macros and are estimates.
+
+Spare cells
+-----------
+
+Release 2.3 holds clusters of spare cells in its base layers, so that a later change of its function
+can be made in the metal and via layers alone. The clusters are inserted by ``flow/spares.tcl``
+after global placement, before the scan chains are stitched, and are legalized, clocked and routed
+with the rest of the block. The outline, pins, macro places and power grid are release 2.2's, and
+the sign-off configuration holds them against release 2.2's final layout.
+*Seosan-MTB integration*, section Release 2.3, gives the spare map and how a change uses the
+spares.
+
+Each cluster holds the cells below, all LVT like the registers and clock cells, at the smallest full
+drive that the flow allows (cell names end in ``_ASAP7_75t_L``).
+
+============== ============ ============ ===============
+type           cell         per cluster  in the block
+============== ============ ============ ===============
+inverter       ``INVx1``    2            218
+buffer         ``BUFx2``    2            218
+NAND2          ``NAND2x1``  2            218
+NOR2           ``NOR2x1``   2            218
+AND2           ``AND2x2``   1            109
+OR2            ``OR2x2``    1            109
+AOI22          ``AOI22x1``  1            109
+OAI22          ``OAI22x1``  1            109
+XOR2           ``XOR2x1``   1            109
+XNOR2          ``XNOR2x1``  1            109
+majority       ``MAJx2``    1            109
+scan flop      ``SDFHx1``   2            218
+tie-low        ``TIELOx1``  1            109
+all                         18           1,962
+============== ============ ============ ===============
+
+Placement
+~~~~~~~~~
+
+One cluster stands at each point of a grid of 15 um pitch over the standard-cell rows, the bit bands
+included. A second grid at half that pitch covers the boxes that hold the middle of the tree
+walker's, the node output's and the register file's cells, between the 25% and 75% quantiles of
+their cell positions in x and in y, widened by a quarter pitch. A grid point moves to the nearest
+row within 2 um, and is dropped where no row is that near, as over the macros. A point within half
+its pitch of a cluster already placed is skipped. Where a site then still lies more than 15.5 um
+from every cluster, a cluster is added at the site that brings the most such sites within that
+reach. The final layout of release 2.3, laid out in run r34 and signed off in r35, has 109 clusters:
+75 on the grid, 24 over the three units and 10 added for reach.
+
+The clusters come after global placement, which does not see them, so legalization pushes the cells
+beside each cluster into the neighbouring rows and crowds the datapath there. Global routing then
+ended one to five gcell edges over capacity at release 2.2's routability target of 0.85, with or
+without a free site on each side of a spare (run r34). Release 2.3's global placement therefore
+spreads cells from a routability target of 0.80, which inflates the cells of the crowded datapath
+earlier and leaves room beside the clusters. Release 2.2 keeps 0.85.
+
+Every standard-cell site of the routed database must lie within 20 um (Manhattan) of a spare flop
+and of a spare gate of each type. ``make spares-spare-check`` measures this over every site. The
+insertion aims at 15.5 um from a cluster's centre, which leaves room for the width of a cluster and
+for legalization.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare gate is tied to its cluster's tie-low cell, and its output is left open, so
+a change reconnects a spare in metal and vias only. A gate with its inputs low holds its output and
+draws leakage only. The gates, the tie cells and the tie nets are ``dont_touch``, so that no repair
+resizes, moves or removes them. The flops are not, because a ``dont_touch`` flop stops the clock
+tree builder, and no repair removes a register.
+
+A spare flop is built as the scan swap builds its flops. SE is on ``scan_en``, and QN drives a net
+of its own, which holds SI until the chains are stitched. Only D is tied low. The clock pin is on
+the ungated ``clk``, or on the ungated ``clk_lite`` for the clusters inside the register file's box
+and the clusters nearest to it, so the tree is built and balanced with the spare flops as sinks,
+and a change adds no tree cell. ECO 2 may add up to 8 registers in either clock domain, so the
+clusters nearest the register file's box join ``clk_lite`` until five clusters, ten flops, are on
+it (``spare_lite_clusters`` in the flow settings). The spare check fails with fewer than ten spare
+flops on ``clk_lite``. The spare flops are stitched into the 16 chains with the other registers and
+counted in their balance. A spare flop has no reset. A register that a change builds from a spare
+flop and that needs a reset takes it, through spare gates, from its own domain's registered reset,
+``core_reset_q`` on ``clk`` and ``lite_reset_q`` on ``clk_lite``.
+
+Budgets
+~~~~~~~
+
+The table gives release 2.2's figures, the estimates made before release 2.3 was built, and release
+2.3's figures from run r35.
+
+================================== ================= =================== ==========================
+item                               release 2.2 (r31) release 2.3,        release 2.3 (r35)
+                                                     estimate
+================================== ================= =================== ==========================
+clusters                           none              about 80            109
+spare cells                        none              about 1,450         1,962
+spare flops                        none              about 160           218, ten on ``clk_lite``
+placed cells                       66,104            about 67,550        69,310
+scan flops                         10,416            about 10,576        10,634
+scan chains                        16 of 651         16 of about 661     16 of 664 or 665
+standard-cell area                 9,973.7 um^2      about 185 um^2      10,354.1 um^2, 380.4 um^2
+                                                     (1.9%) more         (3.8%) more, 251.1 um^2
+                                                                         of it in spares
+utilization after routing          56.86%            about 57.8%         59.03%, 1.43 points of it
+                                                                         in spares
+``clk`` insertion and skew at SS   271.8 ps, 26.0 ps under 350 ps and    273.7 ps, 42.7 ps over
+                                   over 10,339 sinks 80 ps               10,547 sinks
+power on the workload at SS        43.77 mW          about 44.2 mW       44.72 mW, 0.69 mW of it
+                                                                         in spares
+setup at SS, hold at FF            +26.1 ps, +2.6 ps both met            +23.9 ps (an estimate, on
+                                                                         an SRAM read), +2.2 ps
+================================== ================= =================== ==========================
+
+The power stays within release 2.2's goal of 44.85 mW, but only by 0.13 mW, so every cluster keeps
+both its flops. Had the goal bound, the clusters over the datapath would have kept one flop each,
+with no 15 um square left without a spare flop.
