@@ -117,7 +117,10 @@ All figures are in ps. In ``shift`` the figures of ``clk`` equal ``func``'s at S
 the mean is 0.1 ps earlier. The specification's limits are met at SS. Against release 2.2 the mean
 arrival of ``clk`` is 1.0 ps later at SS, and its skew grows from 26.0 to 42.7 ps, with the spare
 flop ``spare_c106_flop_1`` the earliest sink. The mean arrival of ``clk_lite`` is 44.3 ps later at
-SS and its skew falls from 10.1 to 2.7 ps, with ``u_axil_regs.rdata_q[1]`` the latest sink. The
+SS and its skew falls from 10.1 to 2.7 ps, with ``u_axil_regs.rdata_q[1]`` the latest sink. In
+release 2.2 the ungated ``clk_lite`` drove the register file's clock gate and one buffer. The ten
+spare flops on it made the tree builder put a root buffer (``BUFx24``) ahead of both, so every
+``clk_lite`` sink is one buffer level deeper, read from the routed databases of both releases. The
 top balances release 2.3 to these figures and not to release 2.2's. Run r35 measured a port skew of
 23.3 ps, against 13.2 ps in r31.
 
