@@ -1,6 +1,64 @@
 Seosan-MTB releases
 ===================
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with spare cells in its base layers, so that a later change can be made
+in the metal and via layers alone. It has release 2.2's tree and netlist, function, clocks (833 ps
+on ``clk``, 1,666 ps on ``clk_lite``), port budgets, throughput in cycles, outline, pin positions
+and layers, macro places and power grid, so a top takes it in place of release 2.2 at the same
+pins. It was placed and routed again with 109 clusters of spare cells (1,962 cells, 218 of them scan
+flops on the ungated clocks), so its clock tree, divider offset and every view are its own. ECO 2,
+the first metal-only change on it, will be a release of its own.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               release 2.2's tree under ``build/seosan_mtb_fast/tree``, read
+                                through a link in the level's build folder, and its testbench
+netlist                         release 2.2's synthesis, read through a link
+constraints                     release 2.2's, ``constraints/func_fast.sdc`` and
+                                ``constraints/shift.sdc``
+flow                            the scripts of release 2.2, with ``LEVEL=seosan_mtb_spares``;
+                                ``flow/spares.tcl`` adds the clusters inside the global placement
+                                stage, and the level's entry in ``flow/settings.tcl`` adds them and
+                                lowers the placement's routability target to 0.80
+checks                          the own checks of release 2.2, with the spare check
+                                (``scripts/spare_check.tcl``) and the abstract against release
+                                2.2's (``scripts/lef_compare.tcl``)
+spare map                       ``doc/spare_map_spares.csv``, written by ``scripts/spare_map.tcl``
+sign-off configuration          ``signoff/seosan_mtb_spares.toml`` with the locked limits, release
+                                2.2's outline, ports and pins frozen against its final layout, the
+                                power goal of 44.85 mW and the workload at 833 ps
+make targets                    ``spares.mk``: ``spares-tree`` and ``spares-NAME`` for every target
+                                NAME of the flow and its checks
+run records                     ``runs/r33_spares_layout.rst``, ``runs/r34_spares_global_route.rst``,
+                                ``runs/r35_spares_signoff.rst``, ``runs/r36_release.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r33 judged the first layout with the spare clusters and failed only on the record check, since
+the level had no recorded figures yet. Run r34 moved two more clusters onto ``clk_lite`` and lowered
+the placement's routability target to 0.80 after global routing overflowed. Run r35 signed off the
+final layout with ``--record`` (SIGNOFF PASS, own checks 10 of 10) and wrote release 2.3's rows of
+``runs/signoff.csv``.
+
+Release 2.3 is commit 0a32f65. Run r36, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone
+of that commit with an empty build folder, rebuilt all six levels in 184 minutes and ended with
+SIGNOFF PASS for ``seosan_mtb``, ``seosan_mtb_eco1``, ``seosan_mtb_three_units``,
+``seosan_mtb_low_power``, ``seosan_mtb_fast`` and ``seosan_mtb_spares``, every recorded figure
+equal and every own check passing (8, 9, 8, 8, 8 and 10 of them). Release 2.3's final DEF is
+byte-identical to r34's, and its figures are r35's: setup +23.9 ps at SS and hold +2.2 ps at FF at
+833 ps, 44.72 mW on the workload against the goal of 44.85 mW (an estimate on the typical-only SRAM
+views), IR drop 0.81%, 28 of 30 mutants and 20 of 20 in control logic caught, every standard-cell
+site within 20 um of each spare type. Later commits change documents and run records only.
+
 Release 2.2
 -----------
 

@@ -59,6 +59,19 @@ r32 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922
 r32 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
 r32 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
 r32 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r33 detailed placement, 2.3     +20.7 ps  0         +13.2 ps n/a      n/a n/a    n/a
+r33 first sign-off, 2.3         +27.3 ps  0         +3.0 ps  0        0   68,253 10,248
+r34 global route, 2.3           n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r34 global route, padded spares n/a       n/a       n/a      5 edges  n/a n/a    n/a
+r34 global route, density 0.60  n/a       n/a       n/a      1 edge   n/a n/a    n/a
+r34 global route, target 0.80   +2.5 ps   0         -9.2 ps  0        n/a n/a    n/a
+r35 recorded sign-off, 2.3      +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
+r36 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r36 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r36 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r36 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
+r36 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r36 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -91,13 +104,20 @@ which stopped the flow, and the second layout after the leakage stage, with the 
 slacks. r30 and r31 are whole sign-off runs of release 2.2's final layout. r30 failed on the power
 check's workload period, and r31 passed and recorded the level's figures. r32 is the whole
 ``make signoff`` of commit 75aa3d0 from a fresh clone with the release bars, which rebuilt and
-signed off all five releases with their recorded figures.
+signed off all five releases with their recorded figures. r33 is release 2.3's first layout with
+its spare clusters and its first whole sign-off, which failed only because the level had no
+recorded figures. r34 moved two more clusters onto ``clk_lite``, after which global routing
+overflowed at the routability target of 0.85, and judged three changes at global route. r35 is the
+recorded sign-off of the final layout. r36 is the whole ``make signoff`` of commit
+0a32f65 from a fresh clone with the release bars, which rebuilt and signed off all six releases with
+their recorded figures.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
 c0507bb), those of ``seosan_mtb_three_units`` in r19 (commit 971b15a), and those of
 ``seosan_mtb_low_power`` in r26 (commit 5020e26), on the final layout of release 2.1, and those of
-``seosan_mtb_fast`` in r31, on the final layout of release 2.2. The command
+``seosan_mtb_fast`` in r31, on the final layout of release 2.2, and those of ``seosan_mtb_spares``
+in r35, on the final layout of release 2.3. The command
 writes it and its record check compares later runs with it. The r16 row is the sign-off command's,
 on the ECO database.
 
@@ -128,4 +148,8 @@ r29_fast_layout.rst         release 2.2: first synthesis, outline, measures at p
 r30_fast_signoff.rst        release 2.2: first sign-off run, workload period, own checks, power
 r31_fast_signoff.rst        release 2.2: recorded sign-off run
 r32_release.rst             release run of releases 1.0, 1.1, 2.0, 2.1 and 2.2 from a fresh clone
+r33_spares_layout.rst       release 2.3: spare insertion, first layout, first sign-off run
+r34_spares_global_route.rst release 2.3: clusters on clk_lite, global-route overflow, target 0.80
+r35_spares_signoff.rst      release 2.3: recorded sign-off run, own checks, power of the spares
+r36_release.rst             release run of releases 1.0 to 2.3 from a fresh clone
 =========================== ============================================================
