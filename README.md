@@ -30,10 +30,9 @@ edges.
 
 Every figure below comes from run r35, the whole sign-off of release 2.3's final layout (built by
 the flow of commit c01c6b1) with `--record`, and the project's own checks on the same database
-(`runs/r35_spares_signoff.rst`). Run r36,
-the whole `make signoff` of commit 0a32f65 from a fresh clone with an empty build folder and the
-sign-off command's release bars, rebuilt the byte-identical layout and repeated every figure
-(`runs/r36_release.rst`).
+(`runs/r35_spares_signoff.rst`). Run r36, the whole `make signoff` of commit 0a32f65 from a fresh
+clone with an empty build folder and the sign-off command's release bars, rebuilt the
+byte-identical layout and repeated every figure (`runs/r36_release.rst`).
 
 | target | specification | release 2.3 | run | source |
 |---|---|---|---|---|
