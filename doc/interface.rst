@@ -10,6 +10,11 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
+Release 2.4 is release 2.3 with the field PEAK in SLOTS (section Register map), made in the metal
+and via layers alone. Its ports, protocols, ID, port budgets, throughput in cycles and pin
+positions are release 2.3's, and everything below that holds for release 2.3 holds for release 2.4,
+apart from SLOTS bits 13:8.
+
 Release 2.3 is release 2.2 with spare cells in its base layers. Its ports, protocols, register
 map, ID, port budgets, throughput in cycles and pin positions are release 2.2's, and everything
 below that holds for release 2.2 holds for release 2.3.
@@ -199,6 +204,8 @@ ERROR          0    TLAST_EARLY     a subtree was aborted by TLAST before leaf 2
 ERROR          1    TLAST_MISSING   a subtree was aborted by leaf 255 without TLAST
 ERROR          2    NONCANONICAL    a leaf word was at or above 0x7FFFFFFF
 SLOTS          5:0  COUNT           state slots occupied, 0 to 32
+SLOTS          13:8 PEAK            greatest COUNT in any ``clk`` cycle since the last core
+                                    reset, 0 to 32 (release 2.4)
 ============== ==== =============== ============================================================
 
 CONTROL and ERROR honour byte 0 of WSTRB, and a write whose ``s_axil_wstrb[0]`` is 0 changes
@@ -213,7 +220,15 @@ BUSY is 1 whenever COUNT is not 0, and also while the constants preload runs. CO
 CORE_RESET is 1. STATUS, ROOTS, NODES and SLOTS return a value that they held in one cycle between
 the read's acceptance and its response.
 
-Release 1.1 added SLOTS, and release 2.0 has release 1.1's register map. In release 1.0 the
+PEAK is the greatest value that COUNT has had in any ``clk`` cycle since the last core reset. A
+core reset clears it, and it reads 0 while CORE_RESET is 1. An AXI4-Lite reset leaves it as it is.
+COUNT and PEAK of one read come from the same cycle, and that cycle's COUNT is included in PEAK,
+so PEAK is never below the COUNT of the same read or of any earlier read since the last core
+reset. On the workload of *Seosan-MTB specification*, section Throughput, with the node port
+always ready, PEAK reads 16. SLOTS bits 7:6 and 31:14 read 0. Releases 2.3 and earlier read
+bits 13:8 as 0, so a read with COUNT above 0 and PEAK at 0 comes from one of them.
+
+Release 1.1 added SLOTS, release 2.0 has release 1.1's register map, and release 2.4 added PEAK. In release 1.0 the
 offset 0x018 is unmapped and gets SLVERR. At most one state is admitted per slot, so COUNT rises by
 at most one every 14 cycles in release 2.0 and every 21 in release 1.x.
 

@@ -54,7 +54,7 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Releases
 --------
 
-Six releases are built from one source tree. They have the same ports, function and floorplan
+Seven releases are built from one source tree. They have the same ports, function and floorplan
 structure, and differ in the number of power units, in the register SLOTS, in their clock gates, in
 their clock and in spare cells.
 
@@ -62,6 +62,8 @@ their clock and in spare cells.
 release level                      power register map          built from
                                    units
 ======= ========================== ===== ===================== ==================================
+2.4     ``seosan_mtb_eco2``        3     2.3's, PEAK in SLOTS  ECO 2 on release 2.3's routed
+                                                               database, in metal and vias
 2.3     ``seosan_mtb_spares``      3     1.1's, SLOTS at 0x018 release 2.2's tree and netlist,
                                                                with spare cells added in the
                                                                layout
@@ -121,11 +123,19 @@ so its RTL and netlist are release 2.2's, and the flow places and routes that ne
 the spare clusters added. It runs release 2.2's testbench and workload, and keeps release 2.2's
 outline.
 
+Release 2.4 is release 2.3 with the field PEAK in SLOTS (see Slot release), made by ECO 2 on
+release 2.3's routed database. The change reconnects spare cells of release 2.3 and reroutes the
+nets that it touches, so every cell, the clock tree, the outline, the pins and the power grid stay
+where release 2.3 has them. Make applies ``eco/peak.patch`` after release 2.2's four patches, to a
+copy under ``build/seosan_mtb_eco2/tree`` (``make eco2-tree``). The patch changes the RTL, the
+testbench and its description, and every step that builds or checks release 2.4 reads that copy.
+
 ID reads 0x4D544231 in every release, so software cannot tell release 2.1 or 2.0 from release 1.x
-by its registers. The top knows which slice it carries. Where the releases differ, this
-specification gives release 2.3, 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where
-release 2.1 is not named, it is as release 2.0, where release 2.2 is not named, it is as release
-2.1, and where release 2.3 is not named, it is as release 2.2.
+by its registers. The top knows which slice it carries. A SLOTS read with COUNT above 0 and PEAK at
+0 comes from release 2.3 or earlier. Where the releases differ, this specification gives release
+2.4, 2.3, 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where release 2.1 is not named,
+it is as release 2.0, where release 2.2 is not named, it is as release 2.1, where release 2.3 is
+not named, it is as release 2.2, and where release 2.4 is not named, it is as release 2.3.
 
 Throughput
 ----------
@@ -576,6 +586,21 @@ reset, since the pointers clear one cycle after ``core_reset_q`` rises. At most 
 admitted per slot, so SLOTS rises by at most one in each slot, 14 cycles in release 2.0 and 21 in
 release 1.x. Releases 2.0 and 1.1 have SLOTS. Release 1.0 has the same pointers but no register for
 their difference.
+
+Release 2.4 also keeps the greatest count since the last core reset, PEAK, in six registers on the
+ungated ``clk`` (``peak_q`` in ``mtb_state_store``). Their next state is the greater of PEAK and the
+count, or 0 while ``core_reset_q`` is 1, so they clear synchronously in the first cycle of a core
+reset and need no reset pin. The register file reads this next state as SLOTS bits 13:8 beside the
+count in bits 5:0, so a read includes the count of the cycle that it samples. PEAK is kept on
+``clk`` because the count can fall in the cycle after it rises, and a register on ``clk_lite``
+would miss that maximum. An AXI4-Lite reset does not touch it.
+
+PEAK on the workload follows from the schedule. With the node port always ready, each of the 15
+channels holds one state. In every slot the channel that finishes a compression admits the next
+state, whose state slot is occupied from cycle V + 2, while the finished state's slot is released
+only after its node is read at V + 7 and taken on ``m_node``. The count is therefore 16 for a few
+cycles of every slot in steady state, and PEAK on the workload run is 16. A stall of the node port
+raises it up to 32.
 
 Start, stop and drain
 ~~~~~~~~~~~~~~~~~~~~~
