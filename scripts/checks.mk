@@ -53,7 +53,7 @@ endef
 
 # scan shift through every chain of the netlist, against the chain order of the stitched layout
 SCAN_NETLIST = $(CHECK_NETLIST)
-SCAN_STITCHED = $(BUILD)/5_global_place.odb
+SCAN_STITCHED = $(FLOW_BASE)/5_global_place.odb
 SCAN_RECORD = $(CHECKS)/scan/$(notdir $(basename $(SCAN_STITCHED)))_chains.txt
 SCAN_MODELS = $(CHECKS)/scan/$(notdir $(basename $(SCAN_NETLIST)))_cells.v
 MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
@@ -79,7 +79,8 @@ test-scan-check: $(SCAN_RECORD) $(SCAN_MODELS) scripts/scan_check.tcl
 
 # four-state simulation of the RTL from unknown: no control output unknown once both resets have acted
 RTL_SOURCES = $(OWN_RTL)
-XCHECK_BENCH := scripts/xcheck_gate_monitor.sv scripts/xcheck_tb.sv
+# release 2.4 also watches its PEAK registers and their next state
+XCHECK_BENCH := scripts/xcheck_gate_monitor.sv $(if $(filter seosan_mtb_eco2,$(LEVEL)),scripts/xcheck_peak_monitor.sv) scripts/xcheck_tb.sv
 XCHECK = XCHECK_SOURCES="$(RTL_SOURCES) $(sort $(wildcard sim/*.sv))" XCHECK_BENCH="$(XCHECK_BENCH)" \
   XCHECK_TOP_FILE=$(filter $(DESIGN).sv %/$(DESIGN).sv,$(RTL_SOURCES)) XCHECK_WORK=$(1) \
   SIMULATION="$(call SIMULATE,$(1)/files.f,xcheck_tb,1)" tclsh scripts/xcheck.tcl
@@ -104,7 +105,7 @@ test-slvt-check: scripts/slvt_share.tcl
 	$(call run_cases,slvt_check,$(SLVT_CHECK))
 
 # utilization at the floorplan against the starting figure, then at every later stage that has been built
-UTILIZATION_FLOORPLAN = $(BUILD)/1_floorplan.odb
+UTILIZATION_FLOORPLAN = $(FLOW_BASE)/1_floorplan.odb
 UTILIZATION_DB = $(CHECK_DB)
 UTILIZATION_STAGES = $(wildcard $(addprefix $(OWN_LAYOUT)/,$(addsuffix .odb,2_power_grid 3_scan 4_slices \
   5_global_place 6_detail_place 7_clock_tree 8_clock_repair 9_global_route 10_detail_route)))
@@ -142,10 +143,10 @@ LOAD_DUTY_TESTBENCH = $(addprefix $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/tr
   tb/mtb_tb_reference.sv tb/seosan_mtb_tb.sv)
 WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
 
-# the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's, which release 2.3 keeps
-BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast seosan_mtb_spares,$(LEVEL)),44.85,57.69)
-# The measures of releases 2.1 to 2.3 are built, so their breakdowns give the measured figures alone.
-BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares,$(LEVEL)),--measured)
+# the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's, which releases 2.3 and 2.4 keep
+BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast seosan_mtb_spares seosan_mtb_eco2,$(LEVEL)),44.85,57.69)
+# The measures of releases 2.1 to 2.4 are built, so their breakdowns give the measured figures alone.
+BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares seosan_mtb_eco2,$(LEVEL)),--measured)
 BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
   --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL) \
   $(BREAKDOWN_MEASURED)
@@ -213,14 +214,16 @@ timing-record: $(call layout_input,$(BUILD)/final/$(DESIGN).def) scripts/timing_
 # and the spare flops' data, clock, scan enable and chains, on the routed database once it exists
 .PHONY: spare-check test-spare-check spare-map
 SPARE_DB = $(CHECK_DB)
-SPARE_CHECK = SPARE_DB=$(SPARE_DB) $(RUN_CHECK) scripts/spare_check.tcl
+SPARE_CHECK = SPARE_DB=$(SPARE_DB) $(if $(filter seosan_mtb_eco2,$(LEVEL)),ECO_MAP=$(BUILD)/eco2_map_final.csv) \
+  $(RUN_CHECK) scripts/spare_check.tcl
 
 spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
 	mkdir -p $(CHECKS)
-	$(SPARE_CHECK) > $(CHECKS)/spare.log 2>&1; status=$$?; grep -E "^(ok|FAIL) |passed, [0-9]+ failed$$" $(CHECKS)/spare.log; exit $$status
+	$(SPARE_CHECK) > $(CHECKS)/spare.log 2>&1; status=$$?; grep -E "^(ok|FAIL|info) |passed, [0-9]+ failed$$" $(CHECKS)/spare.log; exit $$status
 
 test-spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
 	$(call run_cases,spare_check,$(SPARE_CHECK))
+	$(if $(filter seosan_mtb_eco2,$(LEVEL)),$(call run_cases,spare_check/eco2,$(SPARE_CHECK)))
 
 # the spare map of the routed database, which the documents keep beside the level's hand-off notes
 SPARE_MAP := doc/spare_map_$(LEVEL:$(DESIGN)_%=%).csv

@@ -28,6 +28,42 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $database
 set block [ord::get_db_block]
+
+# the final map of a change that used spares: one row a used spare, hold buffers included
+set eco [expr {[info exists ::env(ECO_MAP)] && $::env(ECO_MAP) ne ""}]
+set eco_rows {}
+if {$eco} {
+  if {[catch { open $::env(ECO_MAP) } channel]} {
+    verdict used_spares 0 "cannot read $::env(ECO_MAP)"
+    finish
+  }
+  set fields {spare type cell x_um y_um patch_cell pins}
+  set header {}
+  set unparsed {}
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    set values [split $line ,]
+    if {![llength $header]} {
+      set header $values
+      if {$header ne $fields} { lappend unparsed "line $number is not the header [join $fields ,]" }
+      continue
+    }
+    if {[llength $values] != [llength $fields]} {
+      lappend unparsed "line $number has [llength $values] fields"
+      continue
+    }
+    set row [dict create]
+    foreach key $fields value $values { dict set row $key $value }
+    lappend eco_rows $row
+  }
+  close $channel
+  if {[llength $unparsed] || ![llength $eco_rows]} {
+    verdict used_spares 0 "$::env(ECO_MAP): [llength $eco_rows] rows[expr {[llength $unparsed] ? ", unparsed: [lrange $unparsed 0 2]" : ""}]"
+    finish
+  }
+}
 if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne "" && [catch { source $::env(CHECK_MUTATION) } message]} {
   verdict case 0 "$::env(CHECK_MUTATION): $message"
   finish
@@ -65,6 +101,31 @@ verdict clusters [expr {[dict size $clusters] > 0 && ![llength $misnamed]}] \
 verdict mix [expr {[dict size $clusters] > 0 && ![llength $incomplete] && ![llength $wrong_cell]}] \
   [expr {[llength $incomplete] || [llength $wrong_cell] ? "[llength $incomplete] short: [lrange $incomplete 0 4]; [llength $wrong_cell] other cells: [lrange $wrong_cell 0 4]" : "every cluster holds [join [lmap {type cell count} $spare_mix { string cat $count " " $type }] {, }]"}]
 
+# used spares: each row's spare once, with the cell and place that the map gives
+set used [dict create]
+if {$eco} {
+  set spare_names [dict create]
+  foreach entry $spares { dict set spare_names [[lindex $entry 0] getName] [lindex $entry 2] }
+  set differences {}
+  foreach row $eco_rows {
+    set name [dict get $row spare]
+    set inst [$block findInst $name]
+    if {[dict exists $used $name]} {
+      lappend differences "$name named twice"
+    } elseif {$inst eq "NULL" || ![dict exists $spare_names $name]} {
+      lappend differences "$name [expr {$inst eq "NULL" ? "missing" : "no spare"}]"
+    } else {
+      lassign [inst_centre $inst] x y
+      set found [list [[$inst getMaster] getName] [format %.3f $x] [format %.3f $y]]
+      set mapped [list [dict get $row cell] [dict get $row x_um] [dict get $row y_um]]
+      if {$found ne $mapped} { lappend differences "$name is $found, the map gives $mapped" }
+    }
+    dict set used $name $row
+  }
+  verdict used_spares [expr {![llength $differences]}] \
+    [expr {[llength $differences] ? "[llength $differences] of [llength $eco_rows] map rows: [lrange $differences 0 2]" : "[llength $eco_rows] map rows, each spare in the database once with its cell and place"}]
+}
+
 # coverage: every site of every row within reach of each type, by the union of the x intervals that each spare
 # of the type covers along the row's centre line
 set positions [dict create]
@@ -83,9 +144,10 @@ set total_sites 0
 dict for {y segments} $rows_by_y {
   foreach segment $segments { incr total_sites [expr {round(([lindex $segment 1] - [lindex $segment 0]) / $site_width) + 1}] }
 }
-foreach {type cell count} $spare_mix {
-  if {$type eq "tie"} continue
-  set points [expr {[dict exists $positions $type] ? [dict get $positions $type] : {}}]
+
+# sites of the rows farther than the reach from every point, and the first of them
+proc uncovered_sites {points} {
+  global rows_by_y site_width spare_reach
   set uncovered 0
   set first {}
   dict for {y segments} $rows_by_y {
@@ -120,20 +182,131 @@ foreach {type cell count} $spare_mix {
       }
     }
   }
+  list $uncovered $first
+}
+
+foreach {type cell count} $spare_mix {
+  if {$type eq "tie"} continue
+  set points [expr {[dict exists $positions $type] ? [dict get $positions $type] : {}}]
+  lassign [uncovered_sites $points] uncovered first
   verdict coverage_$type [expr {[llength $points] > 0 && $uncovered == 0}] \
     [expr {$uncovered ? "$uncovered of $total_sites sites farther than $spare_reach um from every $type spare, the first at $first" : "all $total_sites sites within $spare_reach um of one of [llength $points]"}]
 }
 
-# ties and open outputs of the gates, and dont_touch on gates and ties
+# the site farthest from every point, with its distance: along a row's centre line the distance to the nearest
+# point is, between two neighbouring points in x, the lesser of a rising and a falling line
+proc farthest_site {points} {
+  global rows_by_y site_width
+  set points [lsort -real -index 0 $points]
+  set count [llength $points]
+  set far 1e30
+  set best [list -1 {} {}]
+  dict for {y segments} $rows_by_y {
+    # least distance less x over the points up to k, and plus x over the points from k on
+    set left {}
+    set least $far
+    foreach point $points {
+      lassign $point px py
+      set least [expr {min($least, abs($py - $y) - $px)}]
+      lappend left $least
+    }
+    set right [lrepeat $count $far]
+    set least $far
+    for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+      lassign [lindex $points $k] px py
+      set least [expr {min($least, abs($py - $y) + $px)}]
+      lset right $k $least
+    }
+    foreach segment $segments {
+      lassign $segment x0 x1
+      for {set k 0} {$k <= $count} {incr k} {
+        set lo [expr {$k == 0 ? $x0 : max($x0, [lindex $points $k-1 0])}]
+        set hi [expr {$k == $count ? $x1 : min($x1, [lindex $points $k 0])}]
+        if {$lo > $hi} continue
+        set first_site [expr {$x0 + ceil(($lo - $x0) / $site_width - 1e-9) * $site_width}]
+        set last_site [expr {$x0 + floor(($hi - $x0) / $site_width + 1e-9) * $site_width}]
+        if {$first_site > $last_site + 1e-9} continue
+        set a [expr {$k == 0 ? $far : [lindex $left $k-1]}]
+        set b [expr {$k == $count ? $far : [lindex $right $k]}]
+        set crossing [expr {min(max(($b - $a) / 2.0, $lo), $hi)}]
+        set below [expr {$x0 + floor(($crossing - $x0) / $site_width + 1e-9) * $site_width}]
+        foreach x [list [expr {max($below, $first_site)}] [expr {min($below + $site_width, $last_site)}]] {
+          set distance [expr {min($x + $a, $b - $x)}]
+          if {$distance > [lindex $best 0]} { set best [list $distance $x $y] }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Reach of the free spares is reported, not judged, because the 20 um rule holds for release 2.3's base, whose
+# places the used spares keep.
+if {$eco} {
+  set free_positions [dict create]
+  foreach entry $spares {
+    lassign $entry inst cluster type
+    if {$type ne "" && $type ne "tie" && ![dict exists $used [$inst getName]]} { dict lappend free_positions $type [inst_centre $inst] }
+  }
+  foreach {type cell count} $spare_mix {
+    if {$type eq "tie"} continue
+    set all [expr {[dict exists $positions $type] ? [llength [dict get $positions $type]] : 0}]
+    set points [expr {[dict exists $free_positions $type] ? [dict get $free_positions $type] : {}}]
+    if {![llength $points]} {
+      puts [format "%-4s %-24s %s" info reach_$type "no free $type spare of $all"]
+      continue
+    }
+    lassign [uncovered_sites $points] uncovered first
+    lassign [farthest_site $points] distance x y
+    puts [format "%-4s %-24s %s" info reach_$type "[llength $points] of $all $type spares free, $uncovered of $total_sites sites farther than $spare_reach um from a free one, the farthest [format %.2f $distance] um at [format "%.2f %.2f" $x $y]; reported only, since the $spare_reach um rule is one of release 2.3's base"]
+  }
+}
+
+# why an input of a used spare carries no logic signal: no net, no driver or a tie cell; empty when it does
+proc undriven {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "no net" }
+  foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return "" } }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "[$net getName] has no driver" }
+  if {[string match TIE* [[[$driver getInst] getMaster] getName]]} { return "[$net getName] from [[$driver getInst] getName]" }
+  return ""
+}
+
+# ties and open outputs of the free gates, inputs and loads of the used ones, and dont_touch on gates and ties
 set untied {}
 set used_outputs {}
 set touchable {}
 set tie_fanout 0
+set free_gates 0
+set used_gates 0
+set bad_inputs {}
+set unloaded {}
 foreach entry $spares {
   lassign $entry inst cluster type
   if {$type eq "" || $type eq "flop"} continue
   if {![$inst isDoNotTouch]} { lappend touchable [$inst getName] }
   if {$type eq "tie"} continue
+  if {[dict exists $used [$inst getName]]} {
+    incr used_gates
+    foreach iterm [$inst getITerms] {
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[$iterm isInputSignal]} {
+        set reason [undriven $iterm]
+        if {$reason ne ""} { lappend bad_inputs "$pin $reason" }
+      } elseif {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+        set loads 0
+        if {$net ne "NULL"} {
+          foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+          foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+        }
+        if {!$loads} { lappend unloaded "$pin [expr {$net eq "NULL" ? "without a net" : "on [$net getName]"}]" }
+      }
+    }
+    continue
+  }
+  incr free_gates
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       set net [$iterm getNet]
@@ -144,10 +317,17 @@ foreach entry $spares {
     }
   }
 }
+set free_detail [expr {$eco ? " of the $free_gates free gates" : ""}]
 verdict gate_inputs_tied [expr {![llength $untied]}] \
-  [expr {[llength $untied] ? "[llength $untied] inputs not on their cluster's tie-low cell: [lrange $untied 0 4]" : "every input on its cluster's tie-low cell"}]
+  [expr {[llength $untied] ? "[llength $untied] inputs not on their cluster's tie-low cell: [lrange $untied 0 4]" : "every input$free_detail on its cluster's tie-low cell"}]
 verdict gate_outputs_open [expr {![llength $used_outputs]}] \
-  [expr {[llength $used_outputs] ? "[llength $used_outputs] outputs on a net: [lrange $used_outputs 0 4]" : "no spare gate output has a net"}]
+  [expr {[llength $used_outputs] ? "[llength $used_outputs] outputs on a net: [lrange $used_outputs 0 4]" : "no [expr {$eco ? "free " : ""}]spare gate output has a net"}]
+if {$eco} {
+  verdict used_gate_inputs [expr {$used_gates > 0 && ![llength $bad_inputs]}] \
+    [expr {[llength $bad_inputs] ? "[llength $bad_inputs] inputs of used gates without a logic driver: [lrange $bad_inputs 0 4]" : "every input of the $used_gates used gates driven by logic, none by a tie cell"}]
+  verdict used_gate_outputs [expr {$used_gates > 0 && ![llength $unloaded]}] \
+    [expr {[llength $unloaded] ? "[llength $unloaded] outputs of used gates without a load: [lrange $unloaded 0 4]" : "every output of the $used_gates used gates on a net with a load"}]
+}
 verdict dont_touch [expr {![llength $touchable]}] \
   [expr {[llength $touchable] ? "[llength $touchable] gates or ties without dont_touch: [lrange $touchable 0 4]" : "every spare gate and tie cell"}]
 
@@ -158,11 +338,21 @@ set bad_d {}
 set bad_clock {}
 set clock_counts [dict create clk 0 clk_lite 0]
 set bad_enable {}
+set free_flops 0
+set used_flops 0
+set bad_used_d {}
 foreach entry $flops {
   lassign $entry inst cluster type
-  set net [[$inst findITerm D] getNet]
-  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-  if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_c${cluster}_tie_0"} { lappend bad_d [$inst getName] }
+  if {[dict exists $used [$inst getName]]} {
+    incr used_flops
+    set reason [undriven [$inst findITerm D]]
+    if {$reason ne ""} { lappend bad_used_d "[$inst getName] $reason" }
+  } else {
+    incr free_flops
+    set net [[$inst findITerm D] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [[$driver getInst] getName] ne "spare_c${cluster}_tie_0"} { lappend bad_d [$inst getName] }
+  }
   set source [net_source [[$inst findITerm CLK] getNet]]
   if {$source eq "port clk"} {
     dict incr clock_counts clk
@@ -174,7 +364,11 @@ foreach entry $flops {
   if {[net_source [[$inst findITerm SE] getNet]] ne "port scan_en"} { lappend bad_enable [$inst getName] }
 }
 verdict flop_data_tied [expr {[llength $flops] > 0 && ![llength $bad_d]}] \
-  [expr {[llength $bad_d] ? "[llength $bad_d] flops without D on their tie-low cell: [lrange $bad_d 0 4]" : "[llength $flops] flops"}]
+  [expr {[llength $bad_d] ? "[llength $bad_d] flops without D on their tie-low cell: [lrange $bad_d 0 4]" : "[expr {$eco ? "$free_flops free" : [llength $flops]}] flops"}]
+if {$eco} {
+  verdict used_flop_data [expr {![llength $bad_used_d]}] \
+    [expr {[llength $bad_used_d] ? "[llength $bad_used_d] used flops without logic on D: [lrange $bad_used_d 0 4]" : "D of the $used_flops used flops driven by logic"}]
+}
 set lite_needed [expr {$spare_lite_clusters * [lindex [dict get $mix flop] 1]}]
 verdict flop_clock [expr {[llength $flops] > 0 && ![llength $bad_clock] && [dict get $clock_counts clk_lite] >= $lite_needed}] \
   [expr {[llength $bad_clock] ? "[llength $bad_clock] flops off the ungated trees: [lrange $bad_clock 0 2]" : "[dict get $clock_counts clk] on clk, [dict get $clock_counts clk_lite] on clk_lite (at least $lite_needed), through buffers alone"}]
