@@ -6,7 +6,8 @@ VIEWS_LOGS = $(VIEWS_LAYOUT)/logs
 CORNERS := slow typical fast
 VIEW_MODES := func shift
 OWN_CHECKS = check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check views-check \
-  $(if $(OWN_FLOW),,lef-compare) $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare-check lef-compare)
+  $(if $(OWN_FLOW),,lef-compare) $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare-check lef-compare) \
+  $(if $(filter seosan_mtb_eco2,$(LEVEL)),map-check)
 
 .PHONY: views views-check test-views-check lef-compare test-lef-compare signoff own-checks worst-paths
 
@@ -45,8 +46,9 @@ test-views-check: $(TIMING_VIEWS) $(LAYOUT_VIEWS) scripts/views_check.tcl
 	$(call run_cases,views_check,$(call VIEWS_CHECK,$(VIEWS_CHECK_DIR)/cases/$$name))
 
 # the abstract of another database against the flow's own, for a change that must keep the block's outline,
-# pins and blockages; a level with spares against the level that it replaces at the same pins
-LEF_REFERENCE = $(if $(filter $(SPARE_LEVELS),$(LEVEL)),build/seosan_mtb_fast,$(BUILD))/views/$(DESIGN).lef
+# pins and blockages; a level with spares against the level that it replaces at the same pins, ECO 2 against
+# release 2.3
+LEF_REFERENCE = $(if $(filter seosan_mtb_eco2,$(LEVEL)),build/seosan_mtb_spares,$(if $(filter $(SPARE_LEVELS),$(LEVEL)),build/seosan_mtb_fast,$(BUILD)))/views/$(DESIGN).lef
 LEF_COMPARE = LEF_REFERENCE=$(LEF_REFERENCE) LEF_CHANGED=$(VIEWS)/$(DESIGN).lef tclsh scripts/lef_compare.tcl
 
 lef-compare: $(VIEWS)/$(DESIGN).lef scripts/lef_compare.tcl
