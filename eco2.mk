@@ -126,12 +126,13 @@ eco2-signoff: $(ECO2_BUILD)/design.json
 	$(SPARES_MAKE) final
 	$(ECO2_MAKE) signoff; status=$$?; $(ECO2_MAKE) equivalence || status=1; exit $$status
 
-# continuous integration: release 2.4's lock, description and testbench with its mutants, and the mapping of the
-# patch onto release 2.3's spares with the ECO map check and its broken cases, none of which needs a layout
+# continuous integration: release 2.4's lock, description and testbench, the mapping of the patch onto release
+# 2.3's spares with the ECO map check and its broken cases, and the four-state check with PEAK, none of which
+# needs a layout
 CI_STEPS += ci-eco2
 .PHONY: ci-eco2
 
 ci-eco2: $(ECO2_BUILD)/design.json
-	signoff run signoff/$(ECO2_LEVEL).toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-eco2
+	signoff run signoff/$(ECO2_LEVEL).toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci-eco2
 	$(ECO2_MAKE) map-check test-map-check xcheck
 endif

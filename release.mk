@@ -76,9 +76,10 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)
 SIGNOFF_CHECKS :=
 
 # The later levels' targets run in two lanes side by side once release 1.0 is signed off, each lane in its order,
-# since release 2.3 reads release 2.2's synthesis, final layout and abstract. Each target writes its own log, and
+# since release 2.3 reads release 2.2's synthesis, final layout and abstract, and release 2.4 release 2.3's final
+# layout, spare map and abstract. Each target writes its own log, and
 # the logs follow in the order of SIGNOFF_CHECKS once both lanes have ended.
-SIGNOFF_LANES := eco1-signoff,three-units-signoff,low-power-signoff fast-signoff,spares-signoff
+SIGNOFF_LANES := eco1-signoff,three-units-signoff,low-power-signoff fast-signoff,spares-signoff,eco2-signoff
 SIGNOFF_LOGS := build/signoff/levels
 
 signoff: views
