@@ -11,7 +11,7 @@ include tools/eco.mk
 # The tools read release 2.3's settings, whose level row, outline and flow settings release 2.4 keeps; the flow
 # settings file is an input of every stage of every level, so it names no level of its own for release 2.4.
 unexport LEVEL
-SETTINGS_LEVEL := LEVEL=seosan_mtb_spares
+SETTINGS_LEVEL := env LEVEL=seosan_mtb_spares
 RUN_LAYOUT := $(SETTINGS_LEVEL) $(RUN_LAYOUT)
 RUN_CHECK := $(SETTINGS_LEVEL) $(RUN_CHECK)
 RUN_OPEN_CHECK := $(SETTINGS_LEVEL) $(RUN_OPEN_CHECK)
@@ -52,11 +52,12 @@ $(ECO2_PATCH): $(ECO2_PATCH).inputs
 	grep -E "^(cells|area|worst slack) " $(LOGS)/patch_synth.log
 $(eval $(call stamp,$(ECO2_PATCH),eco/peak_logic.sv eco/peak_logic.sdc tools/spare_synth.tcl flow/settings.tcl))
 
-# each mapped gate on a free spare of its type, and the PEAK registers on spare flops on clk
+# each mapped gate on a free spare of its type, and the PEAK registers on spare flops on clk, with the fixed
+# assignments last
 map: $(ECO2_MAP)
 
-$(ECO2_MAP): $(ECO2_PATCH) $(ECO2_NETS) $(ECO2_SPARE_MAP) scripts/eco2_map.py
-	python3 scripts/eco2_map.py $(ECO2_PATCH) $(ECO2_NETS) $(ECO2_SPARE_MAP) $@.new
+$(ECO2_MAP): $(ECO2_PATCH) $(ECO2_NETS) $(ECO2_SPARE_MAP) eco/peak_map_fixed.csv scripts/eco2_map.py
+	python3 scripts/eco2_map.py $(ECO2_PATCH) $(ECO2_NETS) $(ECO2_SPARE_MAP) $@.new eco/peak_map_fixed.csv
 	mv $@.new $@
 
 # the map of the final layout, with its hold buffers, once it exists

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Assign each cell of the mapped ECO 2 logic to a free spare of its type, near the nets that it joins, and the six
 PEAK registers to spare flops on clk. Writes the ECO map: one row a used spare with its pin connections.
-Usage: eco2_map.py PATCH_NETLIST NETS_CSV SPARE_MAP ECO_MAP"""
+Rows of a file of fixed assignments (patch_cell,spare) are applied last, all together; the file names every cell
+that they move, so that no spare ends up used twice.
+Usage: eco2_map.py PATCH_NETLIST NETS_CSV SPARE_MAP ECO_MAP [FIXED]"""
 import csv
 import math
 import re
@@ -37,6 +39,7 @@ def read_netlist(path):
 
 def main():
     netlist_path, nets_path, spares_path, map_path = sys.argv[1:5]
+    fixed_path = sys.argv[5] if len(sys.argv) > 5 else None
     ports, cells = read_netlist(netlist_path)
     anchors = {}
     with open(nets_path) as handle:
@@ -115,7 +118,7 @@ def main():
         return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
 
     def cost(member):
-        return sum(net_length(net) for net in cell_nets[member])
+        return sum(net_length(net) for net in sorted(cell_nets[member]))
 
     # first the cells with fixed pins, then the others in netlist order, each on its best free spare
     order = sorted(movable, key=lambda item: -sum(1 for net in cell_nets[item[0]] if net in fixed))
@@ -140,7 +143,7 @@ def main():
     for member, kind in movable:
         by_kind.setdefault(kind, []).append(member)
     owner = {spare: member for member, spare in placed.items()}
-    total = sum(net_length(net) for net in nets)
+    total = sum(net_length(net) for net in sorted(nets))
     temperature = 20.0
     for step in range(ANNEAL_STEPS):
         member, kind = movable[random.randrange(len(movable))]
@@ -152,7 +155,8 @@ def main():
             continue
         spare = candidates[random.randrange(len(candidates))]
         other = owner.get(spare)
-        touched = set(cell_nets[member]) | (set(cell_nets[other]) if other else set())
+        # sorted, so that the sums and with them the annealing do not depend on the hash order of the names
+        touched = sorted(set(cell_nets[member]) | (set(cell_nets[other]) if other else set()))
         before = sum(net_length(net) for net in touched)
         placed[member] = spare
         if other:
@@ -172,6 +176,19 @@ def main():
                 placed[other] = spare
         temperature = max(0.01, temperature * ANNEAL_COOLING)
 
+    # fixed assignments, from the timing of the routed change
+    if fixed_path:
+        kinds = dict(movable)
+        with open(fixed_path) as handle:
+            for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+                member, spare = row["patch_cell"], row["spare"]
+                if member not in placed or spare not in free.get(kinds[member], []):
+                    raise SystemExit(f"eco2 map: fixed row {member},{spare} names no patch cell or no free spare of its type")
+                placed[member] = spare
+        used = [spare for spare in placed.values()]
+        if len(set(used)) != len(used):
+            raise SystemExit(f"eco2 map: the fixed rows of {fixed_path} leave a spare used twice")
+
     gates = [name for name, _, _ in cells]
     with open(map_path, "w") as handle:
         handle.write("# ECO 2 map, written by scripts/eco2_map.py from the mapped patch logic, the nets found in release "
@@ -188,7 +205,7 @@ def main():
         for spare, kind, master, name, connections in sorted(rows):
             x, y = position[spare]
             handle.write(f"{spare},{kind},{master},{x:.3f},{y:.3f},{name},{connections}\n")
-    length = sum(net_length(net) for net in nets)
+    length = sum(net_length(net) for net in sorted(nets))
     print(f"eco2 map: {len(gates)} gates and {REGISTERS} registers on spares, budget {GATE_BUDGET} and "
           f"{REGISTER_BUDGET}, weighted wire {length:.0f} um")
     counts = {}
