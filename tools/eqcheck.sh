@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/eqcheck.sh FOLDER NETLIST STAGES RTL...
+# usage: tools/eqcheck.sh FOLDER NETLIST STAGES RTL_OR_NETLIST...
 # proves a netlist of the flow equal to the RTL; only exit 0 passes
 set -euo pipefail
 folder=$1
@@ -17,6 +17,13 @@ folder=$(realpath "$folder")
 # the scan chains are stitched in layout, so scan_out is compared in neither design
 gatesyn ref --top seosan_mtb $library_flags --remove-port scan_out --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" "$@"
 perl -0pe 's/,\s*scan_out\s*\)/)/; s/output\s*\[15:0\]\s*scan_out;/wire [15:0] scan_out;/' "$netlist" > "$folder/in/net.v"
+# registers that a change built from spare flops take, in the proof's copy only, the names that synthesis
+# gave them, one "instance name" pair a line in EQUIVALENCE_RENAMES
+if [ -n "${EQUIVALENCE_RENAMES:-}" ]; then
+  while read -r old new; do
+    OLD="$old" NEW="$new" perl -0pi -e 's/(\n\s*\w+\s+)\Q$ENV{OLD}\E(\s*\()/$1$ENV{NEW} $2/ or die "no instance $ENV{OLD}\n"' "$folder/in/net.v"
+  done < "$EQUIVALENCE_RENAMES"
+fi
 cp -r "$stages" "$folder/in/stages"
 
 # undriven nets and x in the RTL may take any value in the netlist
