@@ -87,6 +87,18 @@ $(eval $(call stamp,$(FINAL)/$(DESIGN),$(ECO2_START) $(ECO2_MAP) $(ECO2_NETS) $(
 
 $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).v $(ECO2_FINAL_MAP): $(FINAL)/$(DESIGN).def ;
 
+# The changed netlist is proven equal to the patched tree's synthesis, with the spare flops that became PEAK
+# registers under the names that synthesis gave them in the proof's copy, and that synthesis to the RTL. Against
+# the RTL at once, with or without those names, the checker found no relation between the registers (run r39).
+equivalence: $(FINAL)/$(DESIGN).v $(NETLIST) $(EQUIVALENCE_SCRIPT) scripts/eco2_register_names.py
+	mkdir -p $(LOGS)
+	$(RUN_EQUIVALENCE) $(BUILD)/equivalence_synthesis $(NETLIST) $(BUILD)/synth/stages $(RTL) > $(LOGS)/equivalence_synthesis.log 2>&1 || { tail -20 $(LOGS)/equivalence_synthesis.log; exit 1; }
+	tail -1 $(LOGS)/equivalence_synthesis.log
+	python3 scripts/eco2_register_names.py $(ECO2_FINAL_MAP) $(NETLIST) $(BUILD)/equivalence_registers.txt
+	EQUIVALENCE_RENAMES=$(BUILD)/equivalence_registers.txt $(RUN_EQUIVALENCE) $(BUILD)/equivalence $(FINAL)/$(DESIGN).v $(BUILD)/synth/stages $(NETLIST) \
+	  > $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
+	tail -1 $(LOGS)/equivalence.log
+
 else
 ECO2_BUILD := build/$(ECO2_LEVEL)
 ECO2_TREE := $(ECO2_BUILD)/tree
