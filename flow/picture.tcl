@@ -30,11 +30,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# spare cells of a level with spares: flops and gates in two further colours
+# spare cells of a level with spares: flops and gates in two further colours, and those that a change uses, named
+# by its ECO map, in a third
+set used_spares [dict create]
+if {[info exists ::env(PICTURE_USED_SPARES)]} {
+  set channel [open $::env(PICTURE_USED_SPARES)]
+  while {[gets $channel line] >= 0} {
+    if {[string match spare_* $line]} { dict set used_spares [lindex [split $line ,] 0] 1 }
+  }
+  close $channel
+}
 if {$spares} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match spare_* $name]} { lappend highlights $name [expr {[string match *_flop_* $name] ? 2 : 3}] }
+    if {[dict exists $used_spares $name]} {
+      lappend highlights $name 4
+    } elseif {[string match spare_* $name]} {
+      lappend highlights $name [expr {[string match *_flop_* $name] ? 2 : 3}]
+    }
   }
 }
 
