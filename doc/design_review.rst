@@ -15,7 +15,11 @@ memory under a change of latency, the AXI4-Lite budget at 1,666 ps and the regis
 to DR-43 came from a review of the plan for release 2.3 (release 2.2 with spare cells in its base
 layers) against the requirements and the whole plan, which recomputed its chain balance and
 starting utilization and worked the spare cells through scan stitching, the power goal, the resets
-of a later ECO, the top's clock balance and the bit bands. Each finding below was shown with a
+of a later ECO, the top's clock balance and the bit bands. DR-44 to DR-53 came from a review of the
+plan for ECO 2 (release 2.4, PEAK in SLOTS made in the metal and via layers of release 2.3) against
+the requirements and the whole plan, with release 2.3's RTL, flow, spare map and sign-off record at
+hand, which worked the read of PEAK, the reconnection of the spares, the gate count and the hold
+budget through the plan. Each finding below was shown with a
 failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
@@ -439,8 +443,10 @@ column names the bench run, model or flow check that covers it.
      - A spare flop has no reset. An ECO register that needs one builds it in spare gates from its
        own domain's registered reset, ``core_reset_q`` on ``clk`` and ``lite_reset_q`` on
        ``clk_lite``, as *Seosan-MTB integration*, section Release 2.3, states.
-     - the spare notes of the integration notes, to be tested by the testbench's single-reset runs
-       on ECO 2's netlist. ECO 2 has not been made, so these runs have not been run
+     - the testbench's single-reset runs (``reset_core``, ``reset_lite``) on release 2.4's
+       synthesized and final netlists, passing in the sign-off's gatesim check of r39. ECO 2's six
+       registers are all on ``clk`` and clear from ``core_reset_q``; no ECO register is on
+       ``clk_lite``
    * - DR-42
      - Release 2.3 is placed and routed again and its tree gains about 160 sinks, so release
        2.2's clock arrival at SS, the divider's capture offset of ``clk_lite_phase`` and the
@@ -462,3 +468,93 @@ column names the bench run, model or flow check that covers it.
      - the spare coverage check and the band check on the level's routed database. In r35 every
        one of 1,107,724 sites lies within 20 um of each spare type, and all 1,877 items of the
        band check pass
+   * - DR-44
+     - PEAK's next state is the greater of PEAK and COUNT, and the read-data register samples COUNT
+       and the PEAK registers in the same ``clk`` cycle. When COUNT reaches a new maximum at the
+       sampled edge, a read of the registers gives COUNT 8 with PEAK 7. A slot is 14 cycles, so a
+       core reset released on one ``clk_lite`` parity puts every new maximum on a sampled cycle.
+     - serious
+     - The read takes the registers' next state, which holds the maximum with the sampled cycle's
+       count and is 0 while ``core_reset_q`` is 1, so PEAK also reads 0 exactly while CORE_RESET
+       is 1.
+     - the patched testbench's check of PEAK against the COUNT of the same read on every SLOTS
+       read, with back-to-back reads during a fill after core resets released on both parities
+       (``registers`` run). A copy of the RTL that reads the registers fails that run 15 times
+   * - DR-45
+     - Release 2.3 sets ``dont_touch`` on every spare gate, tie cell and tie net, and the database
+       refuses to connect or disconnect a pin of such an instance or net, so the first edit, a
+       spare flop's D taken off its tie net, ends the stage.
+     - serious
+     - The ECO stage clears ``dont_touch`` on each used spare and each tie net that it edits, makes
+       the change, and sets it again on the used gates and on the tie nets, which still tie the
+       unused spares.
+     - the ECO stage's log on every build, and the sign-off's frozen check with 0 cells resized in
+       r38 and r39
+   * - DR-46
+     - The plan had the map and its check read a committed gate netlist of the patch, and committed
+       netlists are out of scope.
+     - serious
+     - The patch's logic is committed as RTL (``eco/peak_logic.sv``) with its mapping constraints,
+       and the build maps it onto the spare types by synthesis. The map and its check read that
+       build product, the committed spare map and the traced nets.
+     - CI's step for release 2.4, which maps the patch and runs the ECO map check and its four
+       broken maps from a clean checkout with no gate netlist under ``eco/`` or ``doc/``
+   * - DR-47
+     - Mapped onto the spare mix with inverted flop outputs, the change needs 37 to 49 gates before
+       any hold buffer, and rebuilding a merged slot count costs about 16 more, over the budget of
+       60.
+     - serious
+     - A script traces the count, the read select and the read-data next state on release 2.3's
+       database before any layout work. The count and the read acceptance exist as nets; the
+       select is rebuilt from the acceptance, the decode of address bits 11:4 and bits 3 and 2.
+       The mapping has 47 gates and two hold buffers.
+     - the trace (``make eco2-trace``, held to ``doc/eco2_nets.csv``) and the ECO map check's
+       budget item, 6 registers of 8 and 49 gates of 60 in r39
+   * - DR-48
+     - The checks that release 1.1 added compare whole SLOTS words, at most 32 on every read, 0 at
+       the end of each run and exactly 32 when full, so every run fails once PEAK is 1 or more.
+     - minor
+     - The patch narrows them to COUNT in bits 5:0, keeps bits 7:6 and 31:14 at 0 and adds the
+       PEAK checks. No other check is removed or loosened.
+     - all twelve runs of the patched testbench on the RTL and both netlists, passing in r39
+   * - DR-49
+     - The spare flops arrive at 230.9 ps at SS, 43 ps before the latest ``clk`` sink, and a path
+       from them into the read-data register at about 320 ps needs about 125 ps of data delay at SS
+       and 54 ps at FF. The sign-off judges hold at SS as well.
+     - minor
+     - The stage judges hold at SS and FF before routing, with no wire on the touched nets, and puts
+       a spare buffer in front of a multiplexer input whose path misses the margin. Two buffers were
+       needed. The later clock leaf was not.
+     - the level's sign-off slack at SS and FF in r39
+   * - DR-50
+     - On an ECO route the router also moves neighbouring wires and clock trunks, and the frozen
+       clock-tree item compares cells, places and sinks, not wires, so release 2.3's insertion
+       delay and divider offset need not hold.
+     - minor
+     - Release 2.4 gives its own insertion delay per corner and divider offset, from its own clock
+       check.
+     - the level's clock check at SS, TT and FF and its views check, both passing in r39
+   * - DR-51
+     - Taking the spares nearest the register file leaves some sites about 20 to 29 um from a free
+       MAJ, OR2, AOI22 or AND2.
+     - minor
+     - The 20 um rule stays one of release 2.3's base, and release 2.4's spare check reports the
+       free spares' reach per type.
+     - release 2.4's spare check in r39, whose reach lines give the sites beyond 20 um of a free
+       spare per type
+   * - DR-52
+     - A map check that reads only committed files passes even if a rebuilt release 2.3 placed its
+       clusters elsewhere.
+     - minor
+     - The ECO stage compares each used spare's cell and place on the database with the spare map
+       and the ECO map, and each traced net and its driver with the trace, and stops on any
+       difference.
+     - the ECO stage's first step on every build, and the spare check's used-spares item with its
+       broken case
+   * - DR-53
+     - ID stays 0x4D544231 and release 2.3 reads SLOTS bits 13:8 as 0, so software cannot tell the
+       releases apart by ID.
+     - minor
+     - The interface and integration notes state that a read with COUNT above 0 and PEAK at 0 comes
+       from release 2.3 or earlier.
+     - the integration notes, section Release 2.4, and the patched testbench's PEAK checks
