@@ -27,6 +27,20 @@ seosan_mtb_eco1,setup_slack_ns,0.022056
 seosan_mtb_eco1,synth_cells,57586
 seosan_mtb_eco1,timed_endpoints,48817
 seosan_mtb_eco1,wire_length_um,619996
+seosan_mtb_eco2,bench_compression_cycles,140
+seosan_mtb_eco2,bench_root_cycles,35700
+seosan_mtb_eco2,cell_area_um2,10354.1
+seosan_mtb_eco2,core_area_um2,26620.9
+seosan_mtb_eco2,die_area_um2,27336.5
+seosan_mtb_eco2,excepted_endpoints,0
+seosan_mtb_eco2,exceptions,3
+seosan_mtb_eco2,hold_slack_ns,0.002207
+seosan_mtb_eco2,period_ns,0.833
+seosan_mtb_eco2,power_mw,44.72
+seosan_mtb_eco2,setup_slack_ns,0.009417
+seosan_mtb_eco2,synth_cells,57684
+seosan_mtb_eco2,timed_endpoints,55977
+seosan_mtb_eco2,wire_length_um,661811
 seosan_mtb_fast,bench_compression_cycles,140
 seosan_mtb_fast,bench_root_cycles,35700
 seosan_mtb_fast,cell_area_um2,9973.7
