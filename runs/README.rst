@@ -72,6 +72,12 @@ r36 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399
 r36 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
 r36 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 r36 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
+r37 ECO 2, area mapping         -227 ps   n/a       n/a      0        0   n/a    n/a
+r37 ECO 2, timed mapping        -55 ps    n/a       n/a      0        0   n/a    n/a
+r37 ECO 2, annealed, kept       -46.3 ps  n/a       +5.1 ps  0        0   n/a    n/a
+r37 ECO 2, six fixed moves      -7.6 ps   n/a       +5.1 ps  0        0   n/a    n/a
+r38 first sign-off, 2.4         +15.6 ps  0         +2.3 ps  0        0   69,310 10,354
+r39 recorded sign-off, 2.4      +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -112,12 +118,18 @@ recorded sign-off of the final layout. r36 is the whole ``make signoff`` of comm
 0a32f65 from a fresh clone with the release bars, which rebuilt and signed off all six releases with
 their recorded figures.
 
+The r37 rows are trials of ECO 2's mapping and spare assignment on release 2.3's routed database,
+with the layout tool's timing of the routed change in the ECO stage, whose setup reads 16 to 17 ps
+worse than the sign-off's; their DRC count is the router's own check. r38 is the first whole
+sign-off of a release 2.4 layout, whose map could not be made again, and r39 the recorded sign-off
+of the final layout.
+
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
 c0507bb), those of ``seosan_mtb_three_units`` in r19 (commit 971b15a), and those of
 ``seosan_mtb_low_power`` in r26 (commit 5020e26), on the final layout of release 2.1, and those of
 ``seosan_mtb_fast`` in r31, on the final layout of release 2.2, and those of ``seosan_mtb_spares``
-in r35, on the final layout of release 2.3. The command
+in r35, on the final layout of release 2.3, and release 2.4's in r39. The command
 writes it and its record check compares later runs with it. The r16 row is the sign-off command's,
 on the ECO database.
 
@@ -152,4 +164,7 @@ r33_spares_layout.rst       release 2.3: spare insertion, first layout, first si
 r34_spares_global_route.rst release 2.3: clusters on clk_lite, global-route overflow, target 0.80
 r35_spares_signoff.rst      release 2.3: recorded sign-off run, own checks, power of the spares
 r36_release.rst             release run of releases 1.0 to 2.3 from a fresh clone
+r37_eco2_mapping.rst        release 2.4: nets, mapping, spare assignment, hold and layers
+r38_eco2_first_signoff.rst  release 2.4: first sign-off run, map repeatability, the proof
+r39_eco2_signoff.rst        release 2.4: recorded sign-off run, own checks, layers changed
 =========================== ============================================================
