@@ -1421,3 +1421,69 @@ setup at SS, hold at FF            +26.1 ps, +2.6 ps both met            +23.9 p
 The power stays within release 2.2's goal of 44.85 mW, but only by 0.13 mW, so every cluster keeps
 both its flops. Had the goal bound, the clusters over the datapath would have kept one flop each,
 with no 15 um square left without a spare flop.
+
+Metal-only ECO 2
+----------------
+
+Release 2.4 adds PEAK (see Slot release) to release 2.3 in its metal and via layers alone. The ECO
+stage (``flow/eco2.tcl``) starts from release 2.3's final database, reconnects spare cells that
+already stand there and routes again only the nets that it touches. No cell is added, removed,
+moved or resized, and fill stays, so release 2.3's base masks serve release 2.4.
+
+Nets
+~~~~
+
+Synthesis keeps register names but not net names, so ``scripts/eco2_trace.py`` finds the nets by
+their function on a dump of release 2.3's routed database: every net in the fan-out of the slot
+pointers, the register file's acceptance registers and the address ports is evaluated over all
+values of those inputs. The slot count exists as six nets, and a net that no adder cell drives is
+taken, since an adder's sum output loaded with the change's wires is slow. The read acceptance
+exists as a net, and so does the decode of address bits 11:4. The whole SLOTS select was merged into
+the read multiplexer, so the change forms it from the acceptance, that decode and address bits 3 and
+2. The nets, their drivers and places stand in ``doc/eco2_nets.csv``, and the ECO stage stops if
+release 2.3's database does not hold them.
+
+Logic and map
+~~~~~~~~~~~~~
+
+The change's logic is ``eco/peak_logic.sv``: the comparison of the count with PEAK, the greater of
+the two forced to 0 by ``core_reset_q``, and that value ORed into the next state of
+``rdata_q[13:8]`` when SLOTS is read, where release 2.3's read value is 0. Synthesis maps it onto
+the spare gate types alone, timed by ``eco/peak_logic.sdc`` against the count bits' late arrival,
+with no gate driving more than three. ``scripts/eco2_map.py`` then assigns each mapped gate to a
+spare of its type by annealing on wire length, with the late nets weighted by their loads, and
+applies the six fixed assignments of ``eco/peak_map_fixed.csv``, which moved gates of the worst
+routed path (run r37). The six PEAK registers are spare flops on the ungated ``clk``. They keep
+their scan chains, order and scan enable, and only their D changes. A spare flop has no reset, so
+PEAK clears through spare gates from ``core_reset_q``.
+
+The ECO stage checks that every used spare has the cell and place that release 2.3's spare map
+gives, clears ``dont_touch`` on each used spare and each tie net that it edits, takes the inputs off
+the tie net and joins the functional nets, and sets ``dont_touch`` again. Hold is judged at SS and
+FF before routing, with no wire on the touched nets, and a path that misses the margin of 5 ps gets
+a free spare buffer in front of the gate input that it enters. The touched nets are guided on M2 to
+M5 and routed by the incremental global and the detailed router, with no placement step.
+
+Budgets
+~~~~~~~
+
+================================== ===================== ===========================================
+item                               estimate              release 2.4 (r39)
+================================== ===================== ===========================================
+registers changed                  6 spare flops on      6 spare flops on ``clk``
+                                   ``clk``
+gates changed                      37 to 49, up to 12    47 gates and 2 hold buffers: 11 AND2, 9
+                                   hold buffers, 60 at   OR2, 7 OAI22, 14 INV, 3 MAJ, 2 NOR2, 1
+                                   most                  NAND2, 2 BUF
+cells added, removed, moved,       0                     0
+resized
+nets rerouted                      about 100             91
+layers changed                     below M6 if possible  M2 to M7 and V1 to V6 (r39)
+power on the workload at SS        under 44.85 mW        44.72 mW, as release 2.3
+setup at SS, hold at FF            both met              +9.4 ps, +2.2 ps
+================================== ===================== ===========================================
+
+The change's paths from the slot count into the read-data register have the least setup of the
+block, because the count comes late from the state store's subtractor and the spares of one
+function stand up to 30 um apart. Hold needed two buffers, on the branches from two PEAK registers
+through their multiplexers into the read-data register.
