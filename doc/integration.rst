@@ -9,7 +9,375 @@ those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 fro
 unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
 the section Release 2.0 the derivative with three power units, the section Release 2.1 that
 derivative with its power recovered, the section Release 2.2 release 2.1 closed at 1.2 GHz,
-and the section Release 2.3 release 2.2 with spare cells in its base layers.
+the section Release 2.3 release 2.2 with spare cells in its base layers, and the section Release
+2.4 release 2.3 with the field PEAK in SLOTS, made in its metal and via layers alone.
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the field PEAK in SLOTS, made by ECO 2 in the metal and via layers
+alone. The ECO stage took release 2.3's final routed database, connected 55 of its spare cells to
+the new logic and routed again the 91 nets that the change touches, with no placement step. Every
+cell, every fill cell, the clock tree's cells and sinks, the outline, the pins, the macros and the
+power grid are release 2.3's. The sign-off command's frozen check compared the final layout with
+release 2.3's final DEF and found no change of base layers, clock tree, ports, pins, pin order or
+outline, and its goals found no cell added, removed, moved or resized. A top therefore takes release
+2.4 in place of release 2.3 at the same pins, and it must replace every view. The clocks, the port
+budgets and the throughput in cycles are release 2.3's. The workload run of the testbench in r39
+measured one compression every 140 cycles and one subtree root every 35,700 cycles, as for release
+2.3.
+
+The figures of release 2.4 come from run r39, the sign-off of its final layout with ``--record``
+(``make eco2-signoff``), and from the project's own checks on the same layout in that run. Run r37
+holds the trials that chose the change's nets, mapping, spare assignment and hold buffers. The
+sign-off command ended with SIGNOFF PASS. It passed 29 checks, and antenna, rebuilt, levels, faults
+and, in a recording run, record had nothing to judge. The testbench's twelve runs passed on the
+patched RTL and on the synthesized and final netlists, with 99.8% of lines and 99.3% of branches
+covered and 28 of 30 mutants caught (93.3%), and the equivalence checks against the synthesized
+netlist and against the RTL passed. Setup at SS meets by 9.4 ps, on a path of the change from the
+slot pointer ``u_state_store.release_pointer_q[0]`` into ``u_axil_regs.rdata_q[10]`` (PEAK bit 2).
+That path touches no SRAM, so its slack is not an estimate. The next paths are the change's into
+``rdata_q[9]`` (+14.0 ps) and release 2.3's read of state bank 0 into the mixing layer's digest
+register (+23.9 ps), which starts at an SRAM and is an estimate. The own checks passed 11 of 11, as
+follows.
+
+========================== ================================================================
+own check                  result in r39
+========================== ================================================================
+floorplan                  44 items, every one of the 10,634 scan flops on ``scan_en`` and
+                           on a chain
+clock                      SS, TT and FF in both modes, see Clocks below
+scan                       26 items, 16 chains of 664 or 665 flops, each shifting its
+                           pattern in the recorded order
+four-state                 152 items, 10 control outputs, 138 clock gates and PEAK's
+                           registers and next state known after reset
+SLVT share                 9.96% of the standard cells, limit 28%
+utilization                2 items, 59.03% after routing
+band                       1,877 items
+views                      see Outline, pins and views and Timing model below
+spare                      26 items, see Spare cells below
+abstract                   as release 2.3's, see Outline, pins and views below
+ECO map                    13 items, 6 registers of 8 and 49 gates of 60, see Spare cells
+                           below
+========================== ================================================================
+
+Release 2.3's figures are those of its section. The views are built by ``make eco2-views`` under
+``build/seosan_mtb_eco2/views``, with the same names as release 2.3's, and read back by
+``make eco2-views-check``.
+
+PEAK
+~~~~
+
+SLOTS (0x018) holds PEAK in bits 13:8 beside COUNT in bits 5:0. PEAK is the greatest COUNT in any
+``clk`` cycle since the last core reset, 0 to 32. A core reset clears it, and it reads 0 while
+CORE_RESET is 1. An AXI4-Lite reset (``s_axil_aresetn``) leaves it as it is. COUNT and PEAK of one
+read come from the same cycle, and that cycle's COUNT is included in PEAK. Bits 7:6 and 31:14 read
+0, and writes of SLOTS are ignored. *Seosan-MTB interface*, section Register map, gives the field,
+and *Seosan-MTB specification*, section Slot release, how it is kept.
+
+PEAK is held in six spare scan flops of release 2.3 on the ungated ``clk``, at their places and on
+their scan chains.
+
+========= ============= ==================== ==================== ===== ========
+SLOTS bit register      spare flop           x, y (um)            chain position
+========= ============= ==================== ==================== ===== ========
+8         ``peak_q[0]`` ``spare_c72_flop_0`` 97.605, 142.425      9     3
+9         ``peak_q[1]`` ``spare_c64_flop_1`` 84.645, 128.115      7     26
+10        ``peak_q[2]`` ``spare_c64_flop_0`` 84.375, 127.845      6     589
+11        ``peak_q[3]`` ``spare_c72_flop_1`` 98.253, 142.965      9     470
+12        ``peak_q[4]`` ``spare_c65_flop_0`` 98.199, 128.385      9     14
+13        ``peak_q[5]`` ``spare_c63_flop_1`` 69.741, 128.385      4     326
+========= ============= ==================== ==================== ===== ========
+
+Each flop keeps its clock pin on its leaf of the ungated tree, SE on the buffered ``scan_en`` and
+its scan input, and only D moves from the tie net to PEAK's next state. The register takes its
+inverted output from the flop's ``_qn`` net, which still feeds the next flop on the chain, so the
+chain order of release 2.3's spare map holds. A spare flop has no reset pin, so PEAK clears
+synchronously through spare gates from ``u_clock_reset.core_reset_q``, the registered reset of the
+``clk`` domain that the six registers belong to. No register of the change is on ``clk_lite``, so
+``u_clock_reset.lite_reset_q`` is not used. Each ECO register is therefore reset from its own
+domain's registered reset, as the section Release 2.3, Spare cells, asks (*Seosan-MTB design
+review*, DR-41). The testbench's single-reset runs (``reset_core``, ``reset_lite`` and
+``reset_both``) passed on the RTL and on both netlists in r39.
+
+ID reads 0x4D544231 as in every release, and software tells release 2.4 from the earlier releases by
+SLOTS. A read with COUNT above 0 and PEAK at 0 comes from release 2.3 or earlier, because those
+releases read bits 13:8 as 0 and PEAK in release 2.4 is never below the COUNT of the same read
+(*Seosan-MTB design review*, DR-53). A read with both fields at 0 can come from any of them, so
+software reads SLOTS while a subtree is in flight. Release 1.0 answers a read of SLOTS with SLVERR.
+
+Outline, pins and views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-lef-compare`` compared the abstract with release 2.3's and found the outline
+(188.19 x 145.26 um), all 686 pins (684 signals and the two supplies) and all 26 obstruction lines
+equal. The abstract and the SDC files of both modes are equal to release 2.3's byte for byte. The
+GDS, the netlists, the Liberty models and the SPEF are new, and the top replaces the views as one
+set. They are read back as follows in r39.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - view
+     - file under ``build/seosan_mtb_eco2/``
+     - read back in r39
+   * - GDS, merged, with fill
+     - ``final/seosan_mtb.gds``
+     - by the sign-off command's DRC and LVS
+   * - LEF abstract
+     - ``views/seosan_mtb.lef``
+     - as release 2.3's, see above
+   * - netlist, without and with supply pins
+     - ``views/seosan_mtb.v``, ``views/seosan_mtb_power.v``
+     - 69,317 instances with 7 macros, as release 2.3, ports as in the abstract
+   * - Liberty, SS, TT and FF
+     - ``views/seosan_mtb_{slow,typical,fast}.lib``
+     - 684 pins each
+   * - SPEF, each corner
+     - ``views/seosan_mtb_{slow,typical,fast}.spef``
+     - 75,459 nets (49 more than release 2.3), 1,753 drivers without parasitics (49 fewer), none
+       of them with a load
+   * - SDC, ``func`` and ``shift``
+     - ``views/seosan_mtb_{func,shift}.sdc``
+     - ``clk`` and ``clk_lite`` in ``func``, ``clk`` in ``shift``
+
+The 49 nets that the SPEF gains are the outputs of the 49 spare gates that the change uses, which
+had no net in release 2.3.
+
+Clocks
+~~~~~~
+
+``clk`` reaches 10,547 sinks in ``func`` (10,540 registers, 208 of them spare flops with the six
+PEAK registers among them, and the seven SRAMs) and 10,640 in ``shift``, and ``clk_lite`` reaches
+93 sinks, ten of them spare flops, through release 2.3's tree. ``make eco2-clock-check`` on the
+extracted routed layout of r39, one mode and corner a session, gave these insertion delays.
+
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+clock        mode   corner minimum  mean     maximum  skew    divider  skew with divider
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+``clk``      func   SS     231.0    258.9    273.7    42.7    38.3     235.4
+``clk``      func   TT     175.5    192.3    205.3    29.9    28.3     177.0
+``clk``      func   FF     142.5    154.9    167.0    24.5    22.5     144.5
+``clk_lite`` func   SS     318.8    320.4    321.6    2.8
+``clk_lite`` func   TT     225.7    226.4    227.5    1.7
+``clk_lite`` func   FF     171.4    172.0    173.1    1.8
+============ ====== ====== ======== ======== ======== ======= ======== ===================
+
+All figures are in ps. In ``shift`` the figures of ``clk`` equal ``func``'s at SS and TT, and at FF
+the mean is 0.1 ps earlier. The specification's limits are met at SS. No clock net is among the 91
+nets that the ECO stage routed again, and the comparison of the two final DEFs found no other net
+changed, so the tree keeps release 2.3's wires. The change's new wires run beside some of its nets,
+whose extracted capacitance therefore changes, and the arrivals move as follows against release 2.3
+(*Seosan-MTB design review*, DR-50). The minimum and mean arrivals of ``clk`` move by 0.1 ps or less
+in each corner, its maximum not at all, and its skew stays 42.7 ps at SS with ``spare_c106_flop_1``
+the earliest sink. The mean arrival of ``clk_lite`` is 1.0 ps later at SS, 0.7 ps at TT and 0.4 ps
+at FF, and its skew is 2.8 ps at SS against 2.7 ps, with ``u_axil_regs.rdata_q[1]`` again the
+latest sink. The top balances release 2.4 to these figures. Run r39 measured a port skew of
+23.3 ps, as r35 did.
+
+The divider register's arrival (38.3, 28.3 and 22.5 ps) is release 2.3's, so the divider offset
+moves with the mean arrival of ``clk`` alone, and the top times ``clk_lite_phase`` to release 2.4's
+offsets.
+
+====== ============================== ============================== ==========
+corner divider offset, release 2.3    divider offset, release 2.4    change
+====== ============================== ============================== ==========
+SS     220.5 ps                       220.6 ps (258.9 - 38.3)        +0.1 ps
+TT     164.0 ps                       164.0 ps (192.3 - 28.3)        0.0 ps
+FF     132.4 ps                       132.4 ps (154.9 - 22.5)        0.0 ps
+====== ============================== ============================== ==========
+
+The port budgets are release 2.2's (section Release 2.2, Port timing), with the external delays
+counted from release 2.4's mean arrival in the first table.
+
+Timing model
+~~~~~~~~~~~~
+
+The table gives the worst figure of each group at the smallest slew and load, release 2.3's and
+release 2.4's, in ps, read from the Liberty views as for release 2.3.
+
+================================= ============ ================ ================ ================
+ports                             figure       SS, 2.3 / 2.4    TT, 2.3 / 2.4    FF, 2.3 / 2.4
+================================= ============ ================ ================ ================
+``s_leaf_tdata``                  setup        160.2 / 160.2    97.6 / 97.6      63.7 / 63.7
+``s_leaf_tdata``                  hold         174.6 / 174.7    141.1 / 141.2    122.2 / 122.2
+``s_leaf_tvalid``, ``tlast``      setup        161.4 / 161.3    100.2 / 100.1    71.6 / 71.6
+``s_leaf_tready``                 output max   508.6 / 527.4    378.8 / 391.6    307.1 / 316.3
+``m_node_tready``                 setup        117.1 / 117.1    78.8 / 78.8      62.4 / 62.3
+``m_node_tdata``, ``tuser``,      output max   425.8 / 425.8    306.0 / 306.1    238.3 / 238.4
+``tlast``
+``m_node_tdata``, ``tuser``,      output min   344.9 / 344.9    251.9 / 251.9    199.0 / 199.1
+``tlast``
+``m_node_tvalid``                 output max   470.8 / 489.0    348.0 / 360.4    279.6 / 288.6
+AXI4-Lite inputs                  setup        210.7 / 228.0    134.4 / 158.6    96.4 / 120.2
+AXI4-Lite inputs                  hold         229.9 / 229.3    168.4 / 169.2    132.2 / 132.8
+AXI4-Lite outputs                 output max   505.2 / 506.7    354.9 / 355.9    267.6 / 268.3
+AXI4-Lite outputs                 output min   408.3 / 409.7    286.6 / 287.5    216.2 / 216.8
+``scan_in``                       setup        -41.5 / -39.1    -41.7 / -40.5    -38.2 / -37.4
+``scan_in``                       hold         159.2 / 156.3    129.2 / 126.2    111.4 / 109.1
+``scan_out``                      output max   498.9 / 499.0    369.9 / 370.0    298.3 / 298.4
+================================= ============ ================ ================ ================
+
+The placement and the tree are release 2.3's, so the figures move with the change's loads and wires
+alone. The latest ``s_leaf_tready`` and ``m_node_tvalid`` are 18.8 and 18.2 ps later at SS, and 9.2
+and 8.9 ps at FF, because both are driven from ``u_clock_reset.core_reset_q``, whose output net
+gains two inputs of the change and is routed again. The AXI4-Lite input setup grows by 17.3 ps at
+SS, 24.2 ps at TT and 23.8 ps at FF. The nets of the read-address inputs are routed again, and
+``s_axil_araddr[3:2]`` and the read acceptance also feed the change's read select, so the setup of
+these inputs at SS grows by 17 to 57 ps, most on ``s_axil_arvalid`` (120.9 to 177.9 ps). The
+``scan_in`` figures move by 3.1 ps or less and the others by 1.5 ps or less. Every figure stays
+within its port budget, and the sign-off timing of r39 met every port at SS, TT and FF in both
+modes. The views check found the model optimistic against its routed netlist by at most 0.7 ps at SS
+and 0.2 ps at FF (both ``scan_in[8]`` hold), and pessimistic by up to 20.6 ps on leaf-stream hold at
+SS (``s_leaf_tdata[202]``). The remarks of the section Timing model against the routed netlist hold,
+with 833 ps in place of 889 ps.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+On the workload at SS, with ``clk`` at 833 ps, the block takes 44.72 mW, as release 2.3 does. The
+sign-off records give 44.7187 mW for r35 and 44.7200 mW for r39, about 1 uW more, and every row of
+the split in the section Release 2.3, Power and supply, is the same in r39 to 0.01 mW. The goal of
+44.85 mW is met by 0.13 mW, as before. The six PEAK registers were clocked already as spare flops,
+and on the workload PEAK reaches 16 and then holds (*Seosan-MTB specification*, section Slot
+release), so the change's gates switch little. The static IR drop with the sources at the top's feed
+points is 0.81% (5.1 mV), as for release 2.3. The SRAM figures and the IR drop rest on the abstract,
+typical-only SRAM views and are estimates.
+
+Hold margin at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's hold reports of r39 give these margins at FF, beyond the specification's
+8 ps hold uncertainty.
+
+====== ============ ============ ==============================================
+mode   2.3 (r35)    2.4 (r39)    worst path in release 2.4
+====== ============ ============ ==============================================
+func   +2.2 ps      +2.2 ps      leaf-stream input into the head register
+shift  +2.3 ps      +2.3 ps      leaf-stream input into the head register
+====== ============ ============ ==============================================
+
+In both modes the path runs from ``s_leaf_tdata[4]`` into ``u_leaf_in.head_data_q[4]``. Release
+2.3's worst path in ``shift``, the scan hop from ``spare_c54_flop_1`` into ``spare_c47_flop_1``,
+follows it within 0.1 ps. No path of the change is among the five worst at FF in either mode, which
+meet by 2.2 to 2.9 ps. Two of the change's paths from the PEAK registers into the read-data
+register on ``clk_lite`` needed a spare buffer each to hold (see Spare cells). As for release 2.3,
+flat timing of the top at FF in both modes, with the block's netlist and SPEF, should be run before
+tape-out. It was not run for any release here.
+
+Spare cells
+~~~~~~~~~~~
+
+ECO 2 used 55 of release 2.3's 1,962 spare cells: 6 flops for the PEAK registers, 47 gates for the
+logic and 2 buffers for hold. That is 6 registers of the 8 and 49 gates of the 60 that the change
+was allowed. It used no tie cell and no flop on ``clk_lite``, and 1,907 spares are left. The ECO
+map check (``make eco2-map-check``) passed all 13 items. The spare check of r39
+(``make eco2-spare-check``) passed all 26 items with the used spares apart: each used spare in the
+database once with the map's cell and place, every input of the 1,586 free gates on its cluster's
+tie net and no free output on a net, every input of the 49 used gates driven by logic and every
+output loaded, D of the six used flops driven by logic, and every spare gate and tie cell
+``dont_touch``.
+
+====== ============ =========== ====== ====== ================== ==================
+type   cell         release 2.3 used   free   sites beyond 20 um farthest site
+====== ============ =========== ====== ====== ================== ==================
+inv    ``INVx1``    218         14     204    0                  18.85 um
+buf    ``BUFx2``    218         2      216    0                  16.58 um
+nand2  ``NAND2x1``  218         1      217    0                  15.96 um
+nor2   ``NOR2x1``   218         2      216    0                  16.12 um
+and2   ``AND2x2``   109         11     98     35,369             37.88 um
+or2    ``OR2x2``    109         9      100    19,465             28.86 um
+aoi22  ``AOI22x1``  109         0      109    0                  16.98 um
+oai22  ``OAI22x1``  109         7      102    10,483             30.16 um
+xor2   ``XOR2x1``   109         0      109    0                  15.63 um
+xnor2  ``XNOR2x1``  109         0      109    0                  16.23 um
+maj    ``MAJx2``    109         3      106    38                 20.90 um
+flop   ``SDFHx1``   218         6      212    0                  15.55 um
+tie    ``TIELOx1``  109         0      109
+total               1,962       55     1,907
+====== ============ =========== ====== ====== ================== ==================
+
+The last two columns give the reach of the free spares of each type over all 1,107,724
+standard-cell sites (Manhattan distance): the sites farther than 20 um from a free spare of the
+type, and the largest such distance. Release 2.3's rule of a spare of every type within 20 um of
+every site is one of its base, so the spare check reports the reach for release 2.4 and does not
+judge it (*Seosan-MTB design review*, DR-51). The change took the spares nearest the register file
+and the slot count, and the farthest sites from a free AND2, OR2, OAI22 or MAJ lie on the north
+part of the die between x 84 and 110 um (y 128 to 144 um). Every other type, the flops included,
+still reaches every site within 20 um. Of the 212 free flops, 202 are on ``clk`` and the ten of
+clusters 70, 71, 96, 97 and 98 on ``clk_lite``, so a later change can still take up to ten
+registers on ``clk_lite``.
+
+``doc/eco2_map.csv`` holds the final ECO map, one line for each used spare, with the hold buffers.
+
+========================== ================================================================
+column                     content
+========================== ================================================================
+``spare``                  instance name of the used spare, as in release 2.3's spare map
+``type``, ``cell``         spare type and library cell, as in the spare map
+``x_um``, ``y_um``         centre of the cell from the die's lower left corner, in um
+``patch_cell``             the cell of the mapped logic that the spare takes, ``peak_q[b]``
+                           for a PEAK register and ``hold_0`` or ``hold_1`` for a hold
+                           buffer
+``pins``                   each pin and the net of the mapped logic that it joins, as
+                           pin=net, with release 2.3's nets by their role in
+                           ``doc/eco2_nets.csv``, a PEAK register's output as
+                           ``peak_n[b]`` and, for the hold buffers, the nets of the
+                           database
+========================== ================================================================
+
+The ECO stage judges hold before routing, with no wire on the touched nets, and found the branches
+from ``peak_q[0]`` and ``peak_q[3]`` through their next-state gates into ``rdata_q[8]`` and
+``rdata_q[11]`` up to 2.8 ps short at SS. It put ``spare_c98_buf_1`` and ``spare_c71_buf_0``
+0.4 um in front of the gate input that each branch enters (pin B2 of ``spare_c98_oai22_0`` and
+``spare_c71_oai22_0``).
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The ECO stage routed 91 nets again, with the incremental global router and the detailed router.
+
+* 25 are nets of release 2.3 that ``doc/eco2_nets.csv`` lists: the six slot-count bits, the read
+  acceptance, the decode of address bits 11:4, the output of ``core_reset_q``, the ten nets of
+  ``s_axil_araddr[11:2]`` behind their input buffers and the next states of ``rdata_q[13:8]``. The
+  stage routes every net of the list again, so the eight address nets of bits 11:4 are routed
+  again although they gain no pin.
+* 11 are the tie nets of the clusters whose gates the change took (57, 63, 64, 65, 70, 71, 72, 73,
+  96, 97 and 98).
+* 6 are the ``_qn`` nets of the PEAK flops.
+* 49 are new, one for each used gate's output, named ``eco2_`` and the mapped net (for example
+  ``eco2_peak_next_0``).
+
+``doc/eco2_nets.csv`` gives, for each role, the net in release 2.3's routed database, its polarity,
+its driver and the driver's place in um. The polarity ``register`` marks the D pin of a read-data
+register, whose row names no net. The ECO stage stops if release 2.3's database does not hold these
+nets. ``scripts/def_layers.py`` compared the routing of release 2.3's and release 2.4's final DEFs
+layer by layer.
+
+====== ============= ================= ===================
+layer  nets changed  with shapes added with shapes removed
+====== ============= ================= ===================
+M2     91            91                42
+M3     86            86                38
+M4     59            58                15
+M5     52            51                9
+M6     31            30                6
+M7     8             7                 1
+V1     88            87                27
+V2     86            86                37
+V3     59            58                15
+V4     52            51                9
+V5     31            30                6
+V6     8             7                 1
+====== ============= ================= ===================
+
+M1 and the layers below it are unchanged, so release 2.3's base masks serve release 2.4, and the
+masks of M2 to M7 and V1 to V6 are new. The flow guided the touched nets on M2 to M5 to leave M6, M7
+and their vias as they were, but the detailed router still added wires on M6 to 30 nets and on M7 to
+7. Giving the detailed router M5 as its top layer made it route anew every net with wire above M5,
+7,526 nets (r37). The change adds 1,088 um of wire, 661,811 um in all against 660,723 um in release
+2.3, and the sign-off's routing, DRC and LVS checks passed on the changed layers.
 
 Release 2.3
 -----------

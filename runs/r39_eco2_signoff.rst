@@ -40,15 +40,20 @@ layout tool's timing in the ECO stage reads it 17 ps worse than the sign-off. Th
 ``rdata_q[9]``'s (+14.0 ps), then release 2.3's SRAM read (+23.9 ps). Hold at FF is release 2.3's:
 the leaf-stream input ``s_leaf_tdata[4]`` (+2.2 ps) and a scan hop between two spare flops
 (+2.3 ps). The
-mean arrival of ``clk_lite`` moved 1.0 ps later at SS, since the router moved neighbouring wires of
-its branch, while ``clk`` kept release 2.3's figures to 0.1 ps.
+mean arrival of ``clk_lite`` moved 1.0 ps later at SS, while ``clk`` kept release 2.3's figures to
+0.1 ps. No clock net was routed again. The rerouted nets beside the clock nets changed their
+coupling, and the extracted capacitance of 64 of the 596 clock nets, the root of ``clk_lite`` among
+them, changed by 1.9 fF in all.
 
 Layers
 ------
 
 ``scripts/def_layers.py`` compared the routing of release 2.3's and release 2.4's final DEFs. Every
 layer from M2 to M7 and every via layer from V1 to V6 changed: 91 nets on M2 down to 31 on M6 and 8
-on M7 (7 with shapes added), and 88 nets on V1 down to 31 on V5 and 8 on V6. The flow guided the
+on M7 (7 with shapes added), and 88 nets on V1 down to 31 on V5 and 8 on V6. The 91 nets are 25 of
+the traced nets, 11 tie nets, the six PEAK flops' outputs and 49 new nets. The stage routes every
+traced net again, so the eight address nets of bits 11:4, which the change does not connect, were
+routed again too; the AXI4-Lite read-address figures of the timing model moved with them. The flow guided the
 touched nets below M6, and the detailed router still used M6 and M7 where the lower layers were
 full (r37), so the change does not leave the upper metal masks as they were. M1, the base layers
 and the power grid are unchanged.
