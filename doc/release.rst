@@ -1,6 +1,62 @@
 Seosan-MTB releases
 ===================
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with the field PEAK in SLOTS (bits 13:8), the greatest number of
+occupied state slots in any ``clk`` cycle since the last core reset, made by ECO 2 in release 2.3's
+metal and via layers alone. The change reconnects 55 of release 2.3's spare cells (six scan flops
+as the PEAK registers, 47 gates and two hold buffers) and routes again the 91 nets that it touches.
+Every cell and fill cell, the clock tree's cells and sinks, the outline, pins, macros and power grid
+are release 2.3's, so a top takes release 2.4 in place of release 2.3 at the same pins, with every
+view replaced, since the router moved wires of every metal layer from M2 to M7. ID is unchanged, and
+a SLOTS read with COUNT above 0 and PEAK at 0 comes from release 2.3 or earlier.
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               release 2.2's tree with ``eco/peak.patch``, applied by make to a
+                                copy under ``build/seosan_mtb_eco2/tree`` (``make eco2-tree``);
+                                the patch changes the RTL, the testbench and its description
+netlist                         the patched tree's synthesis, the sign-off's reference netlist
+change                          ``eco/peak_logic.sv`` and ``eco/peak_logic.sdc``, mapped onto the
+                                spare types by synthesis; ``scripts/eco2_trace.py`` finds its nets
+                                (``doc/eco2_nets.csv``), ``scripts/eco2_map.py`` assigns the spares
+                                with ``eco/peak_map_fixed.csv``, and ``flow/eco2.tcl`` makes the
+                                change on release 2.3's final database
+ECO map                         ``doc/eco2_map.csv``, written by ``flow/eco2.tcl``
+checks                          the own checks of release 2.3 with release 2.3's floorplan and
+                                chains, the spare check with the used spares apart, the ECO map
+                                check (``scripts/eco2_map_check.py``), the four-state check with
+                                PEAK, the abstract against release 2.3's, and the equivalence proof
+                                in two steps
+sign-off configuration          ``signoff/seosan_mtb_eco2.toml`` with the locked limits, release
+                                2.3's base layers, clock tree, ports, pins, pin order and outline
+                                frozen against its final layout, goals of 0 cells added, removed,
+                                moved and resized, the power goal of 44.85 mW and the workload at
+                                833 ps
+make targets                    ``eco2.mk``: ``eco2-tree`` and ``eco2-NAME`` for every target NAME
+                                of the flow and its checks, such as ``eco2-map-check``
+run records                     ``runs/r37_eco2_mapping.rst``, ``runs/r38_eco2_first_signoff.rst``,
+                                ``runs/r39_eco2_signoff.rst``, ``runs/r40_release.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r37 chose the nets, the mapping and the spare assignment on the routed change. Run r38 signed
+off a first layout whose map could not be made again. Run r39 signed off the final layout with
+``--record`` (SIGNOFF PASS, own checks 11 of 11, both proofs equivalent) and wrote release 2.4's
+rows of ``runs/signoff.csv``: setup +9.4 ps at SS and hold +2.2 ps at FF at 833 ps, 44.72 mW on the
+workload against the goal of 44.85 mW (an estimate on the typical-only SRAM views), IR drop 0.81%,
+28 of 30 mutants and 20 of 20 in control logic caught.
+
+RELEASE_RUN_VERDICT
+
 Release 2.3
 -----------
 
@@ -289,7 +345,7 @@ they were.
          macros, the 31 bit bands and the ports marked
 
    Release 2.0 as routed, with routing, power and the other standard cells hidden: level-buffer
-   pairs (north) and state banks (south) in the west and east macro columns, the cell-free channel
+   pairs (north) and state banks (south) in the west and east macro columns, the channel
    between them hatched, the constants memory at the north, and the 31 bit bands (bit 0 at the
    south). Their sliced registers form 22 columns, in two colours for odd and even bits, three of
    them for the power units' multipliers beside words 0 to 7. Ports are on the west (leaf stream),
@@ -578,7 +634,7 @@ as built by ``make signoff`` from commit 3765da4.
 
    Placement of the routed layout of r14 with routing, power and the other standard cells hidden.
    The level-buffer pairs (north) and state banks (south) stand in the west and east macro
-   columns, with the cell-free channel between them hatched, and the constants memory at the
+   columns, with the channel between them hatched, and the constants memory at the
    north. The 31 bit bands lie between them (bit 0 at the south), with their sliced registers in
    two colours for odd and even bits. Port markers are on the west (leaf stream), east (nodes) and
    north (clock, AXI4-Lite and scan) edges.

@@ -5,59 +5,67 @@ subtrees of 256-bit leaf digests on an AXI4-Stream port, compresses every pair w
 permutation over the integers modulo 2^31 - 1 (sixteen 31-bit words, ten rounds), and streams all
 255 nodes of each subtree, tagged with subtree, level and index, on a second AXI4-Stream port. An
 AXI4-Lite register file on a divided clock starts the engine and loads the constants. The block is
-hardened flat on ASAP7 with seven SRAM macros. The newest release, 2.3, is release 2.2 with spare
-cells in its base layers, so that a later change can be made in the metal and via layers alone. It
-keeps release 2.2's function, clocks (833 ps), throughput (one compression every 140 cycles and
-one subtree root every 35,700), outline, pins and macros, so a top takes it in place of release 2.2
-at the same pins with every view replaced. Its 109 clusters hold 1,962 spare cells, 218 of them
-scan flops on the ungated clocks and on the scan chains, and every standard-cell site lies within
-20 um of a spare flop and of each spare gate type. It draws 44.72 mW on the workload at SS (run r35).
+hardened flat on ASAP7 with seven SRAM macros. The newest release, 2.4, is release 2.3 changed in
+its metal and via layers alone: SLOTS gains PEAK (bits 13:8), the greatest number of occupied state
+slots in any core cycle since the last core reset, built from 55 of release 2.3's spare cells. Every
+cell, the clock tree, the outline, the pins and the power grid are release 2.3's, so a top takes it in
+place of release 2.3 at the same pins with every view replaced. It keeps release 2.3's function
+otherwise, its clocks (833 ps), throughput (one compression every 140 cycles and one subtree root
+every 35,700) and power (44.72 mW on the workload at SS, run r39).
 
-![placement of the routed layout of release 2.3, routing hidden, with the seven SRAM macros, the 31 bit bands, the spare clusters and the ports marked][layout]
+![placement of the routed layout of release 2.4, routing hidden, with the seven SRAM macros, the 31 bit bands, the spare clusters, the spares that ECO 2 uses and the ports marked][layout]
 
-[layout]: doc/layout_spares.png
+[layout]: doc/layout_eco2.png
 
-Release 2.3 as routed, with routing, power and the other standard cells hidden: level-buffer pairs
-(north) and state banks (south) in the west and east macro columns, the cell-free channel between
-them hatched, the constants memory at the north, and the 31 bit bands (bit 0 at the south) with
-their sliced registers in two colours. The spare clusters stand on a 15 um grid over the
+Release 2.4 as routed, with routing, power and the other standard cells hidden: level-buffer pairs
+(north) and state banks (south) in the west and east macro columns, the channel between them
+hatched, the constants memory at the north, and the 31 bit bands (bit 0 at the south) with their
+sliced registers in two colours. The channel carries the stream wires to the ports beside it, and a
+soft blockage keeps global placement out of it. Taps, spare clusters, clock buffers and repair
+buffers still stand in it (39 and 63 spare cells in the west and east channel), because the spare
+grid covers every standard-cell row outside the halos and the channel between the columns, and later
+steps place their cells where there is room. The spare clusters stand on a 15 um grid over the
 standard-cell area, closer over the tree walker (south, right of centre), the node stream (east
-edge) and the register file (north, left of centre), with their flops and gates in two further
-colours. Ports are on the west (leaf stream), east (nodes) and north (clock, AXI4-Lite and scan)
-edges.
+edge) and the register file (north, left of centre), with free flops and gates in two further
+colours and the 55 spares that ECO 2 uses, between the register file and the state store's pointers
+at the north, in a third. Ports are on the west (leaf stream), east (nodes) and north (clock,
+AXI4-Lite and scan) edges.
 
 ## Targets and results
 
-Every figure below comes from run r35, the whole sign-off of release 2.3's final layout (built by
-the flow of commit c01c6b1) with `--record`, and the project's own checks on the same database
-(`runs/r35_spares_signoff.rst`). Run r36, the whole `make signoff` of commit 0a32f65 from a fresh
-clone with an empty build folder and the sign-off command's release bars, rebuilt the
-byte-identical layout and repeated every figure (`runs/r36_release.rst`).
+Every figure below comes from run r39, the whole sign-off of release 2.4's final layout (built by
+the flow of commit 13d1fea) with `--record`, and the project's own checks on the same database
+(`runs/r39_eco2_signoff.rst`).
 
-| target | specification | release 2.3 | run | source |
+| target | specification | release 2.4 | run | source |
 |---|---|---|---|---|
-| clock | 833 ps (1.2 GHz), both modes met | setup +23.9 ps at SS, hold +2.2 ps at FF | r35 | sign-off slack |
-| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps over every sink | 273.7 ps, 42.7 ps over 10,547 sinks, 208 spare flops among them | r35 | `make spares-clock-check` |
-| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 320.5 ps, 2.7 ps over 93 sinks, 10 spare flops among them | r35 | `make spares-clock-check` |
-| spare cells | a cluster every 15 um, every site within 20 um of a spare flop and of each gate type | 109 clusters of 18 cells, all 1,107,724 sites within 20 um of each type | r35 | `make spares-spare-check` |
-| outline, pins, macros | release 2.2's | die 188.190 x 145.26 um, 686 pins and 26 obstruction lines of the abstract as release 2.2's | r35 | sign-off frozen, `make spares-lef-compare` |
-| starting utilization | 48% | 47.82% at the floorplan, 59.03% routed with 251.1 um^2 (1.43 points) of spares | r35 | `make spares-utilization-check` |
-| SLVT share | at most 28% of cells | 9.96% | r35 | `make spares-slvt-check` |
-| static IR drop | within 3% per rail | 0.81% (5.1 mV), an estimate on typical-only SRAM views | r35 | sign-off ir |
-| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r35 | `make spares-band-check` |
-| scan chains | 16, balanced within 5%, spare flops counted | 16 of 664 or 665 flops, each shifts | r35 | `make spares-scan-check` |
-| routing | M1 to M7, no violation | 0 router and DRC violations, global route without overflow | r35 | sign-off routing and drc, the flow's global route |
-| compression interval | at most 140 cycles | 140 cycles | r35 | bench workload |
-| root interval | at most 36,000 cycles | 35,700 cycles | r35 | bench workload |
-| clock gates | | 138, every enable known after reset | r35 | `make spares-xcheck` |
-| cells | size bar 130,000 | 57,418 standard cells and 7 SRAMs synthesized, 69,310 placed with spares, tree and repair buffers | r35 | sign-off size and placement |
-| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r35 | sign-off mutants |
-| power | at most 44.85 mW on the workload at SS | 44.72 mW, an estimate, 0.692 mW of it in the spares | r35 | sign-off power, `make spares-power-breakdown` |
+| clock | 833 ps (1.2 GHz), both modes met | setup +9.4 ps at SS (PEAK into the read-data register), hold +2.2 ps at FF | r39 | sign-off slack |
+| metal-only change | every cell, fill cell and tree cell in its place, outline and pins as release 2.3's | 0 cells added, removed, moved or resized, 91 nets rerouted; M2 to M7 and V1 to V6 changed | r39 | sign-off frozen and goals, `scripts/def_layers.py` |
+| change budget | at most 8 registers and 60 gates, every one a spare of release 2.3 | 6 spare flops, 47 spare gates and 2 spare hold buffers | r39 | `make eco2-map-check`, `make eco2-spare-check` |
+| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps over every sink | 273.7 ps, 42.7 ps over 10,547 sinks | r39 | `make eco2-clock-check` |
+| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 321.6 ps, 2.8 ps over 93 sinks | r39 | `make eco2-clock-check` |
+| outline, pins, macros | release 2.3's | die 188.190 x 145.26 um, 686 pins and 26 obstruction lines of the abstract as release 2.3's | r39 | sign-off frozen, `make eco2-lef-compare` |
+| starting utilization | 48% | 47.82% at release 2.3's floorplan, 59.03% routed | r39 | `make eco2-utilization-check` |
+| SLVT share | at most 28% of cells | 9.96% | r39 | `make eco2-slvt-check` |
+| static IR drop | within 3% per rail | 0.81% (5.1 mV), an estimate on typical-only SRAM views | r39 | sign-off ir |
+| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r39 | `make eco2-band-check` |
+| scan chains | 16, balanced within 5%, used spares counted | 16 of 664 or 665 flops, each shifts, the PEAK flops on theirs | r39 | `make eco2-scan-check` |
+| routing | M1 to M7, no violation | 0 router and DRC violations | r39 | sign-off routing and drc |
+| compression interval | at most 140 cycles | 140 cycles | r39 | bench workload |
+| root interval | at most 36,000 cycles | 35,700 cycles, PEAK 16 | r39 | bench workload |
+| four-state | no control output unknown after reset, PEAK known | 152 items | r39 | `make eco2-xcheck` |
+| equivalence | final netlist with the patched RTL | proved in two steps, through the patched tree's synthesis | r39 | `make eco2-equivalence` |
+| cells | size bar 130,000 | 57,684 standard cells and 7 SRAMs in the patched tree's synthesis, 69,310 placed | r39 | sign-off size and placement |
+| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r39 | sign-off mutants |
+| power | at most 44.85 mW on the workload at SS | 44.72 mW, an estimate | r39 | sign-off power |
 
 ## Releases
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
+* 2.4, commit 094356a, runs r37 to r40, SIGNOFF PASS in r39; the release run r40 is given below
+  under Open. Release 2.3 with PEAK in SLOTS, made in its metal and via layers from 55 of its
+  spare cells, with every view replaced.
 * 2.3, commit 0a32f65, runs r33 to r36, SIGNOFF PASS. Release 2.2 with 109 clusters of spare
   cells in its base layers, at release 2.2's outline, pins and macros, with its own tree and views.
 * 2.2, commit 75aa3d0, runs r28 to r32, SIGNOFF PASS. Release 2.1 at 1.2 GHz (833 ps), with
@@ -74,33 +82,59 @@ byte-identical layout and repeated every figure (`runs/r36_release.rst`).
 
 ## Open
 
+* Release 2.4 was meant to leave M6, M7 and the vias up to them as release 2.3 has them, so that
+  fewer masks change. The flow guides the touched nets below M6, but the detailed router still put
+  wires on M6 (30 nets) and M7 (7 nets), and with M5 as its top layer it routes anew every net with
+  wire above it (r37). Every metal layer from M2 to M7 and every via layer from V1 to V6 changed
+  (r39).
+* Release 2.4's setup margin at SS is +9.4 ps, the smallest of the block, on the paths from the slot
+  count through the PEAK comparison into the read-data register. The count comes late from the
+  state store's subtractor, and the spares of the change stand up to 30 um apart. Annealing on wire
+  length left those paths 46 ps short in the layout tool's timing. Six fixed assignments, found by
+  moving gates of the worst routed path between spares (`eco/peak_map_fixed.csv`, r37), brought them
+  to -7.6 ps there, which the sign-off reads as +9.4 ps.
+* The ECO stage routes every net that the trace lists again, so the eight address nets of bits
+  11:4, which the change does not connect, were routed again among release 2.4's 91 nets, and the
+  AXI4-Lite read-address figures of its timing model moved with them (*Seosan-MTB integration*,
+  section Release 2.4). The stage should touch only nets whose pins change.
+* The ECO map fixes six of 47 gates by hand-found assignments that hold only for this mapping and
+  this spare map; another mapping needs them found again.
+* With release 2.4's spares taken, 35,369 sites lie more than 20 um from a free AND2 (at most 37.9
+  um), 19,465 from a free OR2, 10,483 from a free OAI22 and 38 from a free MAJ, all near the register
+  file and the state store (r39). The 20 um rule is one of release 2.3's base.
+* The checker could not prove release 2.4's final netlist equal to the patched RTL at once
+  (inconclusive, "no relation between the registers was found"). `make eco2-equivalence` proves it
+  through the patched tree's synthesis, with the six PEAK flops named as synthesis names them in the
+  proof's copy (r38, r39). The sign-off command's own equivalence and RTL checks passed directly.
+* ECO 2 took no register on `clk_lite`, so the rule that an ECO register on `clk_lite` takes
+  `lite_reset_q` is still untested by a layout. The single-reset runs on release 2.4's netlists pass
+  with its six registers on `clk`, cleared from `core_reset_q`.
 * Three mutants survive in release 1.x (27 of 30 caught, 20 of 20 in control logic, above the
-  bars) and the same two in releases 2.0 to 2.3, which catch the inverted clock of state
-  bank 1 (28 of 30, r27, r31 and r35). None can be seen at the ports, and the testbench notes, section
-  Mutant survivors, give each reason. The testbench is locked for releases 2.0 to 2.3, so no test
-  was added for them.
+  bars) and the same two in releases 2.0 to 2.4, which catch the inverted clock of state
+  bank 1 (28 of 30, r27, r31, r35 and r39). None can be seen at the ports, and the testbench notes,
+  section Mutant survivors, give each reason. The testbench is locked for releases 2.0 to 2.3, so no
+  test was added for them.
 * Release 2.3 has 109 spare clusters against about 80 in the plan, because the 15 um grid alone
-  puts 75 on the standard-cell area. Its power holds the goal by 0.13 mW (44.72 mW against 44.85),
-  and the lower routability target that its global route needed (r34) costs about 0.3 mW outside
-  the spares. The rule that an ECO register takes its own domain's registered reset is stated in
-  *Seosan-MTB integration*, section Release 2.3, and will be tested by the single-reset runs on ECO
-  2's netlist, which does not exist yet. The mean arrival of `clk_lite` at SS is 44.3 ps later than
-  in release 2.2 (319.4 against 275.1 ps), within its limit of 420 ps and balanced within 2.7 ps.
-  The ten spare flops on its ungated root made the tree builder put a root buffer (BUFx24) ahead of
-  the register file's clock gate, one more level for every `clk_lite` sink, and the AXI4-Lite
-  figures of the timing model move with it.
+  puts 75 on the standard-cell area. Its power, and release 2.4's, holds the goal by 0.13 mW (44.72
+  mW against 44.85), and the lower routability target that its global route needed (r34) costs about
+  0.3 mW outside the spares. The mean arrival of `clk_lite` at SS is 44.3 ps later in release 2.3
+  than in release 2.2 (319.4 against 275.1 ps) and 1.0 ps later again in release 2.4, within its
+  limit of 420 ps and balanced within 2.8 ps. The ten spare flops on its ungated root made the tree
+  builder put a root buffer (BUFx24) ahead of the register file's clock gate, one more level for
+  every `clk_lite` sink, and the AXI4-Lite figures of the timing model move with it.
 * The SRAM views are typical only and the platform has no SRAM layout, so power and figures through
   the macros are estimates and DRC and LVS take the macros as black boxes. Most of release 2.1's
   saving is the clock power that these views charge at the SRAM clock pins.
 * The RTL of release 1.0 synthesizes to 58,216 standard cells against about 50,000 planned,
   because of the mixing layer (`runs/r01_first_synthesis.rst`).
-* Hold at FF is +2.2 ps in release 2.3 on a leaf-stream input (r35), +2.6 ps in release 2.2,
-  inside the block (r31), +3.8 ps in release 2.1 and +2.3 ps in release 2.0 on leaf-stream inputs, against +3.7 ps in release 1.x; inside release 2.1
-  it is +3.9 ps (r26). Flat timing at a top, which can read hold inside a block a few picoseconds
-  worse, was not run (*Seosan-MTB integration*, sections Release 2.3 to Release 2.1). The timing
-  model of each release differs from the others' on every port, and the pins of releases 2.1 and
-  2.2 moved with their smaller outlines (*Seosan-MTB integration*), so a top that carries several
-  releases times each with its own views.
+* Hold at FF is +2.2 ps in releases 2.3 and 2.4 on a leaf-stream input (r35, r39), +2.6 ps in
+  release 2.2, inside the block (r31), +3.8 ps in release 2.1 and +2.3 ps in release 2.0 on
+  leaf-stream inputs, against +3.7 ps in release 1.x; inside release 2.1 it is +3.9 ps (r26). Flat
+  timing at a top, which can read hold inside a block a few picoseconds worse, was not run
+  (*Seosan-MTB integration*, sections Release 2.4 to Release 2.1). The timing model of each release
+  differs from the others' on every port, and the pins of releases 2.1 and 2.2 moved with their
+  smaller outlines (*Seosan-MTB integration*), so a top that carries several releases times each
+  with its own views.
 
 ## Building and testing
 
@@ -108,13 +142,14 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs nine steps in three lanes side by side, each step with its own log under `build/ci/`:
+It runs ten steps in four lanes side by side, each step with its own log under `build/ci/`:
 
 | lane | steps | levels |
 |---|---|---|
 | 1 | `ci-model`, `ci-flow`, `ci-early`, `ci-three-units` | model, release 1.0, release 2.0 |
 | 2 | `ci-function`, `ci-eco1`, `ci-low-power` | release 1.0, release 1.1, release 2.1 |
 | 3 | `ci-fast`, `ci-spares` | release 2.2, release 2.3 |
+| 4 | `ci-eco2` | release 2.4 |
 
 Every level up to release 2.2 gets the sign-off command's lock, design and bench checks, because
 each has its own RTL or patch. Release 2.3 reads release 2.2's tree, so `ci-spares` compares the
@@ -127,21 +162,26 @@ with its spare clusters, so each gets the flow through global placement with the
 check and its broken cases, the equivalence proof of its placed netlist and the early sign-off.
 Release 2.3 also gets the spare check and the scan shift with their broken cases on that
 placement. Lane 3 keeps release 2.2's synthesis ahead of release 2.3's placement. Release 1.1 is an ECO on release 1.0's routed layout and has
-no placement of its own to check. `make test-unit-count` runs in release 2.0's step, where the band
+no placement of its own to check. Release 2.4 is an ECO on release 2.3's routed layout and has
+none either: `ci-eco2` runs the lock, design and bench checks of its patched tree, maps the patch
+onto the spare types and assigns the spares from the committed nets and spare map, runs the ECO map
+check with its four broken maps, and runs the four-state check with PEAK; none of this needs a
+layout, so it has a lane of its own. `make test-unit-count` runs in release 2.0's step, where the band
 and floorplan checks, told three units, must fail on release 1.0's two-unit placement. Lane 1 keeps
-release 1.0's flow ahead of the steps that read its placement. No step was moved out of CI for
-release 2.3. On commit c01c6b1, in a clean clone with an empty home folder and beside release 2.3's
-sign-off run r35, `.ci/run` passed all nine steps in 19 minutes. Lane 3 was the longest, with 612 s
-for release 2.2 and 464 s for release 2.3 on the loaded machine.
+release 1.0's flow ahead of the steps that read its placement. On commit 17f99a9, in a clean clone
+with an empty home folder and beside the release run r40, `.ci/run` passed all ten steps in 16
+minutes. Lane 3 was the longest, with 602 s for release 2.2 and 378 s for release 2.3; release
+2.4's step took 97 s.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
 builds everything from a clean checkout and runs the sign-off command and the project's own checks
 for release 1.0 and then, in two lanes side by side, for releases 1.1, 2.0 and 2.1 and for releases
-2.2 and 2.3 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
+2.2, 2.3 and 2.4 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
 `three-units-NAME`, such as `make three-units-gds`, on release 2.0 (`three_units.mk`),
 `low-power-NAME` on release 2.1 (`low_power.mk`), `fast-NAME` on release 2.2 (`fast.mk`) and
-`spares-NAME` on release 2.3 (`spares.mk`), such as `make spares-spare-map`. Each layout stage reruns only when the content of its inputs changes.
+`spares-NAME` on release 2.3 (`spares.mk`), such as `make spares-spare-map`, and `eco2-NAME` on
+release 2.4 (`eco2.mk`), such as `make eco2-map-check` or `make eco2-equivalence`. Each layout stage reruns only when the content of its inputs changes.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`. The team's synthesis,
 layout, simulation and equivalence tools are named in `tools/README.rst`, with their versions and
