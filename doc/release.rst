@@ -55,7 +55,8 @@ rows of ``runs/signoff.csv``: setup +9.4 ps at SS and hold +2.2 ps at FF at 833 
 workload against the goal of 44.85 mW (an estimate on the typical-only SRAM views), IR drop 0.81%,
 28 of 30 mutants and 20 of 20 in control logic caught.
 
-RELEASE_RUN_VERDICT
+Release 2.4 is commit 094356a. Its release run, r40, ``make signoff SIGNOFF_OPTIONS=--release`` in a
+fresh clone, had not ended when this was written, and its verdict is not given here.
 
 Release 2.3
 -----------
