@@ -82,6 +82,10 @@ the flow of commit 13d1fea) with `--record`, and the project's own checks on the
 
 ## Open
 
+* Run r40, the whole `make signoff SIGNOFF_OPTIONS=--release` of all seven levels in a fresh clone
+  of release 2.4's commit, had signed off release 1.0 (SIGNOFF PASS) and rebuilt byte-identical
+  final layouts of releases 1.0, 2.3 and 2.4 when this was written; its other levels had not ended,
+  so release 2.4's release verdict is not given here.
 * Release 2.4 was meant to leave M6, M7 and the vias up to them as release 2.3 has them, so that
   fewer masks change. The flow guides the touched nets below M6, but the detailed router still put
   wires on M6 (30 nets) and M7 (7 nets), and with M5 as its top layer it routes anew every net with
