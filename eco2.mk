@@ -137,6 +137,7 @@ SIGNOFF_CHECKS += eco2-signoff
 
 eco2-signoff: $(ECO2_BUILD)/design.json
 	$(SPARES_MAKE) final
+	$(ECO2_MAKE) synth
 	$(ECO2_MAKE) signoff; status=$$?; $(ECO2_MAKE) equivalence || status=1; exit $$status
 
 # continuous integration: release 2.4's lock, description and testbench, the mapping of the patch onto release
