@@ -42,7 +42,8 @@ sign-off configuration          ``signoff/seosan_mtb_eco2.toml`` with the locked
 make targets                    ``eco2.mk``: ``eco2-tree`` and ``eco2-NAME`` for every target NAME
                                 of the flow and its checks, such as ``eco2-map-check``
 run records                     ``runs/r37_eco2_mapping.rst``, ``runs/r38_eco2_first_signoff.rst``,
-                                ``runs/r39_eco2_signoff.rst``, ``runs/r40_release.rst``
+                                ``runs/r39_eco2_signoff.rst``, ``runs/r40_release.rst``,
+                                ``runs/r41_eco2_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -55,8 +56,14 @@ rows of ``runs/signoff.csv``: setup +9.4 ps at SS and hold +2.2 ps at FF at 833 
 workload against the goal of 44.85 mW (an estimate on the typical-only SRAM views), IR drop 0.81%,
 28 of 30 mutants and 20 of 20 in control logic caught.
 
-Release 2.4 is commit 094356a. Its release run, r40, ``make signoff SIGNOFF_OPTIONS=--release`` in a
-fresh clone, had not ended when this was written, and its verdict is not given here.
+Release 2.4 is commit 44f35c5. Run r40, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone,
+rebuilt all seven levels in 170 minutes and signed off releases 1.0 to 2.3 with their recorded
+figures, but release 2.4 failed there (gatesim, size, equiv and record), since ``eco2-signoff`` did
+not synthesize the patched tree whose netlist the sign-off reads. Commit 44f35c5 adds that step,
+and run r41, ``make eco2-signoff SIGNOFF_OPTIONS=--release`` in r40's clone at that commit, ended
+with SIGNOFF PASS, 30 checks passed and every recorded figure of r39 measured again. Release 2.4's
+final DEF in both runs is r39's, byte for byte. Later commits change documents and run records
+only.
 
 Release 2.3
 -----------

@@ -84,6 +84,7 @@ r40 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399
 r40 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
 r40 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 r40 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
+r41 release sign-off 2.4        +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -175,4 +176,5 @@ r37_eco2_mapping.rst        release 2.4: nets, mapping, spare assignment, hold a
 r38_eco2_first_signoff.rst  release 2.4: first sign-off run, map repeatability, the proof
 r39_eco2_signoff.rst        release 2.4: recorded sign-off run, own checks, layers changed
 r40_release.rst             release run of releases 1.0 to 2.4 from a fresh clone; 2.4 failed
+r41_eco2_release.rst        release 2.4's sign-off with the release bars in r40's clone
 =========================== ============================================================

@@ -63,9 +63,9 @@ the flow of commit 13d1fea) with `--record`, and the project's own checks on the
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
-* 2.4, commit 094356a, runs r37 to r40, SIGNOFF PASS in r39; the release run r40 is given below
-  under Open. Release 2.3 with PEAK in SLOTS, made in its metal and via layers from 55 of its
-  spare cells, with every view replaced.
+* 2.4, commit 44f35c5, runs r37 to r41, SIGNOFF PASS with the release bars (r41). Release 2.3 with
+  PEAK in SLOTS, made in its metal and via layers from 55 of its spare cells, with every view
+  replaced.
 * 2.3, commit 0a32f65, runs r33 to r36, SIGNOFF PASS. Release 2.2 with 109 clusters of spare
   cells in its base layers, at release 2.2's outline, pins and macros, with its own tree and views.
 * 2.2, commit 75aa3d0, runs r28 to r32, SIGNOFF PASS. Release 2.1 at 1.2 GHz (833 ps), with
@@ -82,10 +82,11 @@ the flow of commit 13d1fea) with `--record`, and the project's own checks on the
 
 ## Open
 
-* Run r40, the whole `make signoff SIGNOFF_OPTIONS=--release` of all seven levels in a fresh clone
-  of release 2.4's commit, had signed off release 1.0 (SIGNOFF PASS) and rebuilt byte-identical
-  final layouts of releases 1.0, 2.3 and 2.4 when this was written; its other levels had not ended,
-  so release 2.4's release verdict is not given here.
+* No single `make signoff` has yet passed all seven levels from a clean checkout. Run r40 (170
+  minutes, two lanes) signed off releases 1.0 to 2.3 with the release bars and their recorded
+  figures, but release 2.4 failed there, because `eco2-signoff` did not build its reference
+  netlist. Commit 44f35c5 mends that, and r41 signed off release 2.4 with the release bars in r40's
+  clone (SIGNOFF PASS). Every final DEF was byte-identical to the working build's.
 * Release 2.4 was meant to leave M6, M7 and the vias up to them as release 2.3 has them, so that
   fewer masks change. The flow guides the touched nets below M6, but the detailed router still put
   wires on M6 (30 nets) and M7 (7 nets), and with M5 as its top layer it routes anew every net with
