@@ -43,7 +43,7 @@ make targets                    ``eco2.mk``: ``eco2-tree`` and ``eco2-NAME`` for
                                 of the flow and its checks, such as ``eco2-map-check``
 run records                     ``runs/r37_eco2_mapping.rst``, ``runs/r38_eco2_first_signoff.rst``,
                                 ``runs/r39_eco2_signoff.rst``, ``runs/r40_release.rst``,
-                                ``runs/r41_eco2_release.rst``
+                                ``runs/r41_eco2_release.rst``, ``runs/r42_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -64,6 +64,13 @@ and run r41, ``make eco2-signoff SIGNOFF_OPTIONS=--release`` in r40's clone at t
 with SIGNOFF PASS, 30 checks passed and every recorded figure of r39 measured again. Release 2.4's
 final DEF in both runs is r39's, byte for byte. Later commits change documents and run records
 only.
+
+Run r42, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of commit b9fb233, one of those
+later commits, rebuilt all seven levels in 155 minutes and ended with SIGNOFF PASS on every one of
+them, with its record check at 16 of 16 items and all own checks passing (8, 9, 8, 8, 8, 10 and 11
+for releases 1.0 to 2.4), and both steps of release 2.4's proof EQUIVALENT. Release 2.4's views
+were built and read back by its views check in that run. Every final DEF is byte-identical to the
+working build's.
 
 Release 2.3
 -----------

@@ -85,6 +85,13 @@ r40 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285
 r40 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 r40 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
 r41 release sign-off 2.4        +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
+r42 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r42 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r42 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r42 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
+r42 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r42 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
+r42 whole sign-off 2.4, clean   +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -131,6 +138,8 @@ worse than the sign-off's; their DRC count is the router's own check. r38 is the
 sign-off of a release 2.4 layout, whose map could not be made again, and r39 the recorded sign-off
 of the final layout. r40 is the whole ``make signoff`` of releases 1.0 to 2.4 from a fresh clone with
 the release bars; release 2.4 failed there for want of its reference netlist, and its row is r41's.
+r42 is the whole ``make signoff`` of commit b9fb233 from a fresh clone with the release bars, which
+rebuilt and signed off all seven releases with their recorded figures.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
@@ -177,4 +186,5 @@ r38_eco2_first_signoff.rst  release 2.4: first sign-off run, map repeatability, 
 r39_eco2_signoff.rst        release 2.4: recorded sign-off run, own checks, layers changed
 r40_release.rst             release run of releases 1.0 to 2.4 from a fresh clone; 2.4 failed
 r41_eco2_release.rst        release 2.4's sign-off with the release bars in r40's clone
+r42_release.rst             release run of releases 1.0 to 2.4 from a fresh clone
 =========================== ============================================================

@@ -35,7 +35,8 @@ AXI4-Lite and scan) edges.
 
 Every figure below comes from run r39, the whole sign-off of release 2.4's final layout (built by
 the flow of commit 13d1fea) with `--record`, and the project's own checks on the same database
-(`runs/r39_eco2_signoff.rst`).
+(`runs/r39_eco2_signoff.rst`). Run r42, the whole `make signoff` with the release bars in a fresh
+clone of commit b9fb233, measured every recorded figure again (`runs/r42_release.rst`).
 
 | target | specification | release 2.4 | run | source |
 |---|---|---|---|---|
@@ -63,9 +64,9 @@ the flow of commit 13d1fea) with `--record`, and the project's own checks on the
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
-* 2.4, commit 44f35c5, runs r37 to r41, SIGNOFF PASS with the release bars (r41). Release 2.3 with
-  PEAK in SLOTS, made in its metal and via layers from 55 of its spare cells, with every view
-  replaced.
+* 2.4, commit 44f35c5, runs r37 to r42, SIGNOFF PASS with the release bars (r41, and r42 with all
+  seven levels from a fresh clone). Release 2.3 with PEAK in SLOTS, made in its metal and via layers
+  from 55 of its spare cells, with every view replaced.
 * 2.3, commit 0a32f65, runs r33 to r36, SIGNOFF PASS. Release 2.2 with 109 clusters of spare
   cells in its base layers, at release 2.2's outline, pins and macros, with its own tree and views.
 * 2.2, commit 75aa3d0, runs r28 to r32, SIGNOFF PASS. Release 2.1 at 1.2 GHz (833 ps), with
@@ -82,11 +83,6 @@ the flow of commit 13d1fea) with `--record`, and the project's own checks on the
 
 ## Open
 
-* No single `make signoff` has yet passed all seven levels from a clean checkout. Run r40 (170
-  minutes, two lanes) signed off releases 1.0 to 2.3 with the release bars and their recorded
-  figures, but release 2.4 failed there, because `eco2-signoff` did not build its reference
-  netlist. Commit 44f35c5 mends that, and r41 signed off release 2.4 with the release bars in r40's
-  clone (SIGNOFF PASS). Every final DEF was byte-identical to the working build's.
 * Release 2.4 was meant to leave M6, M7 and the vias up to them as release 2.3 has them, so that
   fewer masks change. The flow guides the touched nets below M6, but the detailed router still put
   wires on M6 (30 nets) and M7 (7 nets), and with M5 as its top layer it routes anew every net with
@@ -182,7 +178,10 @@ minutes. Lane 3 was the longest, with 602 s for release 2.2 and 378 s for releas
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
 builds everything from a clean checkout and runs the sign-off command and the project's own checks
 for release 1.0 and then, in two lanes side by side, for releases 1.1, 2.0 and 2.1 and for releases
-2.2, 2.3 and 2.4 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
+2.2, 2.3 and 2.4 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). In a fresh clone of commit
+b9fb233 with `SIGNOFF_OPTIONS=--release` it passed all seven levels in 155 minutes on 15 cores, with
+the flows and views of releases 2.0 to 2.4 built beside release 1.0 by their `-views` targets in the
+same clone (r42). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
 `three-units-NAME`, such as `make three-units-gds`, on release 2.0 (`three_units.mk`),
 `low-power-NAME` on release 2.1 (`low_power.mk`), `fast-NAME` on release 2.2 (`fast.mk`) and
 `spares-NAME` on release 2.3 (`spares.mk`), such as `make spares-spare-map`, and `eco2-NAME` on
