@@ -18,6 +18,16 @@ ANNEAL_COOLING = 0.99995
 ANNEAL_REACH = 40.0
 
 
+def add_up(values):
+    """Float sum from left to right, one rounding a term. The built-in sum rounds otherwise from Python 3.12 on
+    (compensated summation), which changes the annealing's choices and with them the map; this gives the same map
+    on every version."""
+    total = 0.0
+    for value in values:
+        total += value
+    return total
+
+
 def read_netlist(path):
     text = open(path).read()
     ports = {}
@@ -118,7 +128,7 @@ def main():
         return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
 
     def cost(member):
-        return sum(net_length(net) for net in sorted(cell_nets[member]))
+        return add_up(net_length(net) for net in sorted(cell_nets[member]))
 
     # first the cells with fixed pins, then the others in netlist order, each on its best free spare
     order = sorted(movable, key=lambda item: -sum(1 for net in cell_nets[item[0]] if net in fixed))
@@ -143,7 +153,7 @@ def main():
     for member, kind in movable:
         by_kind.setdefault(kind, []).append(member)
     owner = {spare: member for member, spare in placed.items()}
-    total = sum(net_length(net) for net in sorted(nets))
+    total = add_up(net_length(net) for net in sorted(nets))
     temperature = 20.0
     for step in range(ANNEAL_STEPS):
         member, kind = movable[random.randrange(len(movable))]
@@ -157,11 +167,11 @@ def main():
         other = owner.get(spare)
         # sorted, so that the sums and with them the annealing do not depend on the hash order of the names
         touched = sorted(set(cell_nets[member]) | (set(cell_nets[other]) if other else set()))
-        before = sum(net_length(net) for net in touched)
+        before = add_up(net_length(net) for net in touched)
         placed[member] = spare
         if other:
             placed[other] = current
-        after = sum(net_length(net) for net in touched)
+        after = add_up(net_length(net) for net in touched)
         delta = after - before
         if delta <= 0 or random.random() < math.exp(-delta / temperature):
             owner[spare] = member
@@ -205,7 +215,7 @@ def main():
         for spare, kind, master, name, connections in sorted(rows):
             x, y = position[spare]
             handle.write(f"{spare},{kind},{master},{x:.3f},{y:.3f},{name},{connections}\n")
-    length = sum(net_length(net) for net in sorted(nets))
+    length = add_up(net_length(net) for net in sorted(nets))
     print(f"eco2 map: {len(gates)} gates and {REGISTERS} registers on spares, budget {GATE_BUDGET} and "
           f"{REGISTER_BUDGET}, weighted wire {length:.0f} um")
     counts = {}
