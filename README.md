@@ -172,7 +172,13 @@ and floorplan checks, told three units, must fail on release 1.0's two-unit plac
 release 1.0's flow ahead of the steps that read its placement. On commit 17f99a9, in a clean clone
 with an empty home folder and beside the release run r40, `.ci/run` passed all ten steps in 16
 minutes. Lane 3 was the longest, with 602 s for release 2.2 and 378 s for release 2.3; release
-2.4's step took 97 s.
+2.4's step took 97 s. On commit b9fb233, in a clean clone with an empty home folder and only the
+system's search path, whose Python is 3.13 where the working machine's is 3.11, release 2.4's step
+failed: the spare assignment summed wire lengths with Python's built-in sum, which rounds otherwise
+from Python 3.12 on, and the annealing ended elsewhere. Commit af4e394 sums them term by term; the
+map is then byte-identical to release 2.4's under both versions, and `.ci/run` passed all ten steps
+there in 9 minutes. The other project scripts were not run under Python 3.13 outside CI, and the
+release runs used Python 3.11.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
