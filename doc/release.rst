@@ -43,7 +43,8 @@ make targets                    ``eco2.mk``: ``eco2-tree`` and ``eco2-NAME`` for
                                 of the flow and its checks, such as ``eco2-map-check``
 run records                     ``runs/r37_eco2_mapping.rst``, ``runs/r38_eco2_first_signoff.rst``,
                                 ``runs/r39_eco2_signoff.rst``, ``runs/r40_release.rst``,
-                                ``runs/r41_eco2_release.rst``, ``runs/r42_release.rst``
+                                ``runs/r41_eco2_release.rst``, ``runs/r42_release.rst``,
+                                ``runs/r43_eco2_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -62,8 +63,8 @@ figures, but release 2.4 failed there (gatesim, size, equiv and record), since `
 not synthesize the patched tree whose netlist the sign-off reads. Commit 44f35c5 adds that step,
 and run r41, ``make eco2-signoff SIGNOFF_OPTIONS=--release`` in r40's clone at that commit, ended
 with SIGNOFF PASS, 30 checks passed and every recorded figure of r39 measured again. Release 2.4's
-final DEF in both runs is r39's, byte for byte. Later commits change documents and run records
-only.
+final DEF in both runs is r39's, byte for byte. Later commits change documents and run records,
+and, in commit af4e394, the spare assignment script, whose map stays byte-identical (run r43).
 
 Run r42, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of commit b9fb233, one of those
 later commits, rebuilt all seven levels in 155 minutes and ended with SIGNOFF PASS on every one of
@@ -71,6 +72,11 @@ them, with its record check at 16 of 16 items and all own checks passing (8, 9, 
 for releases 1.0 to 2.4), and both steps of release 2.4's proof EQUIVALENT. Release 2.4's views
 were built and read back by its views check in that run. Every final DEF is byte-identical to the
 working build's.
+
+Commit af4e394 then made release 2.4's spare assignment script independent of the Python version,
+with the map unchanged. Run r43, ``make eco2-signoff SIGNOFF_OPTIONS=--release`` in r42's clone at
+commit 8f0d1a4, wrote the same map, found the ECO stage up to date and ended with SIGNOFF PASS (30
+checks, record 16 of 16), own checks 11 of 11 and both proofs EQUIVALENT.
 
 Release 2.3
 -----------
@@ -128,7 +134,9 @@ equal and every own check passing (8, 9, 8, 8, 8 and 10 of them). Release 2.3's 
 byte-identical to r34's, and its figures are r35's: setup +23.9 ps at SS and hold +2.2 ps at FF at
 833 ps, 44.72 mW on the workload against the goal of 44.85 mW (an estimate on the typical-only SRAM
 views), IR drop 0.81%, 28 of 30 mutants and 20 of 20 in control logic caught, every standard-cell
-site within 20 um of each spare type. Later commits change documents and run records only.
+site within 20 um of each spare type. Commits up to release 2.4's work changed documents and run
+records only; the later release runs r40 and r42, from fresh clones of later commits, rebuilt
+release 2.3 with a byte-identical final DEF and its recorded figures.
 
 Release 2.2
 -----------

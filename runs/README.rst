@@ -92,6 +92,7 @@ r42 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285
 r42 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
 r42 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
 r42 whole sign-off 2.4, clean   +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
+r43 release sign-off 2.4        +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -140,6 +141,8 @@ of the final layout. r40 is the whole ``make signoff`` of releases 1.0 to 2.4 fr
 the release bars; release 2.4 failed there for want of its reference netlist, and its row is r41's.
 r42 is the whole ``make signoff`` of commit b9fb233 from a fresh clone with the release bars, which
 rebuilt and signed off all seven releases with their recorded figures.
+r43 signed off release 2.4 again with the release bars in r42's clone after a change to its map
+script, which left the map byte-identical.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded (``--record``): those of
 ``seosan_mtb`` in the whole run r14 (commit 6cd2875), those of ``seosan_mtb_eco1`` in r16 (commit
@@ -187,4 +190,5 @@ r39_eco2_signoff.rst        release 2.4: recorded sign-off run, own checks, laye
 r40_release.rst             release run of releases 1.0 to 2.4 from a fresh clone; 2.4 failed
 r41_eco2_release.rst        release 2.4's sign-off with the release bars in r40's clone
 r42_release.rst             release run of releases 1.0 to 2.4 from a fresh clone
+r43_eco2_release.rst        release 2.4's sign-off with the release bars in r42's clone
 =========================== ============================================================

@@ -64,9 +64,10 @@ clone of commit b9fb233, measured every recorded figure again (`runs/r42_release
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
 
-* 2.4, commit 44f35c5, runs r37 to r42, SIGNOFF PASS with the release bars (r41, and r42 with all
-  seven levels from a fresh clone). Release 2.3 with PEAK in SLOTS, made in its metal and via layers
-  from 55 of its spare cells, with every view replaced.
+* 2.4, commit 44f35c5, runs r37 to r43, SIGNOFF PASS with the release bars (r41, r42 with all
+  seven levels from a fresh clone, and r43 after a change to its map script that left the map as
+  it was). Release 2.3 with PEAK in SLOTS, made in its metal and via layers from 55 of its spare
+  cells, with every view replaced.
 * 2.3, commit 0a32f65, runs r33 to r36, SIGNOFF PASS. Release 2.2 with 109 clusters of spare
   cells in its base layers, at release 2.2's outline, pins and macros, with its own tree and views.
 * 2.2, commit 75aa3d0, runs r28 to r32, SIGNOFF PASS. Release 2.1 at 1.2 GHz (833 ps), with
