@@ -1363,11 +1363,15 @@ Clocks
 ``clk`` drives every core register, 889 ps in ``func`` and 10 ns in ``shift``. ``clk_lite`` is
 made inside the block by the register ``lite_divider_q``, which samples ``clk_lite_phase`` on every
 rising edge of ``clk``. The top drives ``clk_lite_phase`` from its own divider, the one that clocks
-its AXI4-Lite master, so that every slice and the master share one phase. The input must toggle on
-every ``clk`` cycle, hold a known value from the first ``clk`` edge of the power-on reset, and keep
-toggling through every reset. ``clk_lite`` then rises on the ``clk`` edge that samples
-``clk_lite_phase`` at 1, the same edge on which the master's clock rises. In ``shift`` the block
-clocks its register file from ``clk`` and the input has no effect.
+its AXI4-Lite master, so that every slice and the master share one phase. ``clk_lite_phase`` is
+the next state of that divider, 1 in the ``clk`` cycle before the master's clock rises, not the
+divider's output. With the output, ``clk_lite`` would rise one ``clk`` period after the master's
+clock, which takes half of the AXI4-Lite ports' budget and does not show in the timing model,
+because the model relates those ports to ``clk``. The input must toggle on every ``clk`` cycle, hold
+a known value from the first ``clk`` edge of the power-on reset, and keep toggling through every
+reset. ``clk_lite`` then rises on the ``clk`` edge that samples ``clk_lite_phase`` at 1, the same
+edge on which the master's clock rises. In ``shift`` the block clocks its register file from ``clk``
+and the input has no effect.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -1424,8 +1428,8 @@ Early capture of ``clk_lite_phase``
 The divider samples ``clk_lite_phase`` at its own clock arrival, 39.3 ps at SS, 28.9 ps at TT and
 22.8 ps at FF, which is 208.6, 154.8 and 124.7 ps before the mean arrival that the other ports
 count from. The top must time ``clk_lite_phase`` to that capture: its setup budget shrinks and its
-hold budget grows by that amount, so the top's divider output should reach the pin early in the
-cycle and need not be held long. In the sign-off configuration the divider is listed under
+hold budget grows by that amount, so ``clk_lite_phase`` should reach the pin early in the cycle
+and need not be held long. In the sign-off configuration the divider is listed under
 ``[[timing.offset]]`` with this reason, and the block's own timing of the input is met.
 
 Scan
@@ -1471,11 +1475,11 @@ Node stream
 -----------
 
 TLAST on ``m_node`` marks a root only. It does not close a packet of one subtree, because the nodes
-of two subtrees interleave. In the slot-level model 54 nodes of subtree n + 1 leave before the root
-of subtree n. A DMA engine or FIFO that stores the nodes files each one by the tag, level and index
-in ``m_node_tuser``. The tag is the subtree number modulo 16, counted from the end of the last core
-reset with aborted subtrees included, so it restarts at 0 after ``rst_n``. Within one subtree each
-node follows its two children and the root comes last.
+of two subtrees interleave. On the workload 49 nodes of subtree n + 1 leave before the root of
+subtree n, with three power units and with two. A DMA engine or FIFO that stores the nodes files
+each one by the tag, level and index in ``m_node_tuser``. The tag is the subtree number modulo 16,
+counted from the end of the last core reset with aborted subtrees included, so it restarts at 0
+after ``rst_n``. Within one subtree each node follows its two children and the root comes last.
 
 A complete subtree sends its 255 nodes exactly once. An aborted subtree sends some nodes, never a
 root, and sets an ERROR bit. ``m_node_tready`` may stay low for any time. Finished nodes then wait
@@ -1507,7 +1511,8 @@ next beat starts subtree 1. If RUN is 1 the engine restarts by itself after the 
 ``s_axil_aresetn`` alone clears RUN, and the engine drains without losing a node.
 
 After power-on, software loads the constants into words 0 to 145 of the constants window and then
-writes RUN. The engine is active about 23 ``clk`` cycles later.
+writes RUN. ACTIVE is 1 from the 23rd ``clk`` edge after the ``clk_lite`` edge that takes that
+write.
 
 Slice placement
 ---------------

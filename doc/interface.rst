@@ -52,7 +52,8 @@ port               dir width clock             edge  function
 ================== === ===== ================= ===== ================================================
 ``clk``            in  1                       north core clock, pin at the centre of the edge
 ``rst_n``          in  1     ``clk``           north core reset, active low
-``clk_lite_phase`` in  1     ``clk``           north phase of ``clk_lite``, toggles every cycle
+``clk_lite_phase`` in  1     ``clk``           north next state of the AXI4-Lite master's clock
+                                                     divider (not its output), toggles every cycle
 ``s_leaf_tdata``   in  256   ``clk``           west  leaf digest, word w in bits 32w + 31 to 32w
 ``s_leaf_tvalid``  in  1     ``clk``           west  leaf beat valid
 ``s_leaf_tlast``   in  1     ``clk``           west  last leaf (255) of a subtree
@@ -107,10 +108,12 @@ leaf at an early TLAST). The reference model sets the flag for the same beats.
 
 ``s_leaf_tready`` is a register output. It follows its conditions one cycle late, so a beat can be
 taken in the cycle after ACTIVE falls, and the two-entry buffer holds it. It is low while ACTIVE is
-0, while the next subtree may not yet start (its level-buffer half is still in use), and while the
-buffer is full. It is forced low in every cycle in which CORE_RESET is 1. A core reset empties the
-buffer. The block takes 256 leaves per root interval on average (35,700 cycles in release 2.0,
-53,550 in release 1.x), so the stream is idle most of the time and ready comes in bursts.
+0 and while the buffer is full. It is also low while subtree n may not yet start (its level-buffer
+half is still in use), apart from up to two beats of subtree n that the leaf buffer takes behind the
+last beat of subtree n - 1. It is forced low in every cycle in which CORE_RESET is 1. A core reset
+empties the buffer. The block takes 256 leaves per root interval on average (35,700 cycles in
+release 2.0, 53,550 in release 1.x), so the stream is idle most of the time and ready comes in
+bursts.
 
 Node stream
 -----------
@@ -137,7 +140,8 @@ Nodes leave in the order in which their compressions were admitted, which is als
 which they finish, so each node follows its two children and the root comes last. A complete
 subtree sends 255 nodes exactly once. An aborted subtree sends the level 1 node of every complete
 leaf pair, including the pair that the TLAST beat closes and pair 127 when TLAST is missing, the
-higher nodes admitted before the beat that caused the abort, and no root.
+higher nodes whose admission was committed before the walker checked the beat that caused the
+abort, and no root.
 
 A beat counts as sent, for NODES, ROOTS and the release of its state slot, one cycle after the
 transfer. A core reset empties the two-entry node buffer. A node still offered when ``core_reset_q``
@@ -153,8 +157,7 @@ The slave follows AXI4-Lite with 12-bit byte addresses and 32-bit data. ``s_axil
 ``s_axil_arprot`` are ignored, and address bits 1 and 0 are ignored.
 
 * One transaction is handled at a time. After it accepts a read or a write, the slave accepts
-  nothing more until that transaction's response has been taken and any core access it made has
-  ended.
+  nothing more until that transaction's response has been taken (a core access has ended by then).
 * ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are register outputs. When the slave
   is idle and sees ``s_axil_awvalid`` and ``s_axil_wvalid`` both high at a ``clk_lite`` edge,
   ``s_axil_awready`` and ``s_axil_wready`` are high together for the following cycle, and address
@@ -211,14 +214,17 @@ SLOTS          13:8 PEAK            greatest COUNT in any ``clk`` cycle since th
 CONTROL and ERROR honour byte 0 of WSTRB, and a write whose ``s_axil_wstrb[0]`` is 0 changes
 nothing. A write of 1 to an ERROR bit clears it. Every write of ERROR is passed to the core, which
 clears the bits given, unless the core is in reset. A write of ERROR with ``s_axil_wstrb[0]`` at 0
-is an empty clear and returns OKAY. A core reset clears ERROR, ROOTS, NODES and SLOTS.
+is an empty clear and returns OKAY unless CORE_RESET is 1. A core reset clears ERROR, ROOTS, NODES
+and SLOTS. NONCANONICAL is set at the ``clk`` edge after the one that takes the beat, TLAST_EARLY
+and TLAST_MISSING at the second ``clk`` edge after the walker checks the TLAST (*Seosan-MTB
+specification*, section Leaf framing).
 
 A state slot is occupied, and counts in COUNT, from the cycle after its admission is committed until
 its node counts as sent. Every admitted compression frees its slot this way, those of aborted
 subtrees included.
 BUSY is 1 whenever COUNT is not 0, and also while the constants preload runs. COUNT reads 0 while
-CORE_RESET is 1. STATUS, ROOTS, NODES and SLOTS return a value that they held in one cycle between
-the read's acceptance and its response.
+CORE_RESET is 1. STATUS, ERROR, ROOTS, NODES and SLOTS return the values of the ``clk`` cycle that
+ends at the edge that accepts the read.
 
 PEAK is the greatest value that COUNT has had in any ``clk`` cycle since the last core reset. A
 core reset clears it, and it reads 0 while CORE_RESET is 1. An AXI4-Lite reset leaves it as it is.
@@ -233,13 +239,14 @@ offset 0x018 is unmapped and gets SLVERR. At most one state is admitted per slot
 at most one every 14 cycles in release 2.0 and every 21 in release 1.x.
 
 When RUN rises, the core waits until no state is in flight, preloads the constants and then sets
-ACTIVE. With no state in flight ACTIVE follows RUN by 23 ``clk`` cycles. After a stop in
-mid-traffic, or after ``s_axil_aresetn``, it can wait up to one compression (2,100 cycles in release
-2.0, 3,150 in release 1.x) for the states still in their rounds. When RUN falls, ``s_leaf_tready``
-is low within three ``clk`` cycles, no further state is admitted, and BUSY falls once the last
-admitted node has been accepted. Leaf beats taken before that stay buffered for the next run. An
-admission that was decided before ACTIVE fell is cancelled if ACTIVE is 0 when its state would be
-loaded.
+ACTIVE. With no state in flight, ACTIVE is 1 from the 23rd ``clk`` edge after the ``clk_lite`` edge
+that takes the CONTROL write, or, with RUN at 1, after the first edge that samples ``rst_n`` high.
+After a stop in mid-traffic, or after ``s_axil_aresetn``, it can wait up to one compression (2,100
+cycles in release 2.0, 3,150 in release 1.x) for the states still in their rounds. When RUN falls,
+``s_leaf_tready`` is low within three ``clk`` cycles, no further state is admitted, and BUSY falls
+once the last admitted node has been accepted. Leaf beats taken before that stay buffered for the
+next run. An admission that was decided before ACTIVE fell is cancelled if ACTIVE is 0 when its
+state would be loaded.
 
 The constants memory layout (round constant c_r word w at word 16r + w, α at 144, β at 145) is
 given in *Seosan-MTB specification*, section Memories. The constants must be loaded before RUN is
@@ -255,7 +262,9 @@ cycle in which it acknowledges an access, the response is SLVERR.
 ================================== =================================================== ========
 access                             condition                                           response
 ================================== =================================================== ========
-CONST read or write                RUN is 1, BUSY is 1 or CORE_RESET is 1              SLVERR
+CONST read or write                RUN is 1, BUSY is 1 or CORE_RESET is 1 in the       SLVERR
+                                   ``clk`` cycle that ends at the edge that accepts
+                                   the access
 CONST write                        WDATA is 0x7FFFFFFF or above                        SLVERR
 CONST write                        WSTRB is not 4'b1111                                SLVERR
 ERROR write                        CORE_RESET is 1                                     SLVERR
@@ -290,7 +299,8 @@ order is stated to be free.
      - They never meet. The engine reads the constants memory only while RUN or BUSY is 1, when a
        CONST access gets SLVERR, and RUN cannot change while a CONST access is in progress.
    * - RUN written to 0 during the preload
-     - The preload finishes, BUSY falls afterwards and ACTIVE stays 0.
+     - The preload finishes, BUSY falls afterwards and ACTIVE stays 0, unless RUN is 1 again when
+       the preload ends, in which case ACTIVE is set then.
    * - RUN written to 1 while the engine drains
      - The core waits until every admitted state has finished its rounds, preloads the constants
        again and sets ACTIVE, and admission resumes. Nothing in flight is lost. Nodes that wait
@@ -303,8 +313,7 @@ order is stated to be free.
    * - ERROR clear and a new error of the same kind in one cycle
      - The flag stays set.
    * - read of ROOTS, NODES or STATUS while a node is taken or the state changes
-     - The order is free. The value read is the one from a cycle between the read's acceptance and
-       its response.
+     - The value read is that of the ``clk`` cycle that ends at the edge that accepts the read.
    * - ``m_node_tready`` low and the admission of new work
      - Admission continues while a state slot is free and stops when all 32 are occupied.
        The leaf stream is then held off. No node is lost or reordered.
@@ -378,9 +387,10 @@ clk_lite_phase
 
 The divider register ``lite_divider_q`` samples ``clk_lite_phase`` on every rising edge of ``clk``,
 and ``clk_lite`` is its output. ``clk_lite`` therefore rises on the ``clk`` edge that samples
-``clk_lite_phase`` at 1 and falls on the next edge. The top drives ``clk_lite_phase`` from the
-divider that clocks its AXI4-Lite master, so the block's ``clk_lite`` and the master's clock rise on
-the same ``clk`` edge. The port must toggle on every ``clk`` cycle, with a known value from the first
+``clk_lite_phase`` at 1 and falls on the next edge. ``clk_lite_phase`` is the next state of the
+divider that clocks the top's AXI4-Lite master, 1 in the ``clk`` cycle before the master's clock
+rises, not the divider's output. The block's ``clk_lite`` and the master's clock then rise on the
+same ``clk`` edge. The port must toggle on every ``clk`` cycle, with a known value from the first
 ``clk`` edge of the power-on reset, and must keep toggling through every reset. The divider has no
 reset, so ``clk_lite`` never stops. In ``shift`` the block clocks its register file from ``clk`` and
 the port has no effect.

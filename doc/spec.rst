@@ -342,7 +342,8 @@ dependent compressions are too short to fill the pipeline, the lower levels of t
 the lane busy. Subtree n uses level-buffer half n mod 2. It may accept leaves only when subtree
 n - 1 has received all its leaves or was aborted, and subtree n - 2 has freed its half. A half is
 freed when its subtree's root has finished, or when an aborted subtree has nothing left in flight.
-Until then ``s_leaf_tready`` stays low.
+Until then ``s_leaf_tready`` stays low, apart from up to two beats of subtree n that the leaf buffer
+takes behind the last beat of subtree n - 1.
 
 Leaf framing
 ~~~~~~~~~~~~
@@ -373,11 +374,12 @@ c = 255 without TLAST             pair 127 is compressed, the subtree is aborted
 
 Every complete leaf pair of an aborted subtree is compressed, including the pair that the TLAST
 beat closes and pair 127 when TLAST is missing, and the level 1 nodes of these pairs are sent. A
-lone leaf left by an early TLAST is dropped. A node of level 2 or above is sent only if it was
-admitted before the beat that caused the abort was taken. An admission of the aborted subtree that
-was decided but not yet committed is cancelled. The subtree sends no root, and its level-buffer half
-is freed once its last admitted compression has finished. The reference model (``model/tree.py``)
-applies the same rules and gives the higher nodes of an aborted subtree as possible, not required.
+lone leaf left by an early TLAST is dropped. A node of level 2 or above is sent only if its
+admission was committed before the walker checked the beat that caused the abort. An admission of
+the aborted subtree that was decided but not yet committed is cancelled. The subtree sends no root,
+and its level-buffer half is freed once its last admitted compression has finished. The reference
+model (``model/tree.py``) applies the same rules and gives the higher nodes of an aborted subtree as
+possible, not required.
 
 Node tags and order
 ~~~~~~~~~~~~~~~~~~~
@@ -566,7 +568,10 @@ provided the engine is active and a state slot is free. Ready items are taken in
 The admission is committed at V + 1 only if ACTIVE is still 1 in cycle V and the item's subtree has
 not been aborted meanwhile. Otherwise it is cancelled, no state slot is taken, and the leaves of a
 leaf pair stay where they wait. With this order the slot-level model in ``model/`` shows no idle
-slot in steady state, for three and for two units, and the RTL implements the same rules. Any
+slot in steady state, for three and for two units, and the RTL implements the same order. A parent
+can be admitted in the slot after the one in which its second child finished its last round. The
+slot-level model admits it one slot later, because it compares a node's readiness with the start
+of a slot, so its figures for the order of nodes on the node stream differ from the design's. Any
 idle slot in steady state is a fault.
 
 Slot release
@@ -609,18 +614,20 @@ When the core sees CONTROL.RUN rise, or RUN at 1 after a core reset, it preloads
 and 1 of c_0 to c_8 into registers (20 reads of the constants memory) and then sets ACTIVE. The
 preload starts only when no state is in flight, because the round-constant reads of such states use
 the same port. Finished nodes that wait for the node port do not delay it. With no state in flight,
-ACTIVE follows RUN by 23 ``clk`` cycles. After a stop, or after ``s_axil_aresetn`` in mid-traffic,
-RUN written back to 1 waits for the states still in their rounds, at most one compression (2,100
-cycles in release 2.0, 3,150 in release 1.x). In the lite-reset bench run of release 1.x with seeds
-1 to 10, ACTIVE returned 23 to 2,227 cycles after RUN was written back, depending on what was still
-in flight.
+ACTIVE is 1 from the 23rd ``clk`` edge after the ``clk_lite`` edge that takes the CONTROL write, or,
+with RUN at 1, after the first edge that samples ``rst_n`` high. After a stop, or after
+``s_axil_aresetn`` in mid-traffic, RUN written back to 1 waits for the states still in their rounds,
+at most one compression (2,100 cycles in release 2.0, 3,150 in release 1.x). In the lite-reset bench
+run of release 1.x with seeds 1 to 10, ACTIVE returned 23 to 2,227 cycles after RUN was written
+back, depending on what was still in flight.
 
 Work is admitted only while ACTIVE is 1. When RUN falls, ACTIVE falls, admission ends, and the
 states already admitted drain to ``m_node``. ``s_leaf_tready`` follows ACTIVE one cycle later, so one
 more leaf beat can be taken into the leaf buffer. BUSY is 1 while a state slot is occupied or the
 preload runs, and falls when the last node has been taken. If RUN falls during the preload, the
-preload finishes and ACTIVE stays 0. Stopping aborts no subtree. The walker keeps its count and the
-level buffers keep their nodes, so setting RUN again continues the same subtrees.
+preload finishes and ACTIVE stays 0, unless RUN is 1 again when the preload ends, in which case
+ACTIVE is set then. Stopping aborts no subtree. The walker keeps its count and the level buffers
+keep their nodes, so setting RUN again continues the same subtrees.
 
 Memories
 --------
