@@ -4,20 +4,22 @@ DESIGN := seosan_mtb
 # LEVEL=seosan_mtb_low_power for its low-power release and LEVEL=seosan_mtb_fast for that release at
 # 1.2 GHz, whose RTL is a patched copy of the tree in its build folder (three_units.mk, low_power.mk,
 # fast.mk), LEVEL=seosan_mtb_spares for that release with spare cells, which reads its tree and synthesis
-# (spares.mk), and LEVEL=seosan_mtb_eco2 for ECO 2 on that release's routed database (eco2.mk)
+# (spares.mk), LEVEL=seosan_mtb_eco2 for ECO 2 on that release's routed database (eco2.mk) and
+# LEVEL=seosan_mtb_eco3 for ECO 3 on ECO 2's (eco3.mk)
 LEVEL := $(DESIGN)
 export LEVEL
 BUILD := build/$(LEVEL)
 export BUILD_DIR := $(BUILD)
-# the build whose floorplan, placement and scan chains the level keeps: release 2.3's for ECO 2
-FLOW_BASE := $(if $(filter seosan_mtb_eco2,$(LEVEL)),build/seosan_mtb_spares,$(BUILD))
+# the build whose floorplan, placement and scan chains the level keeps: release 2.3's for ECOs 2 and 3
+ECO_SPARE_LEVELS := seosan_mtb_eco2 seosan_mtb_eco3
+FLOW_BASE := $(if $(filter $(ECO_SPARE_LEVELS),$(LEVEL)),build/seosan_mtb_spares,$(BUILD))
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 RTL_FILES := rtl/mtb_pkg.sv $(filter-out rtl/mtb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL := $(if $(filter $(DESIGN),$(LEVEL)),$(RTL_FILES),$(addprefix $(BUILD)/tree/,$(RTL_FILES)))
 # the 1.2 GHz levels have functional constraints of their own
-FUNC_SDC := constraints/$(if $(filter seosan_mtb_fast seosan_mtb_spares seosan_mtb_eco2,$(LEVEL)),func_fast,func).sdc
+FUNC_SDC := constraints/$(if $(filter seosan_mtb_fast seosan_mtb_spares $(ECO_SPARE_LEVELS),$(LEVEL)),func_fast,func).sdc
 SDC := $(FUNC_SDC) constraints/shift.sdc constraints/environment.sdc
 FLOW := flow/settings.tcl flow/common.tcl flow/checks.tcl $(SDC)
 NETLIST := $(BUILD)/synth/$(DESIGN).v
@@ -92,7 +94,7 @@ $(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 # leakage recovery on the routed design, for the levels whose entry in the settings' level table asks for it
 RECOVERED_LEVELS := seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares
 # levels with spare-cell clusters, which get the spare check and compare their abstract with the level they replace
-SPARE_LEVELS := seosan_mtb_spares seosan_mtb_eco2
+SPARE_LEVELS := seosan_mtb_spares $(ECO_SPARE_LEVELS)
 ROUTED := $(BUILD)/$(if $(filter $(LEVEL),$(RECOVERED_LEVELS)),12_leakage_recovery,11_eco).odb
 $(eval $(call layout_stage,12_leakage_recovery,flow/leakage_recovery.tcl,$(BUILD)/11_eco.odb))
 
@@ -101,6 +103,8 @@ final: $(FINAL)/$(DESIGN).def
 
 ifeq ($(LEVEL),seosan_mtb_eco2)
 include eco2.mk
+else ifeq ($(LEVEL),seosan_mtb_eco3)
+include eco3.mk
 else
 $(FINAL)/$(DESIGN).def: $(FINAL)/$(DESIGN).inputs
 	mkdir -p $(@D)
@@ -156,7 +160,7 @@ $(REPORTS)/power_sources.toml: $(FINAL)/$(DESIGN).def scripts/power_sources.tcl
 
 # floorplan and scan targets against the placed design; each case under tests/cases must trip the check it names
 # Another database is checked in its final state, against the floorplan of the flow's own layout.
-CHECKED := $(if $(and $(OWN_FLOW),$(filter-out seosan_mtb_eco2,$(LEVEL))),6_detail_place,final/$(DESIGN))
+CHECKED := $(if $(and $(OWN_FLOW),$(filter-out $(ECO_SPARE_LEVELS),$(LEVEL))),6_detail_place,final/$(DESIGN))
 CHECK_FLOORPLAN = PLACED_DB=$(OWN_LAYOUT)/$(CHECKED).odb FLOORPLAN_DEF=$(FLOW_BASE)/1_floorplan.def \
   $(RUN_CHECK) scripts/check_floorplan.tcl
 
@@ -188,9 +192,9 @@ $(REPORTS)/placed.png: $(BUILD)/6_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$@ $(RUN_PICTURE) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # the last netlist of the flow against the RTL
-PROVED := $(if $(filter seosan_mtb_eco2,$(LEVEL)),final/$(DESIGN),6_detail_place)
+PROVED := $(if $(filter $(ECO_SPARE_LEVELS),$(LEVEL)),final/$(DESIGN),6_detail_place)
 
-ifneq ($(LEVEL),seosan_mtb_eco2)
+ifeq ($(filter $(ECO_SPARE_LEVELS),$(LEVEL)),)
 equivalence: $(BUILD)/$(PROVED).odb $(EQUIVALENCE_SCRIPT)
 	$(RUN_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/$(PROVED).v $(BUILD)/synth/stages $(RTL) > $(LOGS)/equivalence.log 2>&1 || { tail -20 $(LOGS)/equivalence.log; exit 1; }
 	tail -1 $(LOGS)/equivalence.log
@@ -207,7 +211,8 @@ clean:
 include release.mk
 
 # ECO 1 on the routed database of release 1.0, the derivative with three power units, its low-power release,
-# that release at 1.2 GHz, its spare-cell release and ECO 2 on that, each started from the top level
+# that release at 1.2 GHz, its spare-cell release, ECO 2 on that and ECO 3 on ECO 2, each started from the top
+# level
 ifeq ($(LEVEL),$(DESIGN))
 include eco.mk
 include three_units.mk
@@ -215,4 +220,5 @@ include low_power.mk
 include fast.mk
 include spares.mk
 include eco2.mk
+include eco3.mk
 endif

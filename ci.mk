@@ -5,11 +5,11 @@ CI_STEPS := ci-model ci-function ci-flow ci-early
 
 .PHONY: ci $(CI_STEPS)
 
-# The steps run in four lanes side by side, each lane in its order, since release 1.0's early sign-off and the
+# The steps run in five lanes side by side, each lane in its order, since release 1.0's early sign-off and the
 # unit-count cases of release 2.0 read the placement that ci-flow builds, and release 2.3 reads the synthesis
-# that ci-fast builds. Release 2.4's step needs no layout and has a lane of its own. Each step writes its own log, and
-# the logs follow in step order once every lane has ended.
-CI_LANES := ci-model,ci-flow,ci-early,ci-three-units ci-function,ci-eco1,ci-low-power ci-fast,ci-spares ci-eco2
+# that ci-fast builds. The steps of releases 2.4 and 2.5 need no layout and have a lane each. Each step writes its
+# own log, and the logs follow in step order once every lane has ended.
+CI_LANES := ci-model,ci-flow,ci-early,ci-three-units ci-function,ci-eco1,ci-low-power ci-fast,ci-spares ci-eco2 ci-eco3
 CI_LOGS := build/ci
 
 ci:

@@ -7,7 +7,7 @@ CORNERS := slow typical fast
 VIEW_MODES := func shift
 OWN_CHECKS = check-floorplan clock-check scan-check xcheck slvt-check utilization-check band-check views-check \
   $(if $(OWN_FLOW),,lef-compare) $(if $(filter $(SPARE_LEVELS),$(LEVEL)),spare-check lef-compare) \
-  $(if $(filter seosan_mtb_eco2,$(LEVEL)),map-check)
+  $(if $(filter $(ECO_SPARE_LEVELS),$(LEVEL)),map-check)
 
 .PHONY: views views-check test-views-check lef-compare test-lef-compare signoff own-checks worst-paths
 
@@ -48,7 +48,7 @@ test-views-check: $(TIMING_VIEWS) $(LAYOUT_VIEWS) scripts/views_check.tcl
 # the abstract of another database against the flow's own, for a change that must keep the block's outline,
 # pins and blockages; a level with spares against the level that it replaces at the same pins, ECO 2 against
 # release 2.3
-LEF_REFERENCE = $(if $(filter seosan_mtb_eco2,$(LEVEL)),build/seosan_mtb_spares,$(if $(filter $(SPARE_LEVELS),$(LEVEL)),build/seosan_mtb_fast,$(BUILD)))/views/$(DESIGN).lef
+LEF_REFERENCE = $(if $(filter seosan_mtb_eco3,$(LEVEL)),build/seosan_mtb_eco2,$(if $(filter seosan_mtb_eco2,$(LEVEL)),build/seosan_mtb_spares,$(if $(filter $(SPARE_LEVELS),$(LEVEL)),build/seosan_mtb_fast,$(BUILD))))/views/$(DESIGN).lef
 LEF_COMPARE = LEF_REFERENCE=$(LEF_REFERENCE) LEF_CHANGED=$(VIEWS)/$(DESIGN).lef tclsh scripts/lef_compare.tcl
 
 lef-compare: $(VIEWS)/$(DESIGN).lef scripts/lef_compare.tcl
@@ -79,7 +79,7 @@ SIGNOFF_CHECKS :=
 # since release 2.3 reads release 2.2's synthesis, final layout and abstract, and release 2.4 release 2.3's final
 # layout, spare map and abstract. Each target writes its own log, and
 # the logs follow in the order of SIGNOFF_CHECKS once both lanes have ended.
-SIGNOFF_LANES := eco1-signoff,three-units-signoff,low-power-signoff fast-signoff,spares-signoff,eco2-signoff
+SIGNOFF_LANES := eco1-signoff,three-units-signoff,low-power-signoff fast-signoff,spares-signoff,eco2-signoff,eco3-signoff
 SIGNOFF_LOGS := build/signoff/levels
 
 signoff: views

@@ -31,20 +31,27 @@ foreach inst [$block getInsts] {
 }
 
 # spare cells of a level with spares: flops and gates in two further colours, and those that a change uses, named
-# by its ECO map, in a third
-set used_spares [dict create]
-if {[info exists ::env(PICTURE_USED_SPARES)]} {
-  set channel [open $::env(PICTURE_USED_SPARES)]
-  while {[gets $channel line] >= 0} {
-    if {[string match spare_* $line]} { dict set used_spares [lindex [split $line ,] 0] 1 }
+# by its ECO map, in a third; beside the latest change's spares, those of earlier changes take a fourth
+proc read_used_spares {variable} {
+  set used [dict create]
+  if {[info exists ::env($variable)]} {
+    set channel [open $::env($variable)]
+    while {[gets $channel line] >= 0} {
+      if {[string match spare_* $line]} { dict set used [lindex [split $line ,] 0] 1 }
+    }
+    close $channel
   }
-  close $channel
+  return $used
 }
+set used_spares [read_used_spares PICTURE_USED_SPARES]
+set new_spares [read_used_spares PICTURE_NEW_SPARES]
 if {$spares} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $used_spares $name]} {
+    if {[dict exists $new_spares $name]} {
       lappend highlights $name 4
+    } elseif {[dict exists $used_spares $name]} {
+      lappend highlights $name [expr {[dict size $new_spares] ? 7 : 4}]
     } elseif {[string match spare_* $name]} {
       lappend highlights $name [expr {[string match *_flop_* $name] ? 2 : 3}]
     }

@@ -79,8 +79,8 @@ test-scan-check: $(SCAN_RECORD) $(SCAN_MODELS) scripts/scan_check.tcl
 
 # four-state simulation of the RTL from unknown: no control output unknown once both resets have acted
 RTL_SOURCES = $(OWN_RTL)
-# release 2.4 also watches its PEAK registers and their next state
-XCHECK_BENCH := scripts/xcheck_gate_monitor.sv $(if $(filter seosan_mtb_eco2,$(LEVEL)),scripts/xcheck_peak_monitor.sv) scripts/xcheck_tb.sv
+# releases 2.4 and 2.5 also watch their PEAK registers and their next state
+XCHECK_BENCH := scripts/xcheck_gate_monitor.sv $(if $(filter $(ECO_SPARE_LEVELS),$(LEVEL)),scripts/xcheck_peak_monitor.sv) scripts/xcheck_tb.sv
 XCHECK = XCHECK_SOURCES="$(RTL_SOURCES) $(sort $(wildcard sim/*.sv))" XCHECK_BENCH="$(XCHECK_BENCH)" \
   XCHECK_TOP_FILE=$(filter $(DESIGN).sv %/$(DESIGN).sv,$(RTL_SOURCES)) XCHECK_WORK=$(1) \
   SIMULATION="$(call SIMULATE,$(1)/files.f,xcheck_tb,1)" tclsh scripts/xcheck.tcl
@@ -144,9 +144,9 @@ LOAD_DUTY_TESTBENCH = $(addprefix $(if $(filter $(DESIGN),$(LEVEL)),,$(BUILD)/tr
 WORKLOAD_DESCRIPTION = $(if $(filter $(DESIGN),$(LEVEL)),design.json,$(BUILD)/design.json)
 
 # the low-power slice's goal, 10% below release 2.0's 64.1 mW, and its 1.2 GHz grade's, which releases 2.3 and 2.4 keep
-BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast seosan_mtb_spares seosan_mtb_eco2,$(LEVEL)),44.85,57.69)
+BREAKDOWN_GOAL := $(if $(filter seosan_mtb_fast seosan_mtb_spares $(ECO_SPARE_LEVELS),$(LEVEL)),44.85,57.69)
 # The measures of releases 2.1 to 2.4 are built, so their breakdowns give the measured figures alone.
-BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares seosan_mtb_eco2,$(LEVEL)),--measured)
+BREAKDOWN_MEASURED := $(if $(filter seosan_mtb_low_power seosan_mtb_fast seosan_mtb_spares $(ECO_SPARE_LEVELS),$(LEVEL)),--measured)
 BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(1) --netlist $(BREAKDOWN_NETLIST) \
   --limits signoff/$(LEVEL).limits.toml --load-duty $(LOAD_DUTY)/simulation.log --goal $(BREAKDOWN_GOAL) \
   $(BREAKDOWN_MEASURED)
@@ -215,15 +215,16 @@ timing-record: $(call layout_input,$(BUILD)/final/$(DESIGN).def) scripts/timing_
 .PHONY: spare-check test-spare-check spare-map
 SPARE_DB = $(CHECK_DB)
 SPARE_CHECK = SPARE_DB=$(SPARE_DB) $(if $(filter seosan_mtb_eco2,$(LEVEL)),ECO_MAP=$(BUILD)/eco2_map_final.csv) \
+  $(if $(filter seosan_mtb_eco3,$(LEVEL)),ECO_MAP=$(BUILD)/used_spares.csv) \
   $(RUN_CHECK) scripts/spare_check.tcl
 
-spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
+spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl $(if $(filter seosan_mtb_eco3,$(LEVEL)),$(BUILD)/used_spares.csv)
 	mkdir -p $(CHECKS)
 	$(SPARE_CHECK) > $(CHECKS)/spare.log 2>&1; status=$$?; grep -E "^(ok|FAIL|info) |passed, [0-9]+ failed$$" $(CHECKS)/spare.log; exit $$status
 
-test-spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl
+test-spare-check: scripts/spare_check.tcl scripts/spare_trace.tcl $(if $(filter seosan_mtb_eco3,$(LEVEL)),$(BUILD)/used_spares.csv)
 	$(call run_cases,spare_check,$(SPARE_CHECK))
-	$(if $(filter seosan_mtb_eco2,$(LEVEL)),$(call run_cases,spare_check/eco2,$(SPARE_CHECK)))
+	$(if $(filter $(ECO_SPARE_LEVELS),$(LEVEL)),$(call run_cases,spare_check/eco2,$(SPARE_CHECK)))
 
 # the spare map of the routed database, which the documents keep beside the level's hand-off notes
 SPARE_MAP := doc/spare_map_$(LEVEL:$(DESIGN)_%=%).csv
