@@ -57,12 +57,15 @@ $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).gds.inputs
 	tail -1 $(ECO_BUILD)/logs/stream.log
 $(eval $(call stamp,$(ECO_FINAL)/$(DESIGN).gds,$(ECO_FINAL)/$(DESIGN).def flow/stream.py flow/settings.tcl))
 
-# continuous integration: the patched copy's description and testbench, and its mutants
+# continuous integration: the patched copy's description and testbench, and its mutants, then the early sign-off
+# of the patched copy's synthesized netlist, since release 1.1 has no placement of its own
 CI_STEPS += ci-eco1
 .PHONY: ci-eco1
 
 ci-eco1: $(ECO_BUILD)/design.json
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-eco1
+	$(MAKE) --no-print-directory eco1-synth
+	signoff run signoff/$(ECO).toml --early $(ECO_NETLIST) -j 8 --out $(CI_OUT)/ci-early-eco1
 
 # the ECO database's views, sign-off and own checks, which make signoff runs after release 1.0's
 ECO_RTL = $(ECO_TREE)/rtl/mtb_pkg.sv $(filter-out $(ECO_TREE)/rtl/mtb_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))

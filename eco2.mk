@@ -140,13 +140,14 @@ eco2-signoff: $(ECO2_BUILD)/design.json
 	$(ECO2_MAKE) synth
 	$(ECO2_MAKE) signoff; status=$$?; $(ECO2_MAKE) equivalence || status=1; exit $$status
 
-# continuous integration: release 2.4's lock, description and testbench, the mapping of the patch onto release
-# 2.3's spares with the ECO map check and its broken cases, and the four-state check with PEAK, none of which
-# needs a layout
+# continuous integration: release 2.4's lock, description, testbench and mutants, the mapping of the patch onto
+# release 2.3's spares with the ECO map check and its broken cases, the four-state check with PEAK, and the early
+# sign-off of the patched tree's synthesized netlist, none of which needs a layout
 CI_STEPS += ci-eco2
 .PHONY: ci-eco2
 
 ci-eco2: $(ECO2_BUILD)/design.json
-	signoff run signoff/$(ECO2_LEVEL).toml --only lock,design,bench -j 8 --out $(CI_OUT)/ci-eco2
-	$(ECO2_MAKE) map-check test-map-check xcheck
+	signoff run signoff/$(ECO2_LEVEL).toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ci-eco2
+	$(ECO2_MAKE) map-check test-map-check xcheck synth
+	signoff run signoff/$(ECO2_LEVEL).toml --early $(ECO2_BUILD)/synth/$(DESIGN).v -j 8 --out $(CI_OUT)/ci-early-eco2
 endif
