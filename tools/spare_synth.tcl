@@ -11,9 +11,11 @@ read_liberty {*}[lsearch -all -inline $slow_libs *LVT*]
 read_lef $tech_lef
 read_lef {*}$cell_lefs
 set_dont_use *
+# SPARE_AVOID names spare types that a change leaves to later ones
+set avoided [expr {[info exists ::env(SPARE_AVOID)] ? $::env(SPARE_AVOID) : {}}]
 set spare_gates {}
 foreach {type cell count} $spare_mix {
-  if {$type ni {tie flop}} { lappend spare_gates ${cell}_ASAP7_75t_L }
+  if {$type ni [concat {tie flop} $avoided]} { lappend spare_gates ${cell}_ASAP7_75t_L }
 }
 unset_dont_use $spare_gates
 
