@@ -43,14 +43,16 @@ $(BUILD)/trace/nets.csv: $(BUILD)/trace/nets.inputs
 	mv $@.new $@
 $(eval $(call stamp,$(BUILD)/trace/nets,$(ECO3_START) build/seosan_mtb_eco2/eco2_map_final.csv $(ECO3_USED) scripts/netlist_dump.tcl scripts/eco3_trace.py scripts/eco2_trace.py $(ECO3_NETS)))
 
-# the patch logic mapped onto the spare types alone
+# The patch logic is mapped onto the spare types alone, without AND2 and OR2: each cluster has one of each
+# against two NAND2, NOR2 and INV, and ECO 2 left 35,369 sites farther than 20 um from a free AND2.
+ECO3_AVOID := and2 or2
 patch: $(ECO3_PATCH)
 
 $(ECO3_PATCH): $(ECO3_PATCH).inputs
 	mkdir -p $(@D) $(LOGS)
-	$(RUN_SPARE_SYNTHESIS) $(@D) inflight_logic eco/inflight_logic.sdc eco/inflight_logic.sv > $(LOGS)/patch_synth.log 2>&1 || { tail -20 $(LOGS)/patch_synth.log; exit 1; }
+	SPARE_AVOID="$(ECO3_AVOID)" $(RUN_SPARE_SYNTHESIS) $(@D) inflight_logic eco/inflight_logic.sdc eco/inflight_logic.sv > $(LOGS)/patch_synth.log 2>&1 || { tail -20 $(LOGS)/patch_synth.log; exit 1; }
 	grep -E "^(cells|area|worst slack) " $(LOGS)/patch_synth.log
-$(eval $(call stamp,$(ECO3_PATCH),eco/inflight_logic.sv eco/inflight_logic.sdc tools/spare_synth.tcl flow/settings.tcl))
+$(eval $(call stamp,$(ECO3_PATCH),eco/inflight_logic.sv eco/inflight_logic.sdc tools/spare_synth.tcl flow/settings.tcl eco3.mk))
 
 # each mapped gate on a spare of its type that release 2.4 leaves free, and the fifth-bit registers on free spare
 # flops on clk

@@ -12,7 +12,7 @@ from random import Random
 from eco2_map import add_up, read_netlist
 
 REGISTERS = {f"inflight_top_q[{context}]": (f"top_next[{context}]", f"top_n[{context}]") for context in range(2)}
-GATE_BUDGET = 40
+GATE_BUDGET = 48
 REGISTER_BUDGET = 2
 ANNEAL_STEPS = 100000
 ANNEAL_COOLING = 0.9999

@@ -8,7 +8,7 @@ MAP_FIELDS = ["spare", "type", "cell", "x_um", "y_um", "patch_cell", "pins"]
 SPARE_FIELDS = ["cluster", "instance", "type", "cell", "x_um", "y_um", "clock", "chain", "position"]
 REGISTERS = [f"inflight_top_q[{context}]" for context in range(2)]
 REGISTER_BUDGET = 2
-GATE_BUDGET = 40
+GATE_BUDGET = 48
 
 passed = 0
 failed = 0
