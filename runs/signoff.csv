@@ -41,6 +41,20 @@ seosan_mtb_eco2,setup_slack_ns,0.009417
 seosan_mtb_eco2,synth_cells,57684
 seosan_mtb_eco2,timed_endpoints,55977
 seosan_mtb_eco2,wire_length_um,661811
+seosan_mtb_eco3,bench_compression_cycles,140
+seosan_mtb_eco3,bench_root_cycles,35700
+seosan_mtb_eco3,cell_area_um2,10354.1
+seosan_mtb_eco3,core_area_um2,26620.9
+seosan_mtb_eco3,die_area_um2,27336.5
+seosan_mtb_eco3,excepted_endpoints,0
+seosan_mtb_eco3,exceptions,3
+seosan_mtb_eco3,hold_slack_ns,0.001935
+seosan_mtb_eco3,period_ns,0.833
+seosan_mtb_eco3,power_mw,44.721
+seosan_mtb_eco3,setup_slack_ns,0.009417
+seosan_mtb_eco3,synth_cells,57685
+seosan_mtb_eco3,timed_endpoints,55981
+seosan_mtb_eco3,wire_length_um,662113
 seosan_mtb_fast,bench_compression_cycles,140
 seosan_mtb_fast,bench_root_cycles,35700
 seosan_mtb_fast,cell_area_um2,9973.7
