@@ -19,7 +19,11 @@ of a later ECO, the top's clock balance and the bit bands. DR-44 to DR-53 came f
 plan for ECO 2 (release 2.4, PEAK in SLOTS made in the metal and via layers of release 2.3) against
 the requirements and the whole plan, with release 2.3's RTL, flow, spare map and sign-off record at
 hand, which worked the read of PEAK, the reconnection of the spares, the gate count and the hold
-budget through the plan. Each finding below was shown with a
+budget through the plan. DR-54 to DR-56 came from a review of the plan for ECO 3 (release 2.5, a
+fifth bit in the walker's counts of compressions in flight made in the metal and via layers of
+release 2.4) against the requirements and the whole plan, with release 2.4's routed database, the
+change's trace, map and patch at hand, which worked the count's bound, the patch's equality with the
+RTL over every state and the testbench case through the plan. Each finding below was shown with a
 failing case. The fix is part of *Seosan-MTB specification* and *Seosan-MTB interface*, and the last
 column names the bench run, model or flow check that covers it.
 
@@ -558,3 +562,27 @@ column names the bench run, model or flow check that covers it.
      - The interface and integration notes state that a read with COUNT above 0 and PEAK at 0 comes
        from release 2.3 or earlier.
      - the integration notes, section Release 2.4, and the patched testbench's PEAK checks
+   * - DR-54
+     - A subtree of 33 leaves with TLAST on leaf 32 is aborted at V + 2 of the slot in which pair 15
+       commits, while its count reads 16, so release 2.4 frees its half there too. The plan named only
+       aborts at a pair's commit, and the testbench case did not reach this path.
+     - minor
+     - The specification gives the fault as an abort while the count reads 16, from the commit or
+       from an even TLAST checked at V + 2, and the testbench case adds a subtree of 33 leaves with
+       TLAST on leaf 32.
+     - run ``framing`` of release 2.5 (``abort_in_flight`` at its end), which fails on release 2.4
+       and passes on release 2.5 (r45)
+   * - DR-55
+     - In the same cases releases 1.0 to 2.4 also take a third leaf of subtree n + 2 about 2,091
+       cycles before subtree n's half is free, against the leaf stream's rule.
+     - minor
+     - The interface names both the leaf stream's and the node stream's rules as broken by those
+       releases.
+     - the same run, whose leaf check reports the third leaf
+   * - DR-56
+     - A spare flop's QN already drives the next scan input in release 2.4, so a check that every
+       used spare's output is on no net would stop the change.
+     - minor
+     - The ECO stage judges a spare flop by its D alone, and the specification says so.
+     - the ECO stage's first step on every build (r44, r45)
+

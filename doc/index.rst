@@ -7,7 +7,7 @@ Seosan-MTB documents
   and the port timing.
 * `Seosan-MTB integration <integration.rst>`_ gives what the chip top needs from the block: the
   hand-off views, clock and phase connection, insertion delay, scan, power, resets and, for
-  releases 2.3 and 2.4, the spare cells and the spares that ECO 2 uses.
+  releases 2.3 to 2.5, the spare cells and the spares that ECOs 2 and 3 use.
 * `Seosan-MTB design review <design_review.rst>`_ lists the review's findings and their fixes.
-* `Seosan-MTB releases <release.rst>`_ gives releases 2.4, 2.3, 2.2, 2.1, 2.0, 1.1 and 1.0, their sign-off verdicts,
+* `Seosan-MTB releases <release.rst>`_ gives releases 2.5, 2.4, 2.3, 2.2, 2.1, 2.0, 1.1 and 1.0, their sign-off verdicts,
   figures, views and known limitations.

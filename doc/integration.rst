@@ -9,8 +9,96 @@ those of release 1.0, from run r14, the whole sign-off run of commit 6cd2875 fro
 unless a row says otherwise. The section Release 1.1 gives what the ECO of that release changed,
 the section Release 2.0 the derivative with three power units, the section Release 2.1 that
 derivative with its power recovered, the section Release 2.2 release 2.1 closed at 1.2 GHz,
-the section Release 2.3 release 2.2 with spare cells in its base layers, and the section Release
-2.4 release 2.3 with the field PEAK in SLOTS, made in its metal and via layers alone.
+the section Release 2.3 release 2.2 with spare cells in its base layers, the section Release
+2.4 release 2.3 with the field PEAK in SLOTS, made in its metal and via layers alone, and the
+section Release 2.5 release 2.4 with a fifth bit in the walker's counts of compressions in flight,
+made the same way.
+
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with each of the tree walker's two counts of compressions in flight
+widened from four bits to five, made by ECO 3 in the metal and via layers alone. Releases 1.0 to
+2.4 free an aborted subtree's level-buffer half too early when the subtree is aborted while it
+holds all 15 channels, and then send wrong nodes under the next subtree's tag with no error flag
+(*Seosan-MTB releases*, section Release 2.5). A source that loses one TLAST, or ends a subtree cut
+short by ``rst_n`` with an early TLAST, can cause it, so a top that carries an earlier release
+takes release 2.5 or keeps every subtree whole. The ECO stage took release 2.4's final routed
+database, connected 40 of the spare cells that release 2.4 leaves free and routed again the 65 nets
+that the change touches, with no placement step. The sign-off command's frozen check compared the
+final layout with release 2.4's final DEF and found no change of base layers, clock tree, ports,
+pins, pin order or outline, and its goals found no cell added, removed, moved or resized. A top
+therefore takes release 2.5 in place of release 2.4 at the same pins, and it must replace every view.
+The ports, the register map, ID, the clocks, the port budgets and the throughput in cycles are
+release 2.4's, so software cannot tell the two releases apart by their registers.
+
+The figures of release 2.5 come from run r45, the sign-off of its final layout with ``--record``
+(``make eco3-signoff``), and from the project's own checks on the same layout in that run. The
+sign-off command ended with SIGNOFF PASS with 29 checks passed. The testbench's twelve runs passed
+on the patched RTL and on the synthesized and final netlists, with 99.8% of lines and 99.3% of
+branches covered and 28 of 30 mutants caught, and the equivalence checks against the synthesized
+netlist and against the RTL passed. The own checks passed 11 of 11 (``runs/r45_eco3_signoff.rst``).
+Setup at SS meets by 9.4 ps on release 2.4's path into ``u_axil_regs.rdata_q[10]``, and the
+change's own paths meet by 76.5 ps in the layout tool's routed timing.
+
+The views are built by ``make eco3-views`` under ``build/seosan_mtb_eco3/views``, with the same
+names as release 2.4's, and read back by ``make eco3-views-check``, which passed its 20 items. The
+abstract and the SDC files of both modes are equal to release 2.4's byte for byte, and
+``make eco3-lef-compare`` found the outline, all 686 pins and all 26 obstruction lines equal. The
+GDS, the netlists (69,317 instances with 7 macros), the Liberty models and the SPEF (75,497 nets,
+38 more than release 2.4, the outputs of the change's gates) are new.
+
+Clocks and timing model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No clock net is among the 65 nets that the ECO stage routed again, and ``make eco3-clock-check``
+gave release 2.4's insertion delays, skews and divider offsets at SS, TT and FF in both modes (the
+tables of the section Release 2.4, Clocks), so the top balances release 2.5 to the same figures.
+Compared table by table with release 2.4's, the Liberty views' delays and constraints at SS, TT and
+FF differ by 0.1 ps at most (clock-to-output arcs of ``m_node_tdata``), so the table of the section
+Release 2.4, Timing model, holds for release 2.5. The views check found the model optimistic against its
+routed netlist by at most 0.7 ps at SS and 0.2 ps at FF (``scan_in[8]`` hold), as for release 2.4.
+
+Hold at FF meets by 2.3 ps in ``func`` (a scan hop between the spare flops ``spare_c54_flop_1`` and
+``spare_c47_flop_1``) and by 1.9 ps in ``shift`` (``s_leaf_tdata[4]`` into
+``u_leaf_in.head_data_q[4]``), against 2.2 and 2.3 ps in release 2.4. The leaf-stream path has
+release 2.4's data and capture clock delays. The sign-off times the input from the arrival of a
+register that it takes at the mean clock arrival, and it took other registers in release 2.5, 0.3
+ps later in ``func`` and 0.3 ps earlier in ``shift``. Flat timing of the top at FF was not run.
+
+Power
+~~~~~
+
+On the workload at SS the block takes 44.72 mW, as release 2.4, against the goal of 44.85 mW, and
+the static IR drop is 0.81% (5.1 mV). The two registers were clocked already as spare flops, and the
+change's gates switch only with the walker's commits and finishes. The SRAM figures and the IR drop
+rest on the abstract, typical-only SRAM views and are estimates.
+
+Fifth-bit registers and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth bits are held in two spare scan flops of release 2.3 on the ungated ``clk``, at their
+places and on their scan chains. Each keeps its clock pin, SE and scan input, and only D moves from
+the tie net to the bit's next state. The register takes its inverted output from the flop's ``_qn``
+net, which still feeds the next flop on the chain. A spare flop has no reset pin, so the bit clears
+synchronously through spare gates from the walker's clear of its context, which carries
+``u_clock_reset.core_reset_q``, the registered reset of the ``clk`` domain.
+
+========= =========================== ==================== ==================== ===== ========
+context   register                    spare flop           x, y (um)            chain position
+========= =========================== ==================== ==================== ===== ========
+0         ``inflight_top_q[0]``       ``spare_c5_flop_1``  115.263, 8.235       11    372
+1         ``inflight_top_q[1]``       ``spare_c76_flop_1`` 117.693, 4.455       11    382
+========= =========================== ==================== ==================== ===== ========
+
+ECO 3 used 40 spares: the two flops and 38 gates (16 NAND2, 10 INV, 8 NOR2, 2 OAI22, 2 XOR2), no
+AND2 or OR2, no tie cell, no flop on ``clk_lite`` and no hold buffer. With the 55 spares of ECO 2,
+1,867 of release 2.3's 1,962 spares are left. ``doc/eco3_map.csv`` holds the final ECO map, one line
+for each used spare. The ECO map check (``make eco3-map-check``) passed all 14 items, and the spare
+check of r45 (``make eco3-spare-check``) passed all 26 items with the spares of both changes apart.
+Its reach lines give, for the free spares, 35,369 sites farther than 20 um from a free AND2, 19,465
+from a free OR2, 10,483 from a free OAI22, 3,532 from a free NAND2 (at most 25.7 um, beside the
+walker) and 38 from a free MAJ. The 20 um rule is one of release 2.3's base.
 
 Release 2.4
 -----------

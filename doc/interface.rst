@@ -10,6 +10,12 @@ constants and reports status and errors. The function behind the ports is given 
 Releases
 --------
 
+Release 2.5 is release 2.4 with the tree walker's counts of compressions in flight widened to five
+bits, made in the metal and via layers alone. Its ports, protocols, register map, ID, port budgets,
+throughput in cycles and pin positions are release 2.4's, and everything below holds for it.
+Releases 1.0 to 2.4 break the rules of sections Leaf stream and Node stream after a subtree is
+aborted while it holds every channel (*Seosan-MTB specification*, section Subtrees and levels).
+
 Release 2.4 is release 2.3 with the field PEAK in SLOTS (section Register map), made in the metal
 and via layers alone. Its ports, protocols, ID, port budgets, throughput in cycles and pin
 positions are release 2.3's, and everything below that holds for release 2.3 holds for release 2.4,

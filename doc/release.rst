@@ -1,6 +1,78 @@
 Seosan-MTB releases
 ===================
 
+Release 2.5
+-----------
+
+Release 2.5 is release 2.4 with a fifth bit in each of the tree walker's two counts of compressions
+in flight, made by ECO 3 in release 2.4's metal and via layers alone. The change reconnects 32 of the
+spare cells that release 2.4 leaves free (two scan flops as the fifth-bit registers and 30 gates) and
+routes again the 63 nets that it touches. Every cell and fill cell, the clock tree's cells and sinks,
+the outline, pins, macros and power grid are release 2.4's, so a top takes release 2.5 in place of
+release 2.4 at the same pins, with every view replaced. Ports, registers, ID and throughput are
+release 2.4's, so software cannot tell the two releases apart by their registers.
+
+Fault mended
+~~~~~~~~~~~~
+
+Releases 1.0 to 2.4 count each subtree's compressions in flight in four bits. A subtree that holds
+all 15 channels counts 16 for two cycles, because an admission into a channel commits two cycles
+before that channel's finishing state leaves the count, and four bits read 0 then. If the subtree is
+aborted in those cycles (an early TLAST closing pair 15 or later, pair 127 without TLAST, or a TLAST
+on an even leaf checked in the cycle after the commit), the walker frees its level-buffer half with
+15 compressions in flight. Subtree n + 2 takes the half at once, its leaves are taken early, and the
+finishes of subtree n count as its nodes, so nodes with wrong digests and nodes outside the tree
+(level 2 index 64 and above) leave under subtree n + 2's tag, with no error flag. A source that
+loses one TLAST, or ends a subtree cut short by ``rst_n`` with an early TLAST, can cause it.
+Release 2.5 counts in five bits, and the half is freed only when the count is 0
+(*Seosan-MTB specification*, section Subtrees and levels).
+
+Contents
+~~~~~~~~
+
+=============================== =================================================================
+item                            content
+=============================== =================================================================
+RTL and testbench               release 2.4's tree with ``eco/inflight.patch``, applied by make to a
+                                copy under ``build/seosan_mtb_eco3/tree`` (``make eco3-tree``); the
+                                patch changes the tree walker and the testbench, whose ``framing``
+                                run ends with three subtrees aborted while they hold every channel
+netlist                         the patched tree's synthesis, the sign-off's reference netlist
+change                          ``eco/inflight_logic.sv`` and ``eco/inflight_logic.sdc``, mapped
+                                onto the spare types by synthesis; ``scripts/eco3_trace.py`` finds
+                                its nets (``doc/eco3_nets.csv``), ``scripts/eco3_map.py`` assigns
+                                spares that ``doc/eco2_map.csv`` does not name, and
+                                ``flow/eco3.tcl`` makes the change on release 2.4's final database
+ECO map                         ``doc/eco3_map.csv``, written by ``flow/eco3.tcl``
+checks                          release 2.4's own checks, with the spare check taking the spares of
+                                both ECOs apart, the ECO map check (``scripts/eco3_map_check.py``),
+                                the abstract against release 2.4's, and the equivalence proof in
+                                two steps
+sign-off configuration          ``signoff/seosan_mtb_eco3.toml`` with the locked limits, release
+                                2.4's base layers, clock tree, ports, pins, pin order and outline
+                                frozen against its final layout, goals of 0 cells added, removed,
+                                moved and resized, the power goal of 44.85 mW and the workload at
+                                833 ps
+make targets                    ``eco3.mk``: ``eco3-tree`` and ``eco3-NAME`` for every target NAME
+                                of the flow and its checks, such as ``eco3-map-check``
+run records                     ``runs/r44_eco3_first_signoff.rst``, ``runs/r45_eco3_signoff.rst``
+=============================== =================================================================
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+Run r44 traced the change's nets, made a first mapping and signed it off with ``--record``
+(SIGNOFF PASS, own checks 11 of 11, both proofs EQUIVALENT), but that mapping took 14 of the spare
+AND2s, which each cluster holds once. Run r45 mapped the logic without AND2 and OR2 onto 38 gates,
+made the change again and signed off the final layout with ``--record``: SIGNOFF PASS with 29 checks
+passed, own checks 11 of 11 and both proofs EQUIVALENT. It wrote release 2.5's rows of
+``runs/signoff.csv``: setup +9.4 ps at SS on release 2.4's PEAK path, hold +1.9 ps at FF on a
+leaf-stream input in ``shift``, 44.72 mW on the workload against the goal of 44.85 mW (an estimate
+on the typical-only SRAM views), IR drop 0.81%, 28 of 30 mutants and 20 of 20 in control logic
+caught. The testbench's ``framing`` run with its three abort cases passed on the patched RTL and on
+the synthesized and final netlists, and fails on release 2.4's RTL (r44, r45). Release 2.5 is commit
+55c23c9.
+
 Release 2.4
 -----------
 
@@ -12,6 +84,9 @@ Every cell and fill cell, the clock tree's cells and sinks, the outline, pins, m
 are release 2.3's, so a top takes release 2.4 in place of release 2.3 at the same pins, with every
 view replaced, since the router moved wires of every metal layer from M2 to M7. ID is unchanged, and
 a SLOTS read with COUNT above 0 and PEAK at 0 comes from release 2.3 or earlier.
+
+Release 2.4 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
 
 Contents
 ~~~~~~~~
@@ -89,6 +164,9 @@ pins. It was placed and routed again with 109 clusters of spare cells (1,962 cel
 flops on the ungated clocks), so its clock tree, divider offset and every view are its own. ECO 2,
 the first metal-only change on it, will be a release of its own.
 
+Release 2.3 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
+
 Contents
 ~~~~~~~~
 
@@ -151,6 +229,9 @@ and of the mixing layer's constant mask for each word, and left the other classe
 latency changes. On the workload at SS the block draws 43.77 mW at 833 ps (run r30) against the goal
 of 44.85 mW. The outline is derived again from its netlist.
 
+Release 2.2 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
+
 Contents
 ~~~~~~~~
 
@@ -209,6 +290,9 @@ flavour that leaks less. On the workload at SS the block draws 41.75 mW (run r27
 2.0's 64.1 mW and the goal of 57.69 mW. The netlist is smaller, so the outline is derived again from it.
 It is built by ``make`` and signed off by ``make signoff`` from commit 5541fe6 together with
 releases 1.0, 1.1 and 2.0, which stay as they were.
+
+Release 2.1 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
 
 Contents
 ~~~~~~~~
@@ -363,6 +447,9 @@ before. It is laid out in its own outline by the same flow, and is built by ``ma
 off by ``make signoff`` from commit c609e42 together with releases 1.0 and 1.1, which stay as
 they were.
 
+Release 2.0 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
+
 .. figure:: layout_three_units.png
    :alt: placement of the routed layout of release 2.0, routing hidden, with the seven SRAM
          macros, the 31 bit bands and the ports marked
@@ -505,6 +592,9 @@ number of occupied state slots (*Seosan-MTB interface*, section Register map). I
 ECO on the final routed database of release 1.0, as ``make`` rebuilds it. ``make eco1`` builds
 it, and ``make signoff`` builds and signs it off from commit 3558783 together with release 1.0,
 which is still built and signed off unchanged.
+
+Release 1.1 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
 
 Contents
 ~~~~~~~~
@@ -650,6 +740,9 @@ Release 1.0
 
 Release 1.0 is the block ``seosan_mtb`` with two power units, hardened flat on ASAP7 at 889 ps,
 as built by ``make signoff`` from commit 3765da4.
+
+Release 1.0 carries the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends (section Release 2.5).
 
 .. figure:: layout.png
    :alt: placement of the routed layout, routing hidden, with the seven SRAM macros, the 31 bit

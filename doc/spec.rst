@@ -54,14 +54,16 @@ stream protocols and registers are given in *Seosan-MTB interface*.
 Releases
 --------
 
-Seven releases are built from one source tree. They have the same ports, function and floorplan
+Eight releases are built from one source tree. They have the same ports, function and floorplan
 structure, and differ in the number of power units, in the register SLOTS, in their clock gates, in
-their clock and in spare cells.
+their clock, in spare cells and in the width of the walker's count of compressions in flight.
 
 ======= ========================== ===== ===================== ==================================
 release level                      power register map          built from
                                    units
 ======= ========================== ===== ===================== ==================================
+2.5     ``seosan_mtb_eco3``        3     2.4's                 ECO 3 on release 2.4's routed
+                                                               database, in metal and vias
 2.4     ``seosan_mtb_eco2``        3     2.3's, PEAK in SLOTS  ECO 2 on release 2.3's routed
                                                                database, in metal and vias
 2.3     ``seosan_mtb_spares``      3     1.1's, SLOTS at 0x018 release 2.2's tree and netlist,
@@ -130,12 +132,19 @@ where release 2.3 has them. Make applies ``eco/peak.patch`` after release 2.2's 
 copy under ``build/seosan_mtb_eco2/tree`` (``make eco2-tree``). The patch changes the RTL, the
 testbench and its description, and every step that builds or checks release 2.4 reads that copy.
 
+Release 2.5 is release 2.4 with a fifth bit in each subtree context's count of compressions in
+flight (see Subtrees and levels), made by ECO 3 on release 2.4's routed database in the same way.
+Make applies ``eco/inflight.patch`` after release 2.4's five patches, to a copy under
+``build/seosan_mtb_eco3/tree`` (``make eco3-tree``). The patch changes the tree walker and the
+testbench, whose ``framing`` run ends with three subtrees aborted while they hold every channel.
+
 ID reads 0x4D544231 in every release, so software cannot tell release 2.1 or 2.0 from release 1.x
 by its registers. The top knows which slice it carries. A SLOTS read with COUNT above 0 and PEAK at
 0 comes from release 2.3 or earlier. Where the releases differ, this specification gives release
 2.4, 2.3, 2.2 or 2.1 first, then release 2.0 and then release 1.x. Where release 2.1 is not named,
 it is as release 2.0, where release 2.2 is not named, it is as release 2.1, where release 2.3 is
-not named, it is as release 2.2, and where release 2.4 is not named, it is as release 2.3.
+not named, it is as release 2.2, where release 2.4 is not named, it is as release 2.3, and where
+release 2.5 is not named, it is as release 2.4.
 
 Throughput
 ----------
@@ -344,6 +353,16 @@ n - 1 has received all its leaves or was aborted, and subtree n - 2 has freed it
 freed when its subtree's root has finished, or when an aborted subtree has nothing left in flight.
 Until then ``s_leaf_tready`` stays low, apart from up to two beats of subtree n that the leaf buffer
 takes behind the last beat of subtree n - 1.
+
+The walker counts each subtree's compressions in flight, from the commit of an admission to the
+finish of its node. One subtree can hold all 15 channels, and an admission into a channel whose
+state finishes in that slot commits at V + 1, two cycles before the finishing state leaves the count
+at V + 3, so the count reaches 16 and has five bits. Releases 1.0 to 2.4 count in four bits, which
+wrap to 0 at 16. In those releases a subtree aborted while its count reads 16 frees its half with 15
+compressions in flight, and subtree n + 2 then takes the half and mixes their nodes into its own.
+The abort can come from the commit at V + 1 (an early TLAST closing pair 15 or later, or pair 127
+without TLAST) or from a TLAST on an even leaf that the walker checks at V + 2. Release 2.5 mends
+this (see Metal-only ECO 3).
 
 Leaf framing
 ~~~~~~~~~~~~
@@ -1494,3 +1513,63 @@ The change's paths from the slot count into the read-data register have the leas
 block, because the count comes late from the state store's subtractor and the spares of one
 function stand up to 30 um apart. Hold needed two buffers, on the branches from two PEAK registers
 through their multiplexers into the read-data register.
+
+Metal-only ECO 3
+----------------
+
+Release 2.5 widens the walker's two counts of compressions in flight from four bits to five in
+release 2.4's metal and via layers alone, with release 2.4's spares that ECO 2 left free. The RTL
+keeps the four low bits in ``inflight_q`` and gives the fifth its own register,
+``inflight_top_q``, so that every register of release 2.4 keeps its name. The fifth bit changes
+when the four-bit count passes 15 upwards or 0 downwards, and the release term of a context, which
+frees its half, needs the fifth bit at 0 unless the context's root finishes.
+
+Nets and logic
+~~~~~~~~~~~~~~
+
+``scripts/eco3_trace.py`` finds the change's nets by their function on a dump of release 2.4's
+routed database, as for ECO 2: the commit and the finish of each context, the clear of each
+context's counters (core reset or allocation), the decode of level 8 of the finishing node, and each
+context's release term without its allocation bit (the root finished, or aborted with the four-bit
+count at 0). The release term must be one net from which every other net of the same function is
+formed, or the trace stops, since a copy would keep the old function. The nets stand in
+``doc/eco3_nets.csv``.
+
+The change's logic is ``eco/inflight_logic.sv``. For each context it forms the fifth bit's next
+state from the four count bits, the commit, the finish and the clear, and the new release term as
+the old term ANDed with the fifth bit's inverse or the root's finish. The ECO stage
+(``flow/eco3.tcl``) moves every load of the old release term to the new one. Synthesis maps the
+logic onto the spare gate types without AND2 and OR2, which each cluster holds once and which ECO 2
+left scarcest (35,369 sites farther than 20 um from a free AND2), and ``scripts/eco3_map.py``
+assigns each gate to a spare of its type that ``doc/eco2_map.csv`` does not name, by annealing on
+wire length. The two fifth-bit
+registers are free spare flops on the ungated ``clk``, which keep their scan chains, order and
+scan enable, and clear synchronously through the clear nets, which carry ``core_reset_q``.
+
+The ECO stage checks each used spare's cell and place against the spare map, and that it is still
+free in release 2.4: a gate's inputs on a tie net and its output on no net, a flop's D on a tie net
+(its QN already feeds the next scan input). It then judges hold and routes the touched nets as ECO
+2's stage does. The registers whose logic changed are found by walking the
+database from the moved loads (``allocated_q[1:0]`` and ``older_q``) and are judged with the two
+new registers.
+
+Budgets
+~~~~~~~
+
+================================== ===================== ===========================================
+item                               estimate              release 2.5 (r44)
+================================== ===================== ===========================================
+registers changed                  2 spare flops on      2 spare flops on ``clk``
+                                   ``clk``
+gates changed                      30 to 40, 48 at most, 38 gates: 16 NAND2, 10 INV, 8 NOR2, 2 OAI22,
+                                   no AND2 or OR2        2 XOR2, no hold buffer
+cells added, removed, moved,       0                     0
+resized
+loads moved                        5                     5
+nets rerouted                      about 60              65
+power on the workload at SS        under 44.85 mW        44.72 mW, as release 2.4
+setup at SS, hold at FF            both met              +9.4 ps (release 2.4's path), +1.9 ps
+================================== ===================== ===========================================
+
+The change's own paths meet setup by 76.5 ps at SS and hold by 38.5 ps at FF in the layout tool's
+routed timing, so no spare buffer was needed for hold.
