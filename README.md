@@ -5,19 +5,22 @@ subtrees of 256-bit leaf digests on an AXI4-Stream port, compresses every pair w
 permutation over the integers modulo 2^31 - 1 (sixteen 31-bit words, ten rounds), and streams all
 255 nodes of each subtree, tagged with subtree, level and index, on a second AXI4-Stream port. An
 AXI4-Lite register file on a divided clock starts the engine and loads the constants. The block is
-hardened flat on ASAP7 with seven SRAM macros. The newest release, 2.4, is release 2.3 changed in
-its metal and via layers alone: SLOTS gains PEAK (bits 13:8), the greatest number of occupied state
-slots in any core cycle since the last core reset, built from 55 of release 2.3's spare cells. Every
-cell, the clock tree, the outline, the pins and the power grid are release 2.3's, so a top takes it in
-place of release 2.3 at the same pins with every view replaced. It keeps release 2.3's function
-otherwise, its clocks (833 ps), throughput (one compression every 140 cycles and one subtree root
-every 35,700) and power (44.72 mW on the workload at SS, run r39).
+hardened flat on ASAP7 with seven SRAM macros. The newest release, 2.5, is release 2.4 changed in
+its metal and via layers alone: each of the tree walker's two counts of compressions in flight
+gains a fifth bit, built from 40 of the spare cells that release 2.4 leaves free, so an aborted
+subtree frees its level-buffer half only once nothing of it is in flight. Releases 1.0 to 2.4 count
+in four bits, which wrap at 16, and after an abort while the subtree holds all 15 channels they send
+wrong nodes under the next subtree's tag (*Seosan-MTB releases*, section Release 2.5). Every cell,
+the clock tree, the outline, the pins and the power grid are release 2.4's, so a top takes release
+2.5 in place of release 2.4 at the same pins with every view replaced. Its registers, clocks (833
+ps), throughput (one compression every 140 cycles and one subtree root every 35,700) and power
+(44.72 mW on the workload at SS, run r45) are release 2.4's.
 
-![placement of the routed layout of release 2.4, routing hidden, with the seven SRAM macros, the 31 bit bands, the spare clusters, the spares that ECO 2 uses and the ports marked][layout]
+![placement of the routed layout of release 2.5, routing hidden, with the seven SRAM macros, the 31 bit bands, the spare clusters, the spares that ECOs 2 and 3 use and the ports marked][layout]
 
-[layout]: doc/layout_eco2.png
+[layout]: doc/layout_eco3.png
 
-Release 2.4 as routed, with routing, power and the other standard cells hidden: level-buffer pairs
+Release 2.5 as routed, with routing, power and the other standard cells hidden: level-buffer pairs
 (north) and state banks (south) in the west and east macro columns, the channel between them
 hatched, the constants memory at the north, and the 31 bit bands (bit 0 at the south) with their
 sliced registers in two colours. The channel carries the stream wires to the ports beside it, and a
@@ -27,43 +30,48 @@ grid covers every standard-cell row outside the halos and the channel between th
 steps place their cells where there is room. The spare clusters stand on a 15 um grid over the
 standard-cell area, closer over the tree walker (south, right of centre), the node stream (east
 edge) and the register file (north, left of centre), with free flops and gates in two further
-colours and the 55 spares that ECO 2 uses, between the register file and the state store's pointers
-at the north, in a third. Ports are on the west (leaf stream), east (nodes) and north (clock,
-AXI4-Lite and scan) edges.
+colours. The 40 spares that ECO 3 uses stand in red beside the walker at the south, the 55 that
+ECO 2 uses in blue between the register file and the state store's pointers at the north. Ports are
+on the west (leaf stream), east (nodes) and north (clock, AXI4-Lite and scan) edges.
 
 ## Targets and results
 
-Every figure below comes from run r39, the whole sign-off of release 2.4's final layout (built by
-the flow of commit 13d1fea) with `--record`, and the project's own checks on the same database
-(`runs/r39_eco2_signoff.rst`). Run r42, the whole `make signoff` with the release bars in a fresh
-clone of commit b9fb233, measured every recorded figure again (`runs/r42_release.rst`).
+Every figure below comes from run r45, the whole sign-off of release 2.5's final layout (built by
+the flow of commit 55c23c9 from release 2.4's routed database) with `--record`, and the project's
+own checks on the same database (`runs/r45_eco3_signoff.rst`).
 
-| target | specification | release 2.4 | run | source |
+| target | specification | release 2.5 | run | source |
 |---|---|---|---|---|
-| clock | 833 ps (1.2 GHz), both modes met | setup +9.4 ps at SS (PEAK into the read-data register), hold +2.2 ps at FF | r39 | sign-off slack |
-| metal-only change | every cell, fill cell and tree cell in its place, outline and pins as release 2.3's | 0 cells added, removed, moved or resized, 91 nets rerouted; M2 to M7 and V1 to V6 changed | r39 | sign-off frozen and goals, `scripts/def_layers.py` |
-| change budget | at most 8 registers and 60 gates, every one a spare of release 2.3 | 6 spare flops, 47 spare gates and 2 spare hold buffers | r39 | `make eco2-map-check`, `make eco2-spare-check` |
-| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps over every sink | 273.7 ps, 42.7 ps over 10,547 sinks | r39 | `make eco2-clock-check` |
-| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 321.6 ps, 2.8 ps over 93 sinks | r39 | `make eco2-clock-check` |
-| outline, pins, macros | release 2.3's | die 188.190 x 145.26 um, 686 pins and 26 obstruction lines of the abstract as release 2.3's | r39 | sign-off frozen, `make eco2-lef-compare` |
-| starting utilization | 48% | 47.82% at release 2.3's floorplan, 59.03% routed | r39 | `make eco2-utilization-check` |
-| SLVT share | at most 28% of cells | 9.96% | r39 | `make eco2-slvt-check` |
-| static IR drop | within 3% per rail | 0.81% (5.1 mV), an estimate on typical-only SRAM views | r39 | sign-off ir |
-| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r39 | `make eco2-band-check` |
-| scan chains | 16, balanced within 5%, used spares counted | 16 of 664 or 665 flops, each shifts, the PEAK flops on theirs | r39 | `make eco2-scan-check` |
-| routing | M1 to M7, no violation | 0 router and DRC violations | r39 | sign-off routing and drc |
-| compression interval | at most 140 cycles | 140 cycles | r39 | bench workload |
-| root interval | at most 36,000 cycles | 35,700 cycles, PEAK 16 | r39 | bench workload |
-| four-state | no control output unknown after reset, PEAK known | 152 items | r39 | `make eco2-xcheck` |
-| equivalence | final netlist with the patched RTL | proved in two steps, through the patched tree's synthesis | r39 | `make eco2-equivalence` |
-| cells | size bar 130,000 | 57,684 standard cells and 7 SRAMs in the patched tree's synthesis, 69,310 placed | r39 | sign-off size and placement |
-| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r39 | sign-off mutants |
-| power | at most 44.85 mW on the workload at SS | 44.72 mW, an estimate | r39 | sign-off power |
+| clock | 833 ps (1.2 GHz), both modes met | setup +9.4 ps at SS (release 2.4's PEAK path), hold +1.9 ps at FF (leaf-stream input in `shift`, +2.3 ps in `func`) | r45 | sign-off slack |
+| subtree half | freed once an aborted subtree has nothing in flight | the `framing` run's three subtrees aborted while they hold all 15 channels pass on the patched RTL and on both netlists; on release 2.4's RTL the run fails | r45 | sign-off bench and gatesim |
+| metal-only change | every cell, fill cell and tree cell in its place, outline and pins as release 2.4's | 0 cells added, removed, moved or resized, 65 nets rerouted; M2 to M7 and V1 to V6 changed (6 nets on M6, 1 on M7) | r45 | sign-off frozen and goals, `scripts/def_layers.py` |
+| change budget | at most 2 registers and 48 gates, every one a spare that release 2.4 leaves free, no AND2 or OR2 | 2 spare flops and 38 spare gates, no hold buffer | r45 | `make eco3-map-check`, `make eco3-spare-check` |
+| `clk` insertion delay and skew at SS | at most 350 ps, within 80 ps over every sink | 273.7 ps, 42.7 ps over 10,547 sinks | r45 | `make eco3-clock-check` |
+| `clk_lite` insertion delay and skew at SS | at most 420 ps, within 80 ps | 321.6 ps, 2.8 ps over 93 sinks | r45 | `make eco3-clock-check` |
+| outline, pins, macros | release 2.4's | die 188.190 x 145.26 um, abstract and SDC files as release 2.4's | r45 | sign-off frozen, `make eco3-lef-compare` |
+| starting utilization | 48% | 47.82% at release 2.3's floorplan, 59.03% routed | r45 | `make eco3-utilization-check` |
+| SLVT share | at most 28% of cells | 9.96% | r45 | `make eco3-slvt-check` |
+| static IR drop | within 3% per rail | 0.81% (5.1 mV), an estimate on typical-only SRAM views | r45 | sign-off ir |
+| sliced registers in their bands | all, in the routed database | all 1,860 (1,877 band-check items passed) | r45 | `make eco3-band-check` |
+| scan chains | 16, balanced within 5%, used spares counted | 16 of 664 or 665 flops, each shifts, the fifth-bit flops on chain 11 | r45 | `make eco3-scan-check` |
+| routing | M1 to M7, no violation | 0 router and DRC violations | r45 | sign-off routing and drc |
+| compression interval | at most 140 cycles | 140 cycles | r45 | bench workload |
+| root interval | at most 36,000 cycles | 35,700 cycles | r45 | bench workload |
+| four-state | no control output unknown after reset | 152 items | r45 | `make eco3-xcheck` |
+| equivalence | final netlist with the patched RTL | proved in two steps, through the patched tree's synthesis | r45 | `make eco3-equivalence` |
+| cells | size bar 130,000 | 57,685 standard cells and 7 SRAMs in the patched tree's synthesis, 69,310 placed | r45 | sign-off size, SLVT check |
+| mutants caught | the sign-off command's bars | 28 of 30, 20 of 20 in control logic | r45 | sign-off mutants |
+| power | at most 44.85 mW on the workload at SS | 44.72 mW, an estimate | r45 | sign-off power |
 
 ## Releases
 
 *Seosan-MTB releases* gives each release's contents, verdict, figures, views and limitations.
+Releases 1.0 to 2.4 carry the fault of the walker's four-bit counts of compressions in flight, which
+release 2.5 mends.
 
+* 2.5, commit 55c23c9, runs r44 and r45, SIGNOFF PASS (r45). Release 2.4 with a fifth bit in each of
+  the walker's counts of compressions in flight, made in its metal and via layers from 40 of the
+  spare cells that it leaves free, with every view replaced.
 * 2.4, commit 44f35c5, runs r37 to r43, SIGNOFF PASS with the release bars (r41, r42 with all
   seven levels from a fresh clone, and r43 after a change to its map script that left the map as
   it was). Release 2.3 with PEAK in SLOTS, made in its metal and via layers from 55 of its spare
@@ -84,36 +92,50 @@ clone of commit b9fb233, measured every recorded figure again (`runs/r42_release
 
 ## Open
 
-* Release 2.4 was meant to leave M6, M7 and the vias up to them as release 2.3 has them, so that
-  fewer masks change. The flow guides the touched nets below M6, but the detailed router still put
-  wires on M6 (30 nets) and M7 (7 nets), and with M5 as its top layer it routes anew every net with
-  wire above it (r37). Every metal layer from M2 to M7 and every via layer from V1 to V6 changed
-  (r39).
-* Release 2.4's setup margin at SS is +9.4 ps, the smallest of the block, on the paths from the slot
+* Release 2.5 was signed off on its own (r45, `make eco3-signoff`); one `make signoff` of all eight
+  levels from a fresh clone with the release bars has not ended yet.
+* Releases 2.4 and 2.5 were meant to leave M6, M7 and the vias up to them as release 2.3 has them,
+  so that fewer masks change. The flow guides the touched nets below M6, but the detailed router
+  still put wires on M6 and M7 (30 and 7 nets in release 2.4, 6 and 1 in release 2.5), and with M5
+  as its top layer it routes anew every net with wire above it (r37). Every metal layer from M2 to
+  M7 and every via layer from V1 to V6 changed in both (r39, r45).
+* The setup margin of releases 2.4 and 2.5 at SS is +9.4 ps, the smallest of the block, on the paths from the slot
   count through the PEAK comparison into the read-data register. The count comes late from the
   state store's subtractor, and the spares of the change stand up to 30 um apart. Annealing on wire
   length left those paths 46 ps short in the layout tool's timing. Six fixed assignments, found by
   moving gates of the worst routed path between spares (`eco/peak_map_fixed.csv`, r37), brought them
   to -7.6 ps there, which the sign-off reads as +9.4 ps.
-* The ECO stage routes every net that the trace lists again, so the eight address nets of bits
+* Release 2.4's ECO stage routes every net that the trace lists again, so the eight address nets of bits
   11:4, which the change does not connect, were routed again among release 2.4's 91 nets, and the
   AXI4-Lite read-address figures of its timing model moved with them (*Seosan-MTB integration*,
-  section Release 2.4). The stage should touch only nets whose pins change.
+  section Release 2.4). Release 2.5's stage touches only nets whose pins change.
 * The ECO map fixes six of 47 gates by hand-found assignments that hold only for this mapping and
   this spare map; another mapping needs them found again.
-* With release 2.4's spares taken, 35,369 sites lie more than 20 um from a free AND2 (at most 37.9
-  um), 19,465 from a free OR2, 10,483 from a free OAI22 and 38 from a free MAJ, all near the register
-  file and the state store (r39). The 20 um rule is one of release 2.3's base.
+* With the spares of releases 2.4 and 2.5 taken, 35,369 sites lie more than 20 um from a free AND2
+  (at most 37.9 um), 19,465 from a free OR2, 10,483 from a free OAI22 and 38 from a free MAJ, near
+  the register file and the state store, and 3,532 from a free NAND2 (at most 25.7 um), beside the
+  walker (r45). The 20 um rule is one of release 2.3's base. ECO 3 is mapped without AND2 and OR2
+  to keep them; mapped with them, it left 92,595 sites beyond 20 um of a free AND2 (r44).
 * The checker could not prove release 2.4's final netlist equal to the patched RTL at once
   (inconclusive, "no relation between the registers was found"). `make eco2-equivalence` proves it
   through the patched tree's synthesis, with the six PEAK flops named as synthesis names them in the
-  proof's copy (r38, r39). The sign-off command's own equivalence and RTL checks passed directly.
-* ECO 2 took no register on `clk_lite`, so the rule that an ECO register on `clk_lite` takes
-  `lite_reset_q` is still untested by a layout. The single-reset runs on release 2.4's netlists pass
-  with its six registers on `clk`, cleared from `core_reset_q`.
+  proof's copy (r38, r39), and `make eco3-equivalence` proves release 2.5's the same way, with the
+  two fifth-bit flops named too (r45). The sign-off command's own equivalence and RTL checks passed
+  directly. Release 2.5's proof was not tried against the RTL at once.
+* Neither ECO 2 nor ECO 3 took a register on `clk_lite`, so the rule that an ECO register on
+  `clk_lite` takes `lite_reset_q` is still untested by a layout. The single-reset runs on the
+  netlists of releases 2.4 and 2.5 pass with their registers on `clk`, cleared from `core_reset_q`.
+* Release 2.4's ECO stage (`flow/eco2.tcl`) passes a path's slack, which the layout tool gives in
+  ps, through a conversion from seconds, so its hold judgement finds only negative slacks and a path
+  between 0 and the 5 ps margin passes (`tools/README.rst`). Release 2.4's routed hold meets at FF,
+  and its layout is left as it is. Release 2.5's stage reads the slack as it is.
+* The sign-off times port delays from a register that it takes at the mean clock arrival, and took
+  other registers for release 2.5 than for release 2.4, so the leaf-stream input hold at FF reads
+  +1.9 ps in `shift` (+2.3 ps in release 2.4) with the same data and capture clock delays (r44,
+  r45). Why the choice moved was not found.
 * Three mutants survive in release 1.x (27 of 30 caught, 20 of 20 in control logic, above the
-  bars) and the same two in releases 2.0 to 2.4, which catch the inverted clock of state
-  bank 1 (28 of 30, r27, r31, r35 and r39). None can be seen at the ports, and the testbench notes,
+  bars) and the same two in releases 2.0 to 2.5, which catch the inverted clock of state
+  bank 1 (28 of 30, r27, r31, r35, r39 and r45). None can be seen at the ports, and the testbench notes,
   section Mutant survivors, give each reason. The testbench is locked for releases 2.0 to 2.3, so no
   test was added for them.
 * Release 2.3 has 109 spare clusters against about 80 in the plan, because the 15 um grid alone
@@ -129,11 +151,12 @@ clone of commit b9fb233, measured every recorded figure again (`runs/r42_release
   saving is the clock power that these views charge at the SRAM clock pins.
 * The RTL of release 1.0 synthesizes to 58,216 standard cells against about 50,000 planned,
   because of the mixing layer (`runs/r01_first_synthesis.rst`).
-* Hold at FF is +2.2 ps in releases 2.3 and 2.4 on a leaf-stream input (r35, r39), +2.6 ps in
+* Hold at FF is +1.9 ps in release 2.5 on a leaf-stream input in `shift` (r45), +2.2 ps in releases
+  2.3 and 2.4 on a leaf-stream input (r35, r39), +2.6 ps in
   release 2.2, inside the block (r31), +3.8 ps in release 2.1 and +2.3 ps in release 2.0 on
   leaf-stream inputs, against +3.7 ps in release 1.x; inside release 2.1 it is +3.9 ps (r26). Flat
   timing at a top, which can read hold inside a block a few picoseconds worse, was not run
-  (*Seosan-MTB integration*, sections Release 2.4 to Release 2.1). The timing model of each release
+  (*Seosan-MTB integration*, sections Release 2.5 to Release 2.1). The timing model of each release
   differs from the others' on every port, and the pins of releases 2.1 and 2.2 moved with their
   smaller outlines (*Seosan-MTB integration*), so a top that carries several releases times each
   with its own views.
@@ -144,7 +167,7 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs ten steps in four lanes side by side, each step with its own log under `build/ci/`:
+It runs eleven steps in five lanes side by side, each step with its own log under `build/ci/`:
 
 | lane | steps | levels |
 |---|---|---|
@@ -152,47 +175,50 @@ It runs ten steps in four lanes side by side, each step with its own log under `
 | 2 | `ci-function`, `ci-eco1`, `ci-low-power` | release 1.0, release 1.1, release 2.1 |
 | 3 | `ci-fast`, `ci-spares` | release 2.2, release 2.3 |
 | 4 | `ci-eco2` | release 2.4 |
+| 5 | `ci-eco3` | release 2.5 |
 
 Every level up to release 2.2 gets the sign-off command's lock, design and bench checks, because
 each has its own RTL or patch. Release 2.3 reads release 2.2's tree, so `ci-spares` compares the
 inputs of its design and bench checks with release 2.2's byte for byte (`scripts/same_inputs.py`,
 which must fail on release 2.1's against release 2.2's) and runs those checks only if they differ;
 they were equal on every run so far, so `ci-fast` checks them once. Its lock check comes with its
-early sign-off. Releases 1.0 and 1.1 also get its mutant check, and release 1.0 its coverage. Releases
-1.0, 2.0, 2.1 and 2.2 each synthesize their own netlist, and release 2.3 places release 2.2's
-with its spare clusters, so each gets the flow through global placement with the floorplan and scan
-check and its broken cases, the equivalence proof of its placed netlist and the early sign-off.
-Release 2.3 also gets the spare check and the scan shift with their broken cases on that
-placement. Lane 3 keeps release 2.2's synthesis ahead of release 2.3's placement. Release 1.1 is an ECO on release 1.0's routed layout and has
-no placement of its own to check. Release 2.4 is an ECO on release 2.3's routed layout and has
-none either: `ci-eco2` runs the lock, design and bench checks of its patched tree, maps the patch
-onto the spare types and assigns the spares from the committed nets and spare map, runs the ECO map
-check with its four broken maps, and runs the four-state check with PEAK; none of this needs a
-layout, so it has a lane of its own. `make test-unit-count` runs in release 2.0's step, where the band
-and floorplan checks, told three units, must fail on release 1.0's two-unit placement. Lane 1 keeps
-release 1.0's flow ahead of the steps that read its placement. On commit 17f99a9, in a clean clone
-with an empty home folder and beside the release run r40, `.ci/run` passed all ten steps in 16
-minutes. Lane 3 was the longest, with 602 s for release 2.2 and 378 s for release 2.3; release
-2.4's step took 97 s. On commit b9fb233, in a clean clone with an empty home folder and only the
-system's search path, whose Python is 3.13 where the working machine's is 3.11, release 2.4's step
-failed: the spare assignment summed wire lengths with Python's built-in sum, which rounds otherwise
-from Python 3.12 on, and the annealing ended elsewhere. Commit af4e394 sums them term by term; the
-map is then byte-identical to release 2.4's under both versions, and `.ci/run` passed all ten steps
-there in 9 minutes. The other project scripts were not run under Python 3.13 outside CI, and the
-release runs used Python 3.11.
+early sign-off. Releases 1.0, 1.1, 2.4 and 2.5 also get the mutant check, and release 1.0 its
+coverage. Releases 1.0, 2.0, 2.1 and 2.2 each synthesize their own netlist, and release 2.3 places
+release 2.2's with its spare clusters, so each gets the flow through global placement with the
+floorplan and scan check and its broken cases, the equivalence proof of its placed netlist and the
+early sign-off on that placement. Release 2.3 also gets the spare check and the scan shift with
+their broken cases on that placement. Lane 3 keeps release 2.2's synthesis ahead of release 2.3's
+placement.
+
+Releases 1.1, 2.4 and 2.5 are ECOs on routed layouts and have no placement of their own, so each
+gets the early sign-off on its patched tree's synthesized netlist instead. `ci-eco2` and `ci-eco3`
+also map their patches onto the spare types and assign the spares from the committed nets, spare
+map and, for release 2.5, release 2.4's committed ECO map, run the ECO map check with its broken
+maps (four and five), and run the four-state check. None of this needs a layout, so each has a lane
+of its own. `make test-unit-count` runs in release 2.0's step, where the band and floorplan checks,
+told three units, must fail on release 1.0's two-unit placement. Lane 1 keeps release 1.0's flow
+ahead of the steps that read its placement.
+
+On commit 55c23c9, in a clean clone with an empty home folder and only the system's search path
+(whose Python is 3.13, where the working machine's is 3.11), `.ci/run` passed all eleven steps in
+12 minutes 53 seconds on 15 cores. Lane 2 was the longest (303, 253 and 218 s), and the steps of
+releases 2.4 and 2.5 took 358 and 363 s, most of it their mutant checks (about 250 s each); the early
+sign-off of a synthesized netlist takes about 80 s. The release runs use Python 3.11, and the project
+scripts outside CI were not run under Python 3.13.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
 checks and the equivalence proof, and `make views` writes the hand-off views. `make signoff`
 builds everything from a clean checkout and runs the sign-off command and the project's own checks
 for release 1.0 and then, in two lanes side by side, for releases 1.1, 2.0 and 2.1 and for releases
-2.2, 2.3 and 2.4 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). In a fresh clone of commit
-b9fb233 with `SIGNOFF_OPTIONS=--release` it passed all seven levels in 155 minutes on 15 cores, with
-the flows and views of releases 2.0 to 2.4 built beside release 1.0 by their `-views` targets in the
-same clone (r42). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
+2.2, 2.3, 2.4 and 2.5 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). In a fresh clone of commit
+b9fb233 with `SIGNOFF_OPTIONS=--release` it passed the seven levels of releases 1.0 to 2.4 in 155
+minutes on 15 cores, with the flows and views of releases 2.0 to 2.4 built beside release 1.0 by
+their `-views` targets in the same clone (r42). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
 `three-units-NAME`, such as `make three-units-gds`, on release 2.0 (`three_units.mk`),
 `low-power-NAME` on release 2.1 (`low_power.mk`), `fast-NAME` on release 2.2 (`fast.mk`) and
 `spares-NAME` on release 2.3 (`spares.mk`), such as `make spares-spare-map`, and `eco2-NAME` on
-release 2.4 (`eco2.mk`), such as `make eco2-map-check` or `make eco2-equivalence`. Each layout stage reruns only when the content of its inputs changes.
+release 2.4 (`eco2.mk`), such as `make eco2-map-check` or `make eco2-equivalence`, and `eco3-NAME` on
+release 2.5 (`eco3.mk`). Each layout stage reruns only when the content of its inputs changes.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`. The team's synthesis,
 layout, simulation and equivalence tools are named in `tools/README.rst`, with their versions and
