@@ -15,17 +15,14 @@ release 2.4's, so software cannot tell the two releases apart by their registers
 Fault mended
 ~~~~~~~~~~~~
 
-Releases 1.0 to 2.4 count each subtree's compressions in flight in four bits. A subtree that holds
-all 15 channels counts 16 for two cycles, because an admission into a channel commits two cycles
-before that channel's finishing state leaves the count, and four bits read 0 then. If the subtree is
-aborted in those cycles (an early TLAST closing pair 15 or later, pair 127 without TLAST, or a TLAST
-on an even leaf checked in the cycle after the commit), the walker frees its level-buffer half with
-15 compressions in flight. Subtree n + 2 takes the half at once, its leaves are taken early, and the
+Releases 1.0 to 2.4 count each subtree's compressions in flight in four bits, while a subtree that
+holds all 15 channels counts 16 for two cycles (*Seosan-MTB specification*, section Subtrees and
+levels). If the subtree is aborted in those cycles, the walker frees its level-buffer half with 15
+compressions in flight. Subtree n + 2 takes the half at once, its leaves are taken early, and the
 finishes of subtree n count as its nodes, so nodes with wrong digests and nodes outside the tree
 (level 2 index 64 and above) leave under subtree n + 2's tag, with no error flag. A source that
 loses one TLAST, or ends a subtree cut short by ``rst_n`` with an early TLAST, can cause it.
-Release 2.5 counts in five bits, and the half is freed only when the count is 0
-(*Seosan-MTB specification*, section Subtrees and levels).
+Release 2.5 counts in five bits, and the half is freed only when the count is 0.
 
 Contents
 ~~~~~~~~

@@ -358,11 +358,10 @@ The walker counts each subtree's compressions in flight, from the commit of an a
 finish of its node. One subtree can hold all 15 channels, and an admission into a channel whose
 state finishes in that slot commits at V + 1, two cycles before the finishing state leaves the count
 at V + 3, so the count reaches 16 and has five bits. Releases 1.0 to 2.4 count in four bits, which
-wrap to 0 at 16. In those releases a subtree aborted while its count reads 16 frees its half with 15
-compressions in flight, and subtree n + 2 then takes the half and mixes their nodes into its own.
-The abort can come from the commit at V + 1 (an early TLAST closing pair 15 or later, or pair 127
-without TLAST) or from a TLAST on an even leaf that the walker checks at V + 2. Release 2.5 mends
-this (see Metal-only ECO 3).
+read 0 at 16, so a subtree aborted in those two cycles frees its half too early (*Seosan-MTB
+releases*, section Release 2.5). The abort can come from the commit at V + 1 (an early TLAST
+closing pair 15 or later, or pair 127 without TLAST) or from a TLAST on an even leaf that the walker
+checks at V + 2.
 
 Leaf framing
 ~~~~~~~~~~~~
