@@ -1635,7 +1635,8 @@ Known limitations
 * Hold at FF meets by 3.7 ps on scan-chain hops inside the block in release 1.x, by 2.3 ps on
   leaf-stream inputs in release 2.0, by 3.8 ps on leaf-stream inputs and 3.9 ps inside the block
   in release 2.1 (section Release 2.1, Hold margin at the top), by 2.6 ps on a scan-chain hop
-  inside the block in release 2.2, and by 2.2 ps on a leaf-stream input in release 2.3. Flat timing
-  at the top was not run.
-* Three mutants survive the mutant check (90% of 30, 100% of 20 in control logic), none of them
-  observable at the ports. The testbench notes give each reason.
+  inside the block in release 2.2, by 2.2 ps on a leaf-stream input in releases 2.3 and 2.4, and by
+  1.9 ps on a leaf-stream input in release 2.5. Flat timing at the top was not run.
+* Three mutants survive the mutant check in release 1.x (90% of 30, 100% of 20 in control logic)
+  and two in releases 2.0 to 2.5 (93.3%), none of them observable at the ports. The testbench notes
+  give each reason.
