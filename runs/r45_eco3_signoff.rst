@@ -85,6 +85,11 @@ outside the tree (level 2 index 64 to 70, level 3 index 32 to 34, level 4 index 
 in all. On release 2.5's RTL both runs printed BENCH PASS
 (263,965 and 154,341 cycles).
 
+With copies of both RTL trees whose top parameter ``POWER_UNITS`` was set to 2, and
+``+test=framing +power_units=2 +period_ns=0.889``, release 2.4's failed in the same way ("subtree 2
+took leaf 2 3133 cycles before the last node of aborted subtree 0", cycle 171,262) and release
+2.5's passed (393,673 cycles).
+
 Own checks
 ----------
 
