@@ -52,7 +52,8 @@ sign-off configuration          ``signoff/seosan_mtb_eco3.toml`` with the locked
                                 833 ps
 make targets                    ``eco3.mk``: ``eco3-tree`` and ``eco3-NAME`` for every target NAME
                                 of the flow and its checks, such as ``eco3-map-check``
-run records                     ``runs/r44_eco3_first_signoff.rst``, ``runs/r45_eco3_signoff.rst``
+run records                     ``runs/r44_eco3_first_signoff.rst``, ``runs/r45_eco3_signoff.rst``,
+                                ``runs/r46_release.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -69,6 +70,13 @@ on the typical-only SRAM views), IR drop 0.81%, 28 of 30 mutants and 20 of 20 in
 caught. The testbench's ``framing`` run with its three abort cases passed on the patched RTL and on
 the synthesized and final netlists, and fails on release 2.4's RTL (r44, r45). Release 2.5 is commit
 55c23c9.
+
+Run r46, ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of commit 29d880c, which
+changes documents and run records only after 55c23c9, rebuilt all eight levels in 168 minutes and
+ended with SIGNOFF PASS on every one of them, with its record check at 16 of 16 items and all own
+checks passing (8, 9, 8, 8, 8, 10, 11 and 11 for releases 1.0 to 2.5), and both steps of the proofs
+of releases 2.4 and 2.5 EQUIVALENT. Release 2.5's final ECO map and final DEF are byte-identical to
+r45's.
 
 Release 2.4
 -----------

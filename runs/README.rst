@@ -95,6 +95,14 @@ r42 whole sign-off 2.4, clean   +9.4 ps   0         +2.2 ps  0        0   69,310
 r43 release sign-off 2.4        +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
 r44 first sign-off, 2.5         +9.4 ps   0         +0.8 ps  0        0   69,310 10,354
 r45 recorded sign-off, 2.5      +9.4 ps   0         +1.9 ps  0        0   69,310 10,354
+r46 whole sign-off 1.0, clean   +22.1 ps  0         +3.7 ps  0        0   66,885 9,471
+r46 whole sign-off 1.1, clean   +22.1 ps  0         +3.7 ps  0        0   66,922 9,475
+r46 whole sign-off 2.0, clean   +22.1 ps  0         +2.3 ps  0        0   72,399 10,447
+r46 whole sign-off 2.1, clean   +29.2 ps  0         +3.8 ps  0        0   66,285 9,971
+r46 whole sign-off 2.2, clean   +26.1 ps  0         +2.6 ps  0        0   66,104 9,974
+r46 whole sign-off 2.3, clean   +23.9 ps  0         +2.2 ps  0        0   69,310 10,354
+r46 whole sign-off 2.4, clean   +9.4 ps   0         +2.2 ps  0        0   69,310 10,354
+r46 whole sign-off 2.5, clean   +9.4 ps   0         +1.9 ps  0        0   69,310 10,354
 === =========================== ========= ========= ======== ======== === ====== ===========
 
 The r04 to r11 rows give the final global route of each run, after the global-route stage's own
@@ -195,4 +203,5 @@ r42_release.rst             release run of releases 1.0 to 2.4 from a fresh clon
 r43_eco2_release.rst        release 2.4's sign-off with the release bars in r42's clone
 r44_eco3_first_signoff.rst  release 2.5: trace, first map, change, first sign-off run
 r45_eco3_signoff.rst        release 2.5: map without AND2 and OR2, recorded sign-off run
+r46_release.rst             release run of releases 1.0 to 2.5 from a fresh clone
 =========================== ============================================================

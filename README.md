@@ -38,7 +38,9 @@ on the west (leaf stream), east (nodes) and north (clock, AXI4-Lite and scan) ed
 
 Every figure below comes from run r45, the whole sign-off of release 2.5's final layout (built by
 the flow of commit 55c23c9 from release 2.4's routed database) with `--record`, and the project's
-own checks on the same database (`runs/r45_eco3_signoff.rst`).
+own checks on the same database (`runs/r45_eco3_signoff.rst`). Run r46, the whole `make signoff`
+of all eight levels with the release bars in a fresh clone of commit 29d880c, measured every
+recorded figure again and rebuilt release 2.5's final DEF byte for byte (`runs/r46_release.rst`).
 
 | target | specification | release 2.5 | run | source |
 |---|---|---|---|---|
@@ -69,7 +71,8 @@ own checks on the same database (`runs/r45_eco3_signoff.rst`).
 Releases 1.0 to 2.4 carry the fault of the walker's four-bit counts of compressions in flight, which
 release 2.5 mends.
 
-* 2.5, commit 55c23c9, runs r44 and r45, SIGNOFF PASS (r45). Release 2.4 with a fifth bit in each of
+* 2.5, commit 55c23c9, runs r44 to r46, SIGNOFF PASS with the release bars (r46, all eight levels
+  from a fresh clone). Release 2.4 with a fifth bit in each of
   the walker's counts of compressions in flight, made in its metal and via layers from 40 of the
   spare cells that it leaves free, with every view replaced.
 * 2.4, commit 44f35c5, runs r37 to r43, SIGNOFF PASS with the release bars (r41, r42 with all
@@ -92,8 +95,6 @@ release 2.5 mends.
 
 ## Open
 
-* Release 2.5 was signed off on its own (r45, `make eco3-signoff`); one `make signoff` of all eight
-  levels from a fresh clone with the release bars has not ended yet.
 * Releases 2.4 and 2.5 were meant to leave M6, M7 and the vias up to them as release 2.3 has them,
   so that fewer masks change. The flow guides the touched nets below M6, but the detailed router
   still put wires on M6 and M7 (30 and 7 nets in release 2.4, 6 and 1 in release 2.5), and with M5
@@ -211,9 +212,9 @@ checks and the equivalence proof, and `make views` writes the hand-off views. `m
 builds everything from a clean checkout and runs the sign-off command and the project's own checks
 for release 1.0 and then, in two lanes side by side, for releases 1.1, 2.0 and 2.1 and for releases
 2.2, 2.3, 2.4 and 2.5 (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`). In a fresh clone of commit
-b9fb233 with `SIGNOFF_OPTIONS=--release` it passed the seven levels of releases 1.0 to 2.4 in 155
-minutes on 15 cores, with the flows and views of releases 2.0 to 2.4 built beside release 1.0 by
-their `-views` targets in the same clone (r42). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
+29d880c with `SIGNOFF_OPTIONS=--release` it passed all eight levels in 168 minutes on 15 cores, with
+the flows and views of releases 2.0 to 2.5 built beside release 1.0 by their `-views` targets in the
+same clone (r46). Targets `eco1` and `eco1-NAME` run on release 1.1 (`eco.mk`),
 `three-units-NAME`, such as `make three-units-gds`, on release 2.0 (`three_units.mk`),
 `low-power-NAME` on release 2.1 (`low_power.mk`), `fast-NAME` on release 2.2 (`fast.mk`) and
 `spares-NAME` on release 2.3 (`spares.mk`), such as `make spares-spare-map`, and `eco2-NAME` on
