@@ -5,9 +5,9 @@ Release 2.5
 -----------
 
 Release 2.5 is release 2.4 with a fifth bit in each of the tree walker's two counts of compressions
-in flight, made by ECO 3 in release 2.4's metal and via layers alone. The change reconnects 32 of the
-spare cells that release 2.4 leaves free (two scan flops as the fifth-bit registers and 30 gates) and
-routes again the 63 nets that it touches. Every cell and fill cell, the clock tree's cells and sinks,
+in flight, made by ECO 3 in release 2.4's metal and via layers alone. The change reconnects 40 of the
+spare cells that release 2.4 leaves free (two scan flops as the fifth-bit registers and 38 gates) and
+routes again the 65 nets that it touches. Every cell and fill cell, the clock tree's cells and sinks,
 the outline, pins, macros and power grid are release 2.4's, so a top takes release 2.5 in place of
 release 2.4 at the same pins, with every view replaced. Ports, registers, ID and throughput are
 release 2.4's, so software cannot tell the two releases apart by their registers.

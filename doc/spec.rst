@@ -1556,7 +1556,7 @@ Budgets
 ~~~~~~~
 
 ================================== ===================== ===========================================
-item                               estimate              release 2.5 (r44)
+item                               estimate              release 2.5 (r45)
 ================================== ===================== ===========================================
 registers changed                  2 spare flops on      2 spare flops on ``clk``
                                    ``clk``

@@ -97,7 +97,7 @@ reason = "registers are 32-bit words, so the byte address bits are ignored, and 
 
 # power on the workload at SS: release 2.2's goal, which releases 2.3 and 2.4 kept with 0.13 mW to spare (44.72 mW,
 # runs r35 and r39); the two fifth-bit registers are spare flops that were already clocked, so the change adds only
-# the switching of its 30 gates and their wires
+# the switching of its 38 gates and their wires
 [[goal]]
 figure = "power_mw"
 max = 44.85
