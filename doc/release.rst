@@ -33,7 +33,9 @@ item                            content
 RTL and testbench               release 2.4's tree with ``eco/inflight.patch``, applied by make to a
                                 copy under ``build/seosan_mtb_eco3/tree`` (``make eco3-tree``); the
                                 patch changes the tree walker and the testbench, whose ``framing``
-                                run ends with three subtrees aborted while they hold every channel
+                                run ends with three subtrees aborted while they hold every channel,
+                                and whose monitor holds every core access that a core reset
+                                reaches to SLVERR (added after the release, r47)
 netlist                         the patched tree's synthesis, the sign-off's reference netlist
 change                          ``eco/inflight_logic.sv`` and ``eco/inflight_logic.sdc``, mapped
                                 onto the spare types by synthesis; ``scripts/eco3_trace.py`` finds
@@ -53,7 +55,7 @@ sign-off configuration          ``signoff/seosan_mtb_eco3.toml`` with the locked
 make targets                    ``eco3.mk``: ``eco3-tree`` and ``eco3-NAME`` for every target NAME
                                 of the flow and its checks, such as ``eco3-map-check``
 run records                     ``runs/r44_eco3_first_signoff.rst``, ``runs/r45_eco3_signoff.rst``,
-                                ``runs/r46_release.rst``
+                                ``runs/r46_release.rst``, ``runs/r47_eco3_core_reset_monitor.rst``
 =============================== =================================================================
 
 Sign-off verdict
@@ -77,6 +79,14 @@ ended with SIGNOFF PASS on every one of them, with its record check at 16 of 16 
 checks passing (8, 9, 8, 8, 8, 10, 11 and 11 for releases 1.0 to 2.5), and both steps of the proofs
 of releases 2.4 and 2.5 EQUIVALENT. Release 2.5's final ECO map and final DEF are byte-identical to
 r45's.
+
+Run r47 judged release 2.5 with its testbench's core-access monitor, added after the release, which
+holds every core access that a core reset reaches to SLVERR. The patch changes the testbench only,
+so the RTL, netlists and layout are release 2.5's. ``make eco3-signoff`` ended with SIGNOFF PASS (30
+checks, the testbench passing on the RTL and on both netlists, record 16 of 16), own checks 11 of 11
+and both proofs EQUIVALENT. With the register file's clock enable changed to AND its request and
+acknowledge terms, the run ``reset_core`` fails on two reads answered OKAY, where release 2.5's
+testbench before the monitor passed all twelve runs.
 
 Release 2.4
 -----------

@@ -1,6 +1,6 @@
 diff -ruN base/rtl/mtb_tree_walker.sv tree/rtl/mtb_tree_walker.sv
---- base/rtl/mtb_tree_walker.sv	2026-12-27 23:00:57.060924117 +0000
-+++ tree/rtl/mtb_tree_walker.sv	2026-12-27 23:01:03.039990767 +0000
+--- base/rtl/mtb_tree_walker.sv	2026-12-28 14:53:22.158937424 +0000
++++ tree/rtl/mtb_tree_walker.sv	2026-12-28 14:53:22.164606314 +0000
 @@ -40,7 +40,11 @@
    logic [1:0]                  allocated_q;
    logic [1:0]                  aborted_q;
@@ -52,9 +52,23 @@ diff -ruN base/rtl/mtb_tree_walker.sv tree/rtl/mtb_tree_walker.sv
        end
        if (allocate) begin
 diff -ruN base/tb/README.rst tree/tb/README.rst
---- base/tb/README.rst	2026-12-27 23:27:42.740065576 +0000
-+++ tree/tb/README.rst	2026-12-27 23:27:42.743736500 +0000
-@@ -65,6 +65,18 @@
+--- base/tb/README.rst	2026-12-28 14:53:22.161938381 +0000
++++ tree/tb/README.rst	2026-12-28 14:53:46.521220165 +0000
+@@ -30,7 +30,12 @@
+ stable payload, and check that ``m_node_tvalid`` and ``s_leaf_tready`` are low in every cycle after
+ an edge that samples ``rst_n`` low. A monitor checks the AXI4-Lite ordering rules (one transaction
+ at a time, address and data taken together, a ready write before a read, one response at a time) and
+-the readies and responses during ``s_axil_aresetn``. A watchdog ends every run.
++the readies and responses during ``s_axil_aresetn``. A second monitor holds every core access (a
++CONST read or write, or a write to ERROR) to SLVERR where ``rst_n`` was low at a ``clk`` edge from
++the one before its address handshake to the one before the last ``clk_lite`` edge that found its
++response low, since the register file decides the response at that edge from ``core_reset_q``
++(*Seosan-MTB specification*, sections Resets and Error behaviour). It watches outside test mode
++and ends its watch at ``s_axil_aresetn``. A watchdog ends every run.
+ 
+ Files
+ -----
+@@ -65,6 +70,18 @@
                         missing TLAST with dropped beats, a non-canonical word, a single-beat
                         subtree. Required nodes arrive once, optional nodes of aborted
                         subtrees at most once, no root from an aborted subtree, ERROR ends at 7.
@@ -73,10 +87,100 @@ diff -ruN base/tb/README.rst tree/tb/README.rst
  ``random``             A random subtree and the first leaves of another, with the count,
                         leaf gaps, node-port stalls and response delays drawn from the seed.
  ``stalls``             A subtree and half of another with gaps on both streams, pauses after
+@@ -105,12 +122,13 @@
+                        cycles, drain until BUSY falls, no node while stopped, and a restart
+                        that goes on with the same subtree.
+ ``reset_core``         ``rst_n`` for 4 cycles in every ``clk`` cycle of a CONST write and of
+-                       a CONST read, and twice in mid-traffic. The first access on each port
+-                       follows in the first cycle after the reset, counters and flags read 0,
+-                       no node from before the reset appears and the leaves sent after it
+-                       give exact nodes. The preload holds off admission for 23 cycles, so
+-                       the SLOTS read that follows the first STATUS read gives COUNT and
+-                       PEAK 0.
++                       a CONST read, and twice in mid-traffic. An access that the reset
++                       interrupts answers SLVERR (the core-access monitor above). The first
++                       access on each port follows in the first cycle after the reset,
++                       counters and flags read 0, no node from before the reset appears and
++                       the leaves sent after it give exact nodes. The preload holds off
++                       admission for 23 cycles, so the SLOTS read that follows the first
++                       STATUS read gives COUNT and PEAK 0.
+ ``reset_lite``         The same with ``s_axil_aresetn``: abandoned transactions, RUN cleared,
+                        nothing in flight lost, and the traffic resumes after RUN is written.
+                        PEAK read after each mid-traffic reset is not below PEAK read just
 diff -ruN base/tb/seosan_mtb_tb.sv tree/tb/seosan_mtb_tb.sv
---- base/tb/seosan_mtb_tb.sv	2026-12-27 23:27:42.740609296 +0000
-+++ tree/tb/seosan_mtb_tb.sv	2026-12-27 23:27:42.743974506 +0000
-@@ -1363,6 +1363,81 @@
+--- base/tb/seosan_mtb_tb.sv	2026-12-28 14:53:22.162046694 +0000
++++ tree/tb/seosan_mtb_tb.sv	2026-12-28 14:53:46.521323138 +0000
+@@ -248,6 +248,19 @@
+   bit lite_at_clk = 1'b0;
+   int response_delay = 0;
+ 
++  // A core access (a CONST read or write, or a write to ERROR) made during a core reset or interrupted
++  // by one answers SLVERR (Seosan-MTB specification, sections Resets and Error behaviour). The register
++  // file decides a response at a clk_lite edge from the core reset register, which takes rst_n at every
++  // clk edge, so the response must be SLVERR where rst_n was low at a clk edge from the one before the
++  // address handshake to the one before the last clk_lite edge that found the response low. Test mode
++  // and s_axil_aresetn end the watch.
++  bit core_access_open = 1'b0;
++  bit core_access_write = 1'b0;
++  longint core_access_cycle = 0;
++  bit rst_n_low_before = 1'b0;
++  bit core_reset_in_access = 1'b0;
++  bit core_reset_decides = 1'b0;
++
+   // SLOTS since the last core reset
+   int core_reset_epoch = 0;
+   int slots_count_max = 0;
+@@ -519,7 +532,49 @@
+     end
+   endfunction
+ 
++  function automatic void core_reset_monitor();
++    bit response;
++    bit start;
++    if (!checks_enabled || lite_at_clk || test_mode || lite_reset_model || !s_axil_aresetn) begin
++      core_access_open = 1'b0;
++    end else if (clk_lite_phase) begin
++      if (core_access_open) begin
++        response = core_access_write ? s_axil_bvalid : s_axil_rvalid;
++        if (response) begin
++          if (core_reset_decides && (core_access_write ? s_axil_bresp : s_axil_rresp) !== SLVERR) begin
++            bench_fail($sformatf("%s accepted at cycle %0d answered %b after a core reset that interrupted it",
++                                 core_access_write ? "core write" : "core read", core_access_cycle,
++                                 core_access_write ? s_axil_bresp : s_axil_rresp));
++          end
++          core_access_open = 1'b0;
++        end else begin
++          core_reset_decides = core_reset_in_access;
++        end
++      end
++      start = 1'b0;
++      if (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready
++          && (s_axil_awaddr[11:10] == CONST_ADDRESS[11:10] || s_axil_awaddr[11:2] == ERROR_ADDRESS[11:2])) begin
++        start = 1'b1;
++        core_access_write = 1'b1;
++      end else if (s_axil_arvalid && s_axil_arready && s_axil_araddr[11:10] == CONST_ADDRESS[11:10]) begin
++        start = 1'b1;
++        core_access_write = 1'b0;
++      end
++      if (start) begin
++        core_access_open = 1'b1;
++        core_access_cycle = cycle;
++        core_reset_in_access = rst_n_low_before;
++        core_reset_decides = rst_n_low_before;
++      end
++    end
++    if (core_access_open && !rst_n) begin
++      core_reset_in_access = 1'b1;
++    end
++    rst_n_low_before = !rst_n;
++  endfunction
++
+   always @(posedge clk) begin : monitor
++    core_reset_monitor();
+     if (s_leaf_tvalid && s_leaf_tready) begin
+       if (checks_enabled && leaf_ready_forbidden_from >= 0 && cycle >= leaf_ready_forbidden_from) begin
+         bench_fail("leaf taken more than three cycles after RUN fell");
+@@ -1363,6 +1418,81 @@
        finish_traffic(scaled(200000));
      endtask
  
@@ -158,7 +262,7 @@ diff -ruN base/tb/seosan_mtb_tb.sv tree/tb/seosan_mtb_tb.sv
      static task automatic test_random();
        cycle_limit = scaled(200000);
        power_on();
-@@ -2363,7 +2438,11 @@
+@@ -2363,7 +2493,11 @@
      scoreboard_clear();
      case (test_name)
        "known": sequences::test_known();

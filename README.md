@@ -71,8 +71,9 @@ recorded figure again and rebuilt release 2.5's final DEF byte for byte (`runs/r
 Releases 1.0 to 2.4 carry the fault of the walker's four-bit counts of compressions in flight, which
 release 2.5 mends.
 
-* 2.5, commit 55c23c9, runs r44 to r46, SIGNOFF PASS with the release bars (r46, all eight levels
-  from a fresh clone). Release 2.4 with a fifth bit in each of
+* 2.5, commit 55c23c9, runs r44 to r47, SIGNOFF PASS with the release bars (r46, all eight levels
+  from a fresh clone), and SIGNOFF PASS again with the testbench's core-access monitor, added after
+  the release (r47). Release 2.4 with a fifth bit in each of
   the walker's counts of compressions in flight, made in its metal and via layers from 40 of the
   spare cells that it leaves free, with every view replaced.
 * 2.4, commit 44f35c5, runs r37 to r43, SIGNOFF PASS with the release bars (r41, r42 with all
@@ -139,6 +140,16 @@ release 2.5 mends.
   bank 1 (28 of 30, r27, r31, r35, r39 and r45). None can be seen at the ports, and the testbench notes,
   section Mutant survivors, give each reason. The testbench is locked for releases 2.0 to 2.3, so no
   test was added for them.
+* The testbench of releases 1.0 to 2.4 is locked, and its reset sweep takes OKAY as well as SLVERR
+  from a CONST access that a core reset interrupts, where the specification asks for SLVERR
+  (*Seosan-MTB specification*, sections Resets and Error behaviour). The register file's clock
+  enable written with `core_request_q & core_acknowledge` in place of `core_request_q |
+  core_acknowledge` stops its clock while a core access waits for the acknowledge, so a read that
+  the reset interrupts there waits out the reset and answers OKAY. That change passed all twelve
+  runs of release 2.5's testbench as it stood before r47. Release 2.5's testbench now holds every
+  core access that a core reset reaches to SLVERR, and its `reset_core` run fails on that change
+  with two reads answered OKAY (r47). The locked testbench of the earlier releases was not run on
+  the change, and keeps the weakness.
 * Release 2.3 has 109 spare clusters against about 80 in the plan, because the 15 um grid alone
   puts 75 on the standard-cell area. Its power, and release 2.4's, holds the goal by 0.13 mW (44.72
   mW against 44.85), and the lower routability target that its global route needed (r34) costs about
