@@ -78,6 +78,15 @@ proofs                  both steps EQUIVALENT
 ECO map                 equal to ``doc/eco3_map.csv``
 ======================= ==================================================================
 
+Continuous integration
+----------------------
+
+In a clean clone of commit 4e07e1d with an empty home folder and only the system's search path,
+``.ci/run`` passed all eleven steps in 878 s. In another clean clone of 4e07e1d with line 69 of
+``rtl/mtb_axil_regs.sv`` changed as above, ``make ci-eco3`` failed in 65 s at its first command:
+bench 14 of 15 items, with ``reset_core`` failing on the read accepted at cycle 2277 as above, and
+mutants, whose runs with no mutant on then fail the same way.
+
 Not run
 -------
 

@@ -211,11 +211,13 @@ of its own. `make test-unit-count` runs in release 2.0's step, where the band an
 told three units, must fail on release 1.0's two-unit placement. Lane 1 keeps release 1.0's flow
 ahead of the steps that read its placement.
 
-On commit 55c23c9, in a clean clone with an empty home folder and only the system's search path
+On commit 4e07e1d, in a clean clone with an empty home folder and only the system's search path
 (whose Python is 3.13, where the working machine's is 3.11), `.ci/run` passed all eleven steps in
-12 minutes 53 seconds on 15 cores. Lane 2 was the longest (303, 253 and 218 s), and the steps of
-releases 2.4 and 2.5 took 358 and 363 s, most of it their mutant checks (about 250 s each); the early
-sign-off of a synthesized netlist takes about 80 s. The release runs use Python 3.11, and the project
+14 minutes 38 seconds on 15 cores. Lane 2 was the longest (289, 317 and 271 s), and the steps of
+releases 2.4 and 2.5 took 408 and 402 s, most of it their mutant checks; the early sign-off of a
+synthesized netlist takes about 80 s. In a clean clone of the same commit with the register file's
+clock enable changed as the Open list describes, `make ci-eco3` failed at its bench check
+(`reset_core`, r47). The release runs use Python 3.11, and the project
 scripts outside CI were not run under Python 3.13.
 
 `make` builds the layout through the GDS from the committed files, with the floorplan and clock
